@@ -1,0 +1,417 @@
+LLC slice specification
+=======================
+
+The slice is one 512 KB last-level cache slice of a 64-slice server processor.
+It holds 8,192 lines of 64 bytes in eight banks (``llc_bank``, instances
+``u_bank0`` to ``u_bank7``) of 64 sets and 16 ways each. A shared top
+(``llc_slice``) splits core requests over the banks, merges their responses and
+memory traffic, and runs the futility-scaling feedback that keeps each of 16
+capacity classes near its target occupancy. It is built in ASAP7 at 900 MHz.
+The ports, opcodes, registers and ordering rules that you see from outside are
+in the LLC slice interface document. This document gives the design behind
+them.
+
+Addresses and way entries
+-------------------------
+
+.. list-table:: Address fields
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - Byte in beat (not read)
+     - [4:0]
+   * - Beat
+     - [5]
+   * - Bank
+     - [8:6]
+   * - Set
+     - [14:9]
+   * - Tag
+     - [55:15], 41 bits
+
+A way entry has 48 bits: tag [40:0], state [42:41], class [46:43] and parity
+[47]. The parity bit makes the XOR of all 48 bits zero. An all-zero entry is
+therefore Invalid with good parity, which is what the sweep writes.
+
+.. list-table:: States
+   :header-rows: 1
+
+   * - Code
+     - State
+     - Use
+   * - 00
+     - Invalid
+     - Empty way.
+   * - 01
+     - Exclusive
+     - Clean line, installed by a read fill.
+   * - 10
+     - Modified
+     - Dirty line, written by the core.
+   * - 11
+     - Shared
+     - Reserved. This revision never writes it.
+
+Exclusive is two bits away from Modified, so one flipped bit cannot turn a
+Modified entry into one that reads Exclusive. A way whose parity fails and
+whose state reads anything but Exclusive may have been Modified.
+
+Each way also has an 8-bit rank, an age: a hit or an install sets the way's
+rank to 0 and increments every other rank of the set, saturating at 255.
+
+Victim choice
+-------------
+
+A fill or a write miss takes one way of its set, chosen in this order:
+
+1. the lowest way whose entry has a parity error,
+2. otherwise the lowest Invalid way,
+3. otherwise the way with the highest scaled rank, rank times the factor of
+   the way's class (a 16-bit product), ties going to the lowest way.
+
+A victim that was valid sends an eviction event with its class, and a
+Modified victim is written back. A victim with a parity error is removed and
+counted in PARITY_ERRORS. It sends an eviction event with its stored class
+unless its state reads Invalid, and it is written back only if it reads
+Modified and its tag is trusted, which it is not, so it never is.
+
+Reads never write the tag row. A parity error found by a read is left in
+place, the way is treated as a miss, and the entry is removed by the next
+install in its set. Each error is therefore removed and counted exactly once.
+
+Bank pipeline
+-------------
+
+Each bank accepts at most one operation per cycle into its lookup pipeline. An
+operation is a request from the bank's input buffer, a request from the replay
+queue, or a fill.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - B0
+     - Choose the operation to issue, check its line, reserve its resources.
+   * - B1
+     - Read the tag row (3 SRAMs of 64x256) and the rank row (2 register
+       files of 64x64). Register the set compares with B2 to B5.
+   * - B2
+     - Compare 16 tags, check 16 parities, pick the hit way. Apply the rank
+       bypass. Compute the hit's new rank row. Look up each way's factor and
+       form 16 scaled ranks.
+   * - B3
+     - Take the maximum of the scaled ranks in two levels of 4-way
+       all-pairs compares and register the victim way. Compute an install's
+       new rank row.
+   * - B4
+     - Write the tag row and the rank row, send events, allocate or free miss
+       entries, queue the data commands.
+   * - B5
+     - Hold the rank row written in B4 for the bypass.
+   * - D0
+     - Read or write one beat of the data array.
+   * - D1
+     - Select the beat from the eight SRAM pairs and register the response.
+
+Issue rules
+~~~~~~~~~~~
+
+B0 offers the fill buffer first, then the head of the replay queue, then the
+head of the input buffer. The first one that may issue enters B1. An
+operation may issue only if all of these hold:
+
+* No operation in B4 writes the tag row in this cycle, because the tag SRAMs
+  have a single port.
+* No older operation in B1 to B4 writes the tag row of the same set. Writes,
+  flushes and fills write the tag row. Reads never do. This is the only set
+  interlock.
+* The data command queue has room for the operation's commands, and the
+  response credits, writeback buffer line and miss entry that it may need are
+  free. A read reserves a miss entry and two response beats. A write or flush
+  reserves one response beat and a writeback line. A fill reserves two
+  response beats and a writeback line. What an operation does not use is
+  released in B4.
+* For a write, both beats are in its write line slot.
+
+A request at the head of the input buffer is first compared with every
+operation in B1 to B4, every live miss entry, every line in the writeback
+buffer and every entry of the replay queue. If its line matches, it moves to
+the tail of the replay queue instead of issuing. If the replay queue is full
+it waits at the head. A read that finds no free miss entry moves to the
+replay queue the same way.
+
+The head of the replay queue is compared with B1 to B4, the live miss entries
+and the writeback buffer, but not with the queue itself, since nothing in it
+is older. It stays at the head until it no longer matches and its resources
+are free, and only then issues. Entries behind it wait. Requests to one line
+therefore keep their order, because a later one either queues behind an
+earlier one or finds it in flight.
+
+Rank bypass
+~~~~~~~~~~~
+
+Every rank row written by a hit or an install is kept with its set in B3, B4
+and B5. In B2 the youngest of them whose set matches replaces the row read
+from the register file. The set compares are registered in B1, so the select
+is ready at the start of B2. A read hit computes its new row in B2, so two
+back-to-back reads of one set see each other's update through B3: that is the
+one-cycle loop. An install computes its new row in B3, once the victim is
+known. The set interlock keeps any operation from reading the set until the
+install's row has been written, so its row needs no bypass from B3.
+
+Data array
+~~~~~~~~~~
+
+The data array is 16 SRAMs of 256x128 in eight pairs. Pair p holds ways p and
+p + 8, and each SRAM holds half of a 256-bit beat. The SRAM address is
+{set, way [3], beat}. The array reads or writes one beat a cycle, so a bank
+moves one line every two cycles.
+
+B4 queues data commands, one per beat, in a four-line command queue that
+runs one beat a cycle: read to response, read to writeback buffer, write from
+a write line slot, write from the fill buffer, response beat from the fill
+buffer, and completion beat. A read hit in B2 whose command queue is empty and
+whose array is free drives the SRAM address and enables straight from the B2
+compare, so its first beat is read in the cycle after B2. Otherwise it is
+queued.
+
+.. list-table:: Data commands by operation
+   :header-rows: 1
+
+   * - Operation
+     - Commands
+   * - Read hit
+     - Read the requested beat, then the other, to the response.
+   * - Read miss
+     - None. A miss request goes out from the miss entry.
+   * - Write hit
+     - Write both beats from the write line slot, then a completion.
+   * - Write miss
+     - Read both beats of a Modified victim to the writeback buffer, write
+       both beats from the write line slot, then a completion.
+   * - Flush hit
+     - Read both beats of a Modified line to the writeback buffer, then a
+       completion.
+   * - Flush miss
+     - A completion.
+   * - Fill
+     - Read a Modified victim to the writeback buffer, write both beats from
+       the fill buffer, and send both beats from the fill buffer to the
+       response, requested beat first.
+   * - Reserved opcode
+     - An error completion.
+
+Miss entries, buffers and queues
+--------------------------------
+
+.. list-table:: Bank storage
+   :header-rows: 1
+
+   * - Item
+     - Entries
+     - Held from
+     - Freed at
+   * - Input buffer
+     - 2 requests
+     - Arrival
+     - Issue or move to the replay queue
+   * - Replay queue
+     - 4 requests
+     - Move from the input buffer
+     - Issue
+   * - Write line slots
+     - 2 lines
+     - First beat
+     - Last write command
+   * - Fill buffer
+     - 1 line
+     - First beat
+     - Last command that reads it
+   * - Miss entries
+     - 8
+     - Issue of a read
+     - B4 of its hit, or B4 of its fill
+   * - Writeback buffer
+     - 2 lines
+     - Issue of a write, flush or fill
+     - B4 if unused, else the last beat's transfer to the top
+   * - Data command queue
+     - 4 lines
+     - B4, or B2 for a queued hit
+     - Execution
+
+A miss entry holds the line, class, request ID, first beat and the error flag.
+Its miss request goes to the top as soon as the entry has left B4 as a miss.
+Eight entries hold one line every two cycles across the slice for a memory
+round trip of up to 100 cycles: a miss entry is busy for the round trip plus
+about 12 cycles, and 64 entries cover 112 cycles at one fill every two cycles
+only if at most 56 are busy, which holds up to about 100 cycles.
+
+Hit latency
+~~~~~~~~~~~
+
+From the rising edge at which ``core_req`` transfers to the one at which the
+first response beat is valid at ``core_rsp``, a hit passes eight registers:
+the input register in the north strip, the bank queue in the spine, the bank
+input buffer (B0), the tag SRAM (B1), the data SRAM (D0, addressed from the
+B2 compare), D1, the bank's response buffer in the spine and the output
+register in the north strip. The first captures at the transfer edge, so the
+hit latency is 7 cycles, against the limit of 8.
+
+Top
+---
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - Request router
+     - Decodes the bank, keeps a two-entry queue for each bank, holds two
+       request credits per bank, and steers write beats to the bank of the
+       oldest write still owed beats.
+   * - Response merge
+     - Two beats of buffer for each bank, returned as credits. Round robin
+       over the banks, one whole response at a time, first between the two
+       facing banks of a column, then within each half, then between halves.
+   * - Memory merge
+     - Round robin grants over the banks' miss requests and, separately,
+       their writebacks, by halves as for responses.
+   * - Fill router
+     - Sends each fill beat to the bank that its tag names, when that bank
+       has a fill credit.
+   * - Feedback
+     - 16 occupancy counters, the epoch counter, the factor step and the
+       factor broadcast.
+   * - Register file
+     - The registers of the interface document, in the ``clk`` domain.
+   * - Register port
+     - The ``reg_clk`` side of the four-phase handshake, with two-stage
+       synchronizers both ways.
+   * - Clock control
+     - One root clock gate per bank.
+   * - Reset synchronizers
+     - One for ``rst_n`` into ``clk``, one for ``reg_rst_n`` into
+       ``reg_clk``, and one for ``reg_rst_n`` into ``clk``.
+
+Feedback
+~~~~~~~~
+
+The 16 occupancy counters are 14 bits wide. In each cycle counter c adds the
+number of banks that report a fill event of class c and subtracts the number
+that report an eviction event of class c. The result saturates at 0 and at
+8,191, because a corrupt class field in a removed entry could otherwise make a
+counter wrap.
+
+The epoch counter counts fill events from all banks. When it reaches
+EPOCH_LENGTH it restarts at 0, and each factor steps once toward its target:
+
+.. list-table:: Factor rule
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Width
+     - 8 bits, unsigned
+   * - Reset value
+     - 64
+   * - Step
+     - 8
+   * - Bounds
+     - 1 to 255
+   * - Rule
+     - If OCCUPANCY[c] > TARGET[c] the factor rises by the step, if it is
+       lower it falls by the step, else it stays. The result is clamped to
+       the bounds.
+
+A class above its target gets a larger factor, so its lines look older and
+are evicted sooner. After a step the top broadcasts the 16 factors to every
+bank, one class per cycle, and then sends a commit pulse. Each bank loads them
+into a shadow copy and copies all 16 into its active factors at the commit. An
+operation in B2 uses the active factors of that cycle. New factors therefore
+take effect in every bank within 20 cycles of the epoch's last install.
+
+Clocks and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` reaches each bank through its root gate at the top. The gate is on
+while the synchronized ``rst_n`` is asserted, while the bank reports
+``busy``, and for three cycles after the top last launched anything toward
+the bank (a request, a write beat, a fill beat, a credit, a grant, a factor or
+an injection). The enable is set in the cycle of the launch, so the edge that
+captures it always passes. ``busy`` is high while anything is in the bank's
+pipeline, buffers, queues or command queue, while a credit is owed, while a
+miss request or writeback waits, and during the sweep. A bank with only miss
+entries waiting for fills is idle, since the fill's launch opens the gate.
+
+``reg_clk`` clocks only the ``reg_clk`` side of the register handshake.
+Registers in units are gated by synthesis with the ICG cell, whose test enable
+is ``scan_en``.
+
+Resets
+~~~~~~
+
+Each reset is synchronized in its own domain by two flip-flops, and the logic
+behind it uses synchronous reset, because the kit's scan flip-flops have no
+asynchronous reset. The top registers the synchronized ``rst_n`` once more
+before it reaches the banks, and each bank registers it again.
+
+After ``rst_n`` rises each bank writes all 64 tag rows with zeros and all 64
+rank rows with zeros, one set a cycle, then raises ``swept``. The top keeps
+``core_req_ready``, ``core_wd_ready`` and ``mem_fill_ready`` low until every
+bank has swept. The clk-side flip-flops of the register handshake are reset by
+``reg_rst_n`` synchronized into ``clk``, never by ``rst_n``: ``rst_n`` alone
+only stops the clk side from starting an access, so a read in flight cannot run
+twice or change its data while ``reg_clk`` samples it.
+
+Floorplan
+---------
+
+The slice is about 890 um wide and 450 um tall. The banks stand in two rows of
+four with at most 12 um between them, and a horizontal spine of about 60 um
+between the rows holds the top logic. North-row banks are placed R0 with their
+port edge facing south, and south-row banks are mirrored (MX) so that their
+port edge faces north. Strips along the north and south edges hold the port
+registers. Core buses run from the north strip through the channels of the
+north row to the spine, and memory buses through the south row. The register
+port, clocks, resets and scan are on the west edge. The east edge has no pins.
+
+Each bank is about 210 um by 190 um. Its 16 data SRAMs stand in two rows of
+eight, with pairs of columns mirrored so that their pin edges face a shared
+channel that holds the beat mux and write registers of those SRAMs. The tag
+and rank SRAMs sit next to the port edge beside the lookup and victim logic.
+The SRAMs block M1 to M4, so the bank routes over them on M5 and M6. Banks
+route on M1 to M6 and the top on M1 to M7.
+
+Sizes and margins
+-----------------
+
+.. list-table:: Main figures
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Period
+     - 1,111 ps
+     - 900 MHz
+   * - Stage budget from a flip-flop
+     - about 900 ps
+     - Period less 30 ps uncertainty, 5% derate and clock-to-output and setup
+   * - Stage budget from an SRAM
+     - about 800 ps
+     - SRAM clock-to-output 218 ps, 240 ps with the 10% derate
+   * - Core-side budget inside the slice
+     - 580 ps in, 530 ps out
+     - Period less 500 ps and 550 ps of outside delay and the uncertainty
+   * - Macro area per bank
+     - 27,608 um2
+     - 16 x 1,404 + 3 x 1,556 + 2 x 234
+   * - Bank cells
+     - about 24,000
+     - Planned; the first synthesis figure is in the run records
+   * - Static IR drop
+     - 1.5% in the bank, 1.5% in the top
+     - The levels' drops add up to the 3% limit
