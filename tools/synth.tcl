@@ -1,0 +1,107 @@
+# Synthesis of one level
+
+lassign $argv level out_dir threads
+if {$level ni {llc_bank llc_slice}} {
+  error "usage: gatesyn tools/synth.tcl llc_bank|llc_slice OUT_DIR THREADS"
+}
+if {$threads eq ""} {
+  set threads 4
+}
+file mkdir $out_dir
+puts "synthesis: $level into $out_dir on $threads threads"
+set_thread_count $threads
+
+# Read the slow-corner cells, LVT first
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set cell_libs {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    lappend cell_libs {*}[lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]]
+  }
+}
+read_liberty $cell_libs
+
+# Read the SRAM views after the cells, which set the units
+read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_64x64.lib]
+
+# Read the placed bank's view at the top once it exists
+set bank_view build/llc_bank/views/llc_bank_SS.lib
+if {$level eq "llc_slice" && [file exists $bank_view]} {
+  puts "synthesis: bank timing from $bank_view"
+  read_liberty $bank_view
+}
+
+# Keep out flip-flops that have no scan twin, and the scan flip-flops,
+# which the scan step swaps in after placement
+set_dont_use {DFFHQx4_ASAP7_75t_* SDF*_ASAP7_75t_*}
+
+# Keep registers by name and polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Name the resets
+if {$level eq "llc_bank"} {
+  set_reset_inputs rst_n
+} else {
+  set_reset_inputs {rst_n reg_rst_n}
+}
+
+# Gate register enables with the kit's clock gate
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
+# Read the RTL
+set rtl_files [lsort [glob rtl/*.sv]]
+if {$level eq "llc_bank"} {
+  read_rtl -top llc_bank {*}$rtl_files
+} else {
+  read_rtl -top llc_slice -blackbox llc_bank {*}$rtl_files
+}
+
+# Read the constraints in functional mode
+set SIGNOFF_MODE func
+read_sdc -read_dir /opt/signoff constraints/$level.sdc
+
+# Synthesize, keeping the stages and hints that guide the equivalence check
+synthesize -stages $out_dir/hints
+write_hints $out_dir/hints
+
+# Write the reports
+report_results > $out_dir/$level.results.txt
+report_cell_usage > $out_dir/$level.cells.txt
+report_estimate -path_count 4 > $out_dir/$level.estimate.txt
+report_checks -path_count 20 > $out_dir/$level.paths.txt
+report_check_types -violators > $out_dir/$level.limits.txt
+write_register_record $out_dir/$level.registers.tsv
+
+# Count cells by threshold voltage
+set vt_count [dict create LVT 0 RVT 0 SLVT 0 other 0]
+set flops 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  switch -glob -- $master {
+    *_ASAP7_75t_SL { dict incr vt_count SLVT }
+    *_ASAP7_75t_L { dict incr vt_count LVT }
+    *_ASAP7_75t_R { dict incr vt_count RVT }
+    default { dict incr vt_count other }
+  }
+  if {[string match DFF* $master] || [string match SDF* $master]} {
+    incr flops
+  }
+}
+set std_cells [expr {[dict get $vt_count LVT] + [dict get $vt_count RVT] + [dict get $vt_count SLVT]}]
+set slvt_share [expr {100.0 * [dict get $vt_count SLVT] / max($std_cells, 1)}]
+set summary [open $out_dir/$level.vt.txt w]
+puts $summary "standard_cells $std_cells"
+puts $summary "macros [dict get $vt_count other]"
+puts $summary "flip_flops $flops"
+dict for {vt count} $vt_count {
+  puts $summary "$vt $count"
+}
+puts $summary [format "slvt_share_pct %.1f" $slvt_share]
+close $summary
+puts [format "synthesis: %d standard cells, %d flip-flops, SLVT %.1f%%" $std_cells $flops $slvt_share]
+
+# Write the netlist
+write_netlist $out_dir/$level.v
+puts "synthesis: wrote $out_dir/$level.v"

@@ -1,0 +1,71 @@
+# Synthesis and equivalence check
+
+SHELL := /bin/bash
+
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+POPPY ?= poppy
+
+SYNTH_THREADS ?= 4
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL_S ?= 3600
+
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+ASAP7_SRAM_LIBS := $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x128.lib fakeram7_64x256.lib fakeregfile_64x64.lib)
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+empty :=
+space := $(empty) $(empty)
+comma := ,
+BANK_VIEW_SLOW := build/llc_bank/views/llc_bank_SS.lib
+
+.PHONY: synth-llc_bank synth-llc_slice eqcheck-llc_bank
+
+# Synthesis
+synth-llc_bank: build/llc_bank/synth/llc_bank.v
+synth-llc_slice: build/llc_slice/synth/llc_slice.v
+
+build/llc_bank/synth/llc_bank.v: tools/synth.tcl constraints/llc_bank.sdc $(RTL_FILES)
+	@mkdir -p $(@D)
+	set -o pipefail; $(GATESYN) tools/synth.tcl llc_bank $(@D) $(SYNTH_THREADS) 2>&1 | tee $(@D)/llc_bank.log
+
+build/llc_slice/synth/llc_slice.v: tools/synth.tcl constraints/llc_slice.sdc $(RTL_FILES) $(wildcard $(BANK_VIEW_SLOW))
+	@mkdir -p $(@D)
+	set -o pipefail; $(GATESYN) tools/synth.tcl llc_slice $(@D) $(SYNTH_THREADS) 2>&1 | tee $(@D)/llc_slice.log
+
+# Equivalence of a bank netlist with the RTL
+# The checker refuses inputs reached through a link or lying in its own
+# folder, so it runs in the resolved folder with its inputs in in/. The scan
+# outputs are taken off both sides because the chains are stitched after
+# placement, and scan_en is held low.
+EQCHECK_NETLIST ?= build/llc_bank/synth/llc_bank.v
+EQCHECK_DIR := build/llc_bank/eqcheck
+EQCHECK_LIBS := $(ASAP7_CELL_LIBS) $(ASAP7_SRAM_LIBS)
+
+eqcheck-llc_bank: $(EQCHECK_NETLIST) build/llc_bank/synth/llc_bank.v
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top llc_bank $(addprefix --lib ,$(ASAP7_SRAM_LIBS)) --remove-port scan_out \
+	  --findings $(EQCHECK_DIR)/in/reference.findings -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES)
+	python3 tools/drop_ports.py llc_bank $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v scan_out
+	cp -r build/llc_bank/synth/hints $(EQCHECK_DIR)/in/hints
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'llc_bank'"; \
+	  echo "verilog_design2_top: 'llc_bank'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQCHECK_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "hints: ['in/hints']"; \
+	  echo "threads: $(EQCHECK_THREADS)"; \
+	  echo "budget_wall_s: $(EQCHECK_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(EQCHECK_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml
