@@ -415,3 +415,37 @@ Sizes and margins
    * - Static IR drop
      - 1.5% in the bank, 1.5% in the top
      - The levels' drops add up to the 3% limit
+
+Bank port budgets
+-----------------
+
+Every bank input is captured by a register at its pin and every bank output
+is launched by one. The wire between the two levels therefore belongs to the
+top, which launches and captures in its own registers in the spine. The
+bank's constraints give each port the delay outside the bank that the top may
+use, counted from the mean clock arrival at the bank's registers, with a
+minimum of 0. The same figures hold in shift mode.
+
+.. list-table:: Bank port delays
+   :header-rows: 1
+
+   * - Ports
+     - Delay outside the bank
+     - Derivation
+   * - Inputs, all but ``clk``
+     - 400 ps
+     - The top's clock to output (80 ps), up to 450 um of buffered spine
+       wire from a bus driver in the middle of the spine to a bank at its
+       end (250 ps) and 50 ps of skew between the two levels' registers,
+       380 ps in all, with the 5% derate
+   * - Outputs
+     - 500 ps
+     - The same wire and skew, up to two levels of merge select (100 ps)
+       and the top's setup time (30 ps), 430 ps in all, with the 5% derate
+       and rounded up
+
+Of the period less the 30 ps uncertainty, the bank keeps 681 ps from an input
+pin to its register and 581 ps from its register to an output pin, against
+about 200 ps that a register next to the pin needs. A top path to a bank pin
+that needs more than its share must take another register stage in the top,
+not time from the bank.

@@ -1,0 +1,118 @@
+# LLC slice constraints
+
+# Select the mode
+set sdc_mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+}
+if {$sdc_mode ni {func shift}} {
+  error "SIGNOFF_MODE is $sdc_mode, expected func or shift"
+}
+
+# Core clock
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1111.0}]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+set_max_transition -clock_path 70 [get_clocks clk]
+
+# Register port clock
+set reg_clk_period 10000.0
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [get_clocks reg_clk]
+set_clock_uncertainty -hold 5 [get_clocks reg_clk]
+set_max_transition -clock_path 70 [get_clocks reg_clk]
+
+# Scan enable is low in functional mode and high while the chains shift.
+set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# Slew limit on data
+set_max_transition 120 [current_design]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Derates on cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM views are typical only, so their delays take 10% either way.
+set sram_cells [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
+if {[llength $sram_cells]} {
+  set_timing_derate -early -cell_delay 0.90 $sram_cells
+  set_timing_derate -late -cell_delay 1.10 $sram_cells
+}
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set reg_outside [at_mean_arrival reg_clk]
+
+# Core side
+set core_in [expr {$sdc_mode eq "func" ? 500 : 0.2 * $clk_period}]
+set core_out [expr {$sdc_mode eq "func" ? 550 : 0.2 * $clk_period}]
+set core_inputs [get_ports -filter "direction == input" core_*]
+set core_outputs [get_ports -filter "direction == output" core_*]
+set_input_delay {*}$outside -max $core_in $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max $core_out $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# Memory side
+set mem_in [expr {$sdc_mode eq "func" ? 450 : 0.2 * $clk_period}]
+set mem_out [expr {$sdc_mode eq "func" ? 450 : 0.2 * $clk_period}]
+set mem_inputs [get_ports -filter "direction == input" mem_*]
+set mem_outputs [get_ports -filter "direction == output" mem_*]
+set_input_delay {*}$outside -max $mem_in $mem_inputs
+set_input_delay {*}$outside -min 0 $mem_inputs
+set_output_delay {*}$outside -max $mem_out $mem_outputs
+set_output_delay {*}$outside -min 0 $mem_outputs
+
+# Register port
+set reg_inputs [delete_from_list [get_ports -filter "direction == input" reg_*] [get_ports reg_clk]]
+set reg_outputs [get_ports -filter "direction == output" reg_*]
+set_input_delay {*}$reg_outside -max 4000 $reg_inputs
+set_input_delay {*}$reg_outside -min 0 $reg_inputs
+set_output_delay {*}$reg_outside -max 4000 $reg_outputs
+set_output_delay {*}$reg_outside -min 0 $reg_outputs
+
+# Reset and scan
+# Chain 1 holds the register port's own flip-flops and shifts on reg_clk.
+set test_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[2] scan_in[3]}]
+set test_outputs [get_ports {scan_out[0] scan_out[2] scan_out[3]}]
+set_input_delay {*}$outside -max [expr {0.2 * $clk_period}] $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max [expr {0.2 * $clk_period}] $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs
+set_input_delay {*}$reg_outside -max [expr {0.2 * $reg_clk_period}] [get_ports {scan_in[1]}]
+set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[1]}]
+set_output_delay {*}$reg_outside -max [expr {0.2 * $reg_clk_period}] [get_ports {scan_out[1]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[1]}]
+
+# Asynchronous resets
+# Both resets assert asynchronously at the pin and reach only two-flop
+# synchronizers, so hold is not checked. The wire to the synchronizers is
+# bounded to settle within one core cycle after the port's own delay.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {0.2 * $clk_period + 1111}]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] [expr {4000 + 1111}]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Register port crossings
+# The request, address and write data cross into clk behind a two-flop
+# synchronizer of the request and are held until the acknowledge returns, so
+# hold is not checked. One core cycle bounds their spread, so every bit is
+# settled before the synchronized request can sample it.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1111
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The acknowledge and read data cross into reg_clk behind a two-flop
+# synchronizer of the acknowledge, and the read data are held while it is
+# high, so hold is not checked. One core cycle bounds their spread.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1111
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
