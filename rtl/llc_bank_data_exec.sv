@@ -84,6 +84,15 @@ module llc_bank_data_exec (
   logic         rsp_credit_q;
   logic         cmd_done_q;
   logic         dh_ok_q;
+  logic         dh_valid_q;
+  logic [5:0]   dh_set_q;
+  logic [3:0]   dh_way_q;
+  logic         dh_beat_q;
+  logic [31:0]  dh_id_q;
+  logic         dh_error_q;
+  logic [7:0]   held_ce;
+  logic         held_active;
+  logic [7:0]   held_addr;
 
   logic         array_active_q;
   logic [7:0]   array_ce_q;
@@ -174,7 +183,7 @@ module llc_bank_data_exec (
     end else begin
       credits_needed = 2'd1;
     end
-    issue = head_valid && !dh_valid && credits >= credits_needed;
+    issue = head_valid && credits >= credits_needed;
     pop = issue && step_final;
   end
 
@@ -225,14 +234,6 @@ module llc_bank_data_exec (
       d0_to_wb <= 1'b0;
       d0_rsp <= 1'b0;
       d0_fill_free <= 1'b0;
-    end else if (dh_valid) begin
-      array_active_q <= 1'b1;
-      array_ce_q <= 8'd1 << dh_way[2:0];
-      array_we_q <= 1'b0;
-      d0_read <= 1'b1;
-      d0_to_wb <= 1'b0;
-      d0_rsp <= 1'b1;
-      d0_fill_free <= 1'b0;
     end else if (issue) begin
       array_active_q <= step_read || step_write;
       array_ce_q <= (step_read || step_write) ? 8'd1 << head_way[2:0] : 8'd0;
@@ -253,15 +254,7 @@ module llc_bank_data_exec (
   end
 
   always_ff @(posedge clk) begin
-    if (dh_valid) begin
-      array_addr_q <= {dh_set, dh_way[3], !dh_beat};
-      d0_pair <= dh_way[2:0];
-      d0_from_fill <= 1'b0;
-      d0_zero <= 1'b0;
-      d0_id <= dh_id;
-      d0_last <= 1'b1;
-      d0_error <= dh_error;
-    end else if (issue) begin
+    if (issue) begin
       array_addr_q <= {head_set, head_way[3], step_beat};
       d0_pair <= head_way[2:0];
       d0_wb_line <= head_wb_line;
@@ -277,24 +270,50 @@ module llc_bank_data_exec (
     end
   end
 
-  // Drive the array. The first beat of a direct hit passes from the tag
-  // compare through one mux to the SRAM pins, which is the bank's critical path.
+  // Capture the direct hit for its second beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dh_valid_q <= 1'b0;
+    end else begin
+      dh_valid_q <= dh_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dh_set_q <= dh_set;
+    dh_way_q <= dh_way;
+    dh_beat_q <= dh_beat;
+    dh_id_q <= dh_id;
+    dh_error_q <= dh_error;
+  end
+
+  // Merge the registered array controls
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      array_ce[p] = array_ce_q[p] || (dh_valid && dh_way[2:0] == 3'(p));
+      held_ce[p] = array_ce_q[p] || (dh_valid_q && dh_way_q[2:0] == 3'(p));
     end
-    array_addr = array_active_q ? array_addr_q : {dh_set, dh_way[3], dh_beat};
+    held_active = array_active_q || dh_valid_q;
+    held_addr = array_active_q ? array_addr_q : {dh_set_q, dh_way_q[3], !dh_beat_q};
+  end
+
+  // Drive the array. The first beat of a direct hit passes from the tag
+  // compare through one gate to the SRAM pins, which is the bank's critical path.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      array_ce[p] = held_ce[p] || (dh_valid && dh_way[2:0] == 3'(p));
+    end
+    array_addr = held_active ? held_addr : {dh_set, dh_way[3], dh_beat};
     array_we = array_we_q;
     array_wdata = array_wdata_q;
   end
 
-  // Register the beat selection
+  // Register the beat selection, the second beat of a direct hit included
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d1_to_wb <= 1'b0;
       d1_rsp <= 1'b0;
       d1_fill_free <= 1'b0;
-    end else if (dh_valid) begin
+    end else if (dh_valid_q) begin
       d1_to_wb <= 1'b0;
       d1_rsp <= 1'b1;
       d1_fill_free <= 1'b0;
@@ -306,13 +325,13 @@ module llc_bank_data_exec (
   end
 
   always_ff @(posedge clk) begin
-    if (dh_valid) begin
-      d1_pair <= dh_way[2:0];
+    if (dh_valid_q) begin
+      d1_pair <= dh_way_q[2:0];
       d1_from_fill <= 1'b0;
       d1_zero <= 1'b0;
-      d1_id <= dh_id;
-      d1_last <= 1'b0;
-      d1_error <= dh_error;
+      d1_id <= dh_id_q;
+      d1_last <= 1'b1;
+      d1_error <= dh_error_q;
     end else if (d0_read || d0_rsp) begin
       d1_pair <= d0_pair;
       d1_wb_line <= d0_wb_line;
@@ -325,28 +344,43 @@ module llc_bank_data_exec (
     end
   end
 
+  // Present the first beat of a direct hit from its capture registers
   always_comb begin
-    read_pair = d1_pair;
-    rsp_beat = d1_rsp;
-    rsp_from_fill = d1_from_fill;
-    rsp_zero = d1_zero;
+    if (dh_valid_q) begin
+      read_pair = dh_way_q[2:0];
+      rsp_beat = 1'b1;
+      rsp_from_fill = 1'b0;
+      rsp_zero = 1'b0;
+      rsp_id = dh_id_q;
+      rsp_last = 1'b0;
+      rsp_error = dh_error_q;
+    end else begin
+      read_pair = d1_pair;
+      rsp_beat = d1_rsp;
+      rsp_from_fill = d1_from_fill;
+      rsp_zero = d1_zero;
+      rsp_id = d1_id;
+      rsp_last = d1_last;
+      rsp_error = d1_error;
+    end
+  end
+
+  always_comb begin
     rsp_fill_beat = d1_beat;
-    rsp_id = d1_id;
-    rsp_last = d1_last;
-    rsp_error = d1_error;
     wb_store = d1_to_wb;
     wb_store_line = d1_wb_line;
     wb_store_beat = d1_beat;
     fill_free = d1_fill_free;
     dh_ok = dh_ok_q;
     cmd_done = cmd_done_q;
-    busy = array_active_q || d0_rsp || d1_to_wb || d1_rsp || d1_fill_free || rsp_credit_q || cmd_done_q;
+    busy = array_active_q || d0_rsp || dh_valid_q || d1_to_wb || d1_rsp || d1_fill_free || rsp_credit_q || cmd_done_q;
   end
 
   // The lookup takes the direct path only when offered, and the top returns no more credits than it holds
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(dh_valid && !dh_ok_q));
+      assert (!(dh_valid && (head_valid || array_active_q || dh_valid_q)));
       assert (!(rsp_credit_q && credits == 2'd2 && !dh_valid && !(issue && step_rsp)));
     end
   end

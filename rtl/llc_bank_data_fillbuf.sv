@@ -24,7 +24,8 @@ module llc_bank_data_fillbuf (
   logic         fill_valid_q;
   logic [255:0] fill_data_q;
   logic [2:0]   fill_entry_q;
-  logic [255:0] beat_data [0:1];
+  logic [255:0] first_beat;
+  logic         hold;
   logic [1:0]   beats;
   logic         taken;
   logic         fill_credit_q;
@@ -38,17 +39,22 @@ module llc_bank_data_fillbuf (
     end
   end
 
+  // Keep the second beat in the pin register, which saves a line register
+  always_comb begin
+    hold = beats == 2'd2 || (fill_valid_q && beats == 2'd1);
+  end
+
   always_ff @(posedge clk) begin
-    fill_data_q <= fill_data;
+    if (!hold) begin
+      fill_data_q <= fill_data;
+    end
     fill_entry_q <= fill_entry;
   end
 
-  // Store beats in arrival order
+  // Store the first beat and its miss entry
   always_ff @(posedge clk) begin
-    if (fill_valid_q) begin
-      beat_data[beats[0]] <= fill_data_q;
-    end
     if (fill_valid_q && beats == 2'd0) begin
+      first_beat <= fill_data_q;
       fb_entry <= fill_entry_q;
     end
   end
@@ -75,8 +81,8 @@ module llc_bank_data_fillbuf (
 
   always_comb begin
     fb_valid = beats == 2'd2 && !taken;
-    write_data = beat_data[write_beat];
-    response_data = beat_data[response_beat];
+    write_data = write_beat ? fill_data_q : first_beat;
+    response_data = response_beat ? fill_data_q : first_beat;
     fill_credit = fill_credit_q;
     busy = fill_valid_q || beats != 2'd0 || fill_credit_q;
   end
