@@ -110,7 +110,10 @@ module llc_bank_data_wslots (
   end
 
   always_ff @(posedge clk) begin
-    if (allocate) begin
+    if (!rst_n) begin
+      order[0] <= 1'b0;
+      order[1] <= 1'b0;
+    end else if (allocate) begin
       order[order_tail] <= new_slot;
     end
   end
