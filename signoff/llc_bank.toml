@@ -1,0 +1,37 @@
+include = "signoff/llc_bank.limits.toml"
+name = "llc_bank-$variant"
+design = "designs/llc_bank.json"
+
+[vars]
+variant = "reva"
+
+[files]
+synth = "build/llc_bank/synth/llc_bank.v"
+def = "build/llc_bank/final/llc_bank.def"
+gds = "build/llc_bank/final/llc_bank.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/llc_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/llc_bank.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"
