@@ -1,0 +1,125 @@
+# Layout flow
+
+# The router and the picture tool; the first is set in the tools include
+PNR_EXE ?= openroad
+PICTURE_EXE ?= openroad
+FLOW_THREADS ?= 4
+
+llc_bank_netlist ?= build/llc_bank/synth/llc_bank.v
+llc_bank_place ?= build/llc_bank/place
+llc_bank_views ?= build/llc_bank/views
+llc_slice_netlist ?= build/llc_slice/synth/llc_slice.v
+llc_slice_place ?= build/llc_slice/place
+
+# Run the stock flow on one level with its own settings: $(call orfs,LEVEL)
+# The flow starts from the copied netlist and constraints, which make must
+# not try to rebuild, so both are named with -o.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(abspath build/$(1)) \
+  RESULTS_DIR=$(abspath $($(1)_place)) \
+  LOG_DIR=$(abspath $($(1)_place))/logs \
+  REPORTS_DIR=$(abspath $($(1)_place))/reports \
+  OBJECTS_DIR=$(abspath $($(1)_place))/objects \
+  SYNTH_NETLIST_FILES=$(abspath $($(1)_netlist)) \
+  OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
+  NUM_CORES=$(FLOW_THREADS) \
+  -o $(abspath $($(1)_place))/1_2_yosys.v \
+  -o $(abspath $($(1)_place))/1_2_yosys.sdc
+
+bank_scripts := $(wildcard flow/llc_bank/*.tcl flow/llc_bank/*.mk flow/common/*.tcl)
+slice_scripts := $(wildcard flow/llc_slice/*.tcl flow/llc_slice/*.mk flow/common/*.tcl)
+
+.PHONY: gplace-llc_bank place-llc_bank views-llc_bank picture-llc_bank check-floorplan-llc_bank
+.PHONY: place-llc_slice picture-llc_slice check-floorplan-llc_slice clean-place-llc_bank clean-place-llc_slice
+
+# Netlist and constraints
+# A new netlist or a change of the layout scripts starts the flow again
+# from the floorplan.
+$(llc_bank_place)/1_2_yosys.v: $(llc_bank_netlist) $(bank_scripts)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+$(llc_bank_place)/1_2_yosys.sdc: constraints/llc_bank.sdc
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+
+$(llc_slice_place)/1_2_yosys.v: $(llc_slice_netlist) $(slice_scripts) $(llc_bank_views)/llc_bank.lef $(llc_bank_views)/llc_bank_SS.lib
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+$(llc_slice_place)/1_2_yosys.sdc: constraints/llc_slice.sdc
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(@D)/1_synth.odb
+
+# Floorplan and global placement
+$(llc_bank_place)/3_3_place_gp.odb: $(llc_bank_place)/1_2_yosys.v $(llc_bank_place)/1_2_yosys.sdc
+	$(call orfs,llc_bank) $(abspath $@)
+
+# Placement
+$(llc_bank_place)/3_place.odb: $(llc_bank_place)/3_3_place_gp.odb
+	$(call orfs,llc_bank) $(abspath $@) $(abspath $(@D))/3_place.sdc
+
+$(llc_slice_place)/3_place.odb: $(llc_slice_place)/1_2_yosys.v $(llc_slice_place)/1_2_yosys.sdc
+	$(call orfs,llc_slice) $(abspath $@) $(abspath $(@D))/3_place.sdc
+
+# Layouts as DEF, which the checks and pictures read
+$(llc_bank_place)/%.def: $(llc_bank_place)/%.odb
+	$(call orfs,llc_bank) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+	  RUN_LOG_NAME_STEM=$*_def ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@)
+$(llc_slice_place)/%.def: $(llc_slice_place)/%.odb
+	$(call orfs,llc_slice) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl \
+	  RUN_LOG_NAME_STEM=$*_def ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@)
+
+# Placed timing, utilization and threshold mix
+$(llc_bank_place)/reports/placed.rpt: $(llc_bank_place)/3_place.odb flow/common/report_placed.tcl
+	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=placed_report PLACED_REPORT=$(abspath $@)
+$(llc_slice_place)/reports/placed.rpt: $(llc_slice_place)/3_place.odb flow/common/report_placed.tcl
+	$(call orfs,llc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=placed_report PLACED_REPORT=$(abspath $@)
+
+gplace-llc_bank: $(llc_bank_place)/3_3_place_gp.def
+place-llc_bank: $(llc_bank_place)/3_place.def $(llc_bank_place)/reports/placed.rpt
+place-llc_slice: $(llc_slice_place)/3_place.def $(llc_slice_place)/reports/placed.rpt
+
+# Timing views and abstract of the placed bank
+# Each corner is written in a session of its own, with the slow or fast
+# cells alone, so that no view takes another corner's delays.
+$(llc_bank_views)/llc_bank_SS.lib: $(llc_bank_place)/3_place.odb flow/llc_bank/views.tcl
+	$(call orfs,llc_bank) CORNER=WC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
+	  RUN_LOG_NAME_STEM=views_SS VIEW_NAME=SS VIEWS_DIR=$(abspath $(@D))
+$(llc_bank_views)/llc_bank_FF.lib: $(llc_bank_place)/3_place.odb flow/llc_bank/views.tcl
+	$(call orfs,llc_bank) CORNER=BC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
+	  RUN_LOG_NAME_STEM=views_FF VIEW_NAME=FF VIEWS_DIR=$(abspath $(@D))
+$(llc_bank_views)/llc_bank.lef: $(llc_bank_views)/llc_bank_SS.lib
+
+views-llc_bank: $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_FF.lib $(llc_bank_views)/llc_bank.lef
+
+# Layout pictures
+picture-llc_bank: runs/llc_bank_placed.png
+picture-llc_slice: runs/llc_slice_placed.png
+
+# The picture tool draws headless, from the DEF.
+runs/llc_bank_placed.png: $(llc_bank_place)/3_place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,llc_bank) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
+runs/llc_slice_placed.png: $(llc_slice_place)/3_place.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,llc_slice) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
+	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
+
+# Floorplan and scan targets
+check-floorplan-llc_bank: $(llc_bank_place)/3_3_place_gp.def
+	python3 scripts/check_floorplan.py --level llc_bank --def $< --config flow/llc_bank/config.mk
+
+check-floorplan-llc_slice: $(llc_slice_place)/3_place.def
+	python3 scripts/check_floorplan.py --level llc_slice --def $< --config flow/llc_slice/config.mk
+
+clean-place-llc_bank:
+	rm -rf $(llc_bank_place) $(llc_bank_views)
+clean-place-llc_slice:
+	rm -rf $(llc_slice_place)

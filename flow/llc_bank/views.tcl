@@ -1,0 +1,26 @@
+# Bank timing views and abstract
+
+set views $::env(VIEWS_DIR)
+set corner $::env(VIEW_NAME)
+file mkdir $views
+
+# Read one corner's cells and the placed bank
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# Leave the port drivers out of the constraints, because a timing model
+# counts the clock port's driver into every arc.
+set ::env(SDC_FOR_VIEWS) 1
+read_sdc $::env(SDC_FILE)
+source $::env(SET_RC_TCL)
+estimate_parasitics -placement
+
+# Write the views
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name llc_bank_$corner -cell_name llc_bank $views/llc_bank_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/llc_bank.lef
+}
+puts "views: wrote the $corner view into $views"
