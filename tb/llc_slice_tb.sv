@@ -1,0 +1,2112 @@
+// LLC slice testbench
+
+`timescale 1ns / 1ps
+
+module llc_slice_tb;
+  import llc_tb_pkg::*;
+
+  // Clocks, resets and test
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [3:0] scan_in = 4'b0;
+  wire [3:0] scan_out;
+
+  // Core side
+  logic core_req_valid = 1'b0;
+  wire core_req_ready;
+  logic [95:0] core_req_data = '0;
+  logic core_wd_valid = 1'b0;
+  wire core_wd_ready;
+  logic [255:0] core_wd_data = '0;
+  wire core_rsp_valid;
+  logic core_rsp_ready = 1'b1;
+  wire [255:0] core_rsp_data;
+  wire [31:0] core_rsp_id;
+  wire core_rsp_last;
+  wire core_rsp_error;
+
+  // Memory side
+  wire mem_req_valid;
+  logic mem_req_ready = 1'b1;
+  wire [63:0] mem_req_data;
+  wire mem_wb_valid;
+  logic mem_wb_ready = 1'b1;
+  wire [255:0] mem_wb_data;
+  wire [53:0] mem_wb_addr;
+  wire mem_wb_last;
+  logic mem_fill_valid = 1'b0;
+  wire mem_fill_ready;
+  logic [255:0] mem_fill_data = '0;
+  logic [5:0] mem_fill_tag = '0;
+
+  // Register port
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+
+  llc_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .core_req_valid(core_req_valid),
+    .core_req_ready(core_req_ready),
+    .core_req_data(core_req_data),
+    .core_wd_valid(core_wd_valid),
+    .core_wd_ready(core_wd_ready),
+    .core_wd_data(core_wd_data),
+    .core_rsp_valid(core_rsp_valid),
+    .core_rsp_ready(core_rsp_ready),
+    .core_rsp_data(core_rsp_data),
+    .core_rsp_id(core_rsp_id),
+    .core_rsp_last(core_rsp_last),
+    .core_rsp_error(core_rsp_error),
+    .mem_req_valid(mem_req_valid),
+    .mem_req_ready(mem_req_ready),
+    .mem_req_data(mem_req_data),
+    .mem_wb_valid(mem_wb_valid),
+    .mem_wb_ready(mem_wb_ready),
+    .mem_wb_data(mem_wb_data),
+    .mem_wb_addr(mem_wb_addr),
+    .mem_wb_last(mem_wb_last),
+    .mem_fill_valid(mem_fill_valid),
+    .mem_fill_ready(mem_fill_ready),
+    .mem_fill_data(mem_fill_data),
+    .mem_fill_tag(mem_fill_tag),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata)
+  );
+
+  // Run settings
+  string test_name = "basic";
+  int unsigned seed = 1;
+  real period_ns = 1.111;
+  longint cycle_limit = 400000;
+  int max_failures = 1;
+
+  // Clock generation
+  initial begin
+    int period_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    forever begin
+      #((period_ps / 2) / 1000.0) clk = 1'b1;
+      #((period_ps - period_ps / 2) / 1000.0) clk = 1'b0;
+    end
+  end
+
+  // Start reg_clk off an odd phase, since it is asynchronous to clk
+  initial begin
+    #3.7;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  longint cycle = 0;
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // Failure reporting
+  int failures = 0;
+  bit stopping = 1'b0;
+  bit trace = 1'b0;
+
+  // Stay silent once a stop is requested, since $finish takes effect at the end of the time step
+  function automatic void finish_fail();
+    if (stopping)
+      return;
+    stopping = 1'b1;
+    $display("[cycle %0d] test %s stopped after %0d error(s)", cycle, test_name, failures);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    if (stopping)
+      return;
+    failures++;
+    $display("[cycle %0d] ERROR %s", cycle, message);
+    if (failures >= max_failures)
+      finish_fail();
+  endfunction
+
+  function automatic string pick(bit condition, string yes, string no);
+    return condition ? yes : no;
+  endfunction
+
+  function automatic void note(string message);
+    if (stopping)
+      return;
+    $display("[cycle %0d] %s: %s", cycle, test_name, message);
+  endfunction
+
+  // Stall settings
+  int req_gap_percent = 0;
+  int wd_gap_percent = 0;
+  int rsp_stall_percent = 0;
+  int mem_req_stall_percent = 0;
+  int wb_stall_percent = 0;
+  int fill_gap_percent = 0;
+  bit mem_req_hold = 1'b0;
+  int round_trip_min = 20;
+  int round_trip_max = 40;
+  bit checks_on = 1'b0;
+
+  function automatic bit ready_draw(int percent, ref int burst);
+    if (percent == 0)
+      return 1'b1;
+    if (burst > 0) begin
+      burst--;
+      return 1'b0;
+    end
+    if (random_percent(2)) begin
+      burst = random_below(40);
+      return 1'b0;
+    end
+    return !random_percent(percent);
+  endfunction
+
+  // Scoreboard
+  request_t req_queue[$];
+  request_t pending[logic [31:0]];
+  logic [31:0] line_order[line_t][$];
+  int reads_pending[line_t];
+  bit hit_lines[line_t];
+  bit completed[logic [31:0]];
+  line_data_t shadow[line_t];
+  line_data_t mem_image[line_t];
+  line_data_t versions[line_t][$];
+  int version_floor[line_t];
+  int writebacks_of[line_t];
+  logic [3:0] class_choice[line_t];
+  longint fill_done_cycle[line_t];
+  logic [31:0] id_counter = 32'h0;
+  int generation = 0;
+
+  function automatic logic [3:0] class_of(line_t line);
+    if (class_choice.exists(line))
+      return class_choice[line];
+    return default_class(line);
+  endfunction
+
+  function automatic line_data_t memory_data(line_t line);
+    if (mem_image.exists(line))
+      return mem_image[line];
+    return background(line);
+  endfunction
+
+  function automatic line_data_t expected_data(line_t line);
+    if (shadow.exists(line))
+      return shadow[line];
+    return memory_data(line);
+  endfunction
+
+  // Statistics
+  longint count_requests = 0;
+  longint count_wd_beats = 0;
+  longint count_rsp_beats = 0;
+  longint count_misses = 0;
+  longint count_fill_beats = 0;
+  longint count_wb_beats = 0;
+  longint count_writebacks = 0;
+  longint count_read_lines = 0;
+  longint last_response_cycle = 0;
+  int hit_latency_max = 0;
+  int read_latency_min = 1000000;
+  int hit_latency_limit = 8;
+
+  // Request construction
+  function automatic request_t make_request(logic [3:0] opcode, line_t line, bit beat = 1'b0, int gap = 0);
+    request_t request;
+    request.opcode = opcode;
+    request.line_class = class_of(line);
+    id_counter = id_counter + 1;
+    request.id = id_counter * 32'h9E37_79B1;
+    request.address = {line, beat, 5'(random32())};
+    request.data = (opcode == OP_WRITE) ? random_data() : '0;
+    request.gap = gap;
+    request.expect_error = (opcode > OP_FLUSH) ? ERROR_YES : ERROR_NO;
+    request.expect_hit = 1'b0;
+    request.must_hit = 1'b0;
+    request.accept_cycle = 0;
+    return request;
+  endfunction
+
+  function automatic logic [31:0] send(logic [3:0] opcode, line_t line, bit beat = 1'b0, int gap = 0);
+    request_t request;
+    request = make_request(opcode, line, beat, gap);
+    req_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  function automatic void send_request(request_t request);
+    req_queue.push_back(request);
+  endfunction
+
+  // Fresh lines, never used before in the run
+  logic [40:0] fresh_tag = 41'h0;
+
+  function automatic line_t fresh_line(int bank, int set_index);
+    fresh_tag = fresh_tag + 1;
+    return make_line(41'h155_0000_0000 ^ {fresh_tag[20:0], 20'(fresh_tag * 7)}, 6'(set_index), 3'(bank));
+  endfunction
+
+  function automatic void accept_request(request_t request);
+    line_t line;
+    line = line_of(request.address);
+    request.accept_cycle = cycle;
+    if (request.opcode == OP_READ) begin
+      request.data = expected_data(line);
+      reads_pending[line] = reads_pending.exists(line) ? reads_pending[line] + 1 : 1;
+      if (request.expect_hit || request.must_hit)
+        hit_lines[line] = 1'b1;
+    end else if (request.opcode == OP_WRITE) begin
+      shadow[line] = request.data;
+      versions[line].push_back(request.data);
+      if (!version_floor.exists(line))
+        version_floor[line] = 0;
+    end
+    pending[request.id] = request;
+    line_order[line].push_back(request.id);
+    count_requests++;
+  endfunction
+
+  function automatic void complete_request(request_t request);
+    line_t line;
+    line = line_of(request.address);
+    pending.delete(request.id);
+    completed[request.id] = 1'b1;
+    void'(line_order[line].pop_front());
+    if (line_order[line].size() == 0)
+      line_order.delete(line);
+    if (request.opcode == OP_READ) begin
+      if (request.must_hit)
+        hit_lines.delete(line);
+      reads_pending[line] = reads_pending[line] - 1;
+      if (reads_pending[line] == 0)
+        reads_pending.delete(line);
+      count_read_lines++;
+    end
+  endfunction
+
+  // Core side agent
+  request_t req_current;
+  bit req_busy = 1'b0;
+  int req_wait = -1;
+  logic [255:0] wd_queue[$];
+  bit wd_busy = 1'b0;
+  int wd_wait = 0;
+  bit rsp_in_line = 1'b0;
+  bit rsp_first_prev = 1'b0;
+  request_t rsp_request;
+  bit rsp_stalled = 1'b0;
+  logic [289:0] rsp_payload = '0;
+  int rsp_burst = 0;
+
+  function automatic void check_response_beat();
+    request_t request;
+    line_t line;
+    bit beat;
+    int latency;
+    logic [255:0] expected;
+
+    if (!rsp_in_line) begin
+      if (!pending.exists(core_rsp_id)) begin
+        fail($sformatf("response with ID %h, which no outstanding request has (duplicate, or from before a reset)", core_rsp_id));
+        return;
+      end
+      request = pending[core_rsp_id];
+      line = line_of(request.address);
+      if (line_order[line][0] != request.id)
+        fail($sformatf("response to %s ID %h of line %h overtook ID %h, accepted earlier to the same line", opcode_name(request.opcode), request.id, line, line_order[line][0]));
+
+      // Check the hit latency from the transfer edge
+      latency = int'(cycle - request.accept_cycle);
+      if (request.opcode == OP_READ && latency < read_latency_min)
+        read_latency_min = latency;
+      if (request.expect_hit) begin
+        if (latency > hit_latency_max)
+          hit_latency_max = latency;
+        if (latency > hit_latency_limit)
+          fail($sformatf("read hit ID %h of line %h took %0d cycles to its first beat, more than %0d", request.id, line, latency, hit_latency_limit));
+      end
+
+      if (request.expect_error != ERROR_ANY && core_rsp_error !== request.expect_error[0])
+        fail($sformatf("%s ID %h of line %h: core_rsp_error %b, expected %0d", opcode_name(request.opcode), request.id, line, core_rsp_error, request.expect_error));
+
+      if (request.opcode == OP_READ) begin
+        beat = request.address[5];
+        expected = request.data[beat*256 +: 256];
+        if (core_rsp_data !== expected)
+          fail($sformatf("read ID %h of line %h, first beat (beat %0d): data %h, expected %h", request.id, line, beat, core_rsp_data, expected));
+        if (core_rsp_last !== 1'b0)
+          fail($sformatf("read ID %h: core_rsp_last high on the first beat", request.id));
+        rsp_in_line = 1'b1;
+        rsp_request = request;
+      end else begin
+        if (core_rsp_data !== '0)
+          fail($sformatf("%s ID %h: completion data %h, expected zero", opcode_name(request.opcode), request.id, core_rsp_data));
+        if (core_rsp_last !== 1'b1)
+          fail($sformatf("%s ID %h: core_rsp_last low on a completion", opcode_name(request.opcode), request.id));
+        complete_request(request);
+      end
+    end else begin
+      request = rsp_request;
+      line = line_of(request.address);
+      beat = !request.address[5];
+      expected = request.data[beat*256 +: 256];
+      if (core_rsp_id !== request.id)
+        fail($sformatf("response beats not contiguous: ID %h arrived between the beats of read ID %h", core_rsp_id, request.id));
+      else if (core_rsp_data !== expected)
+        fail($sformatf("read ID %h of line %h, second beat (beat %0d): data %h, expected %h", request.id, line, beat, core_rsp_data, expected));
+      if (core_rsp_last !== 1'b1)
+        fail($sformatf("read ID %h: core_rsp_last low on the second beat", request.id));
+      if (request.expect_error != ERROR_ANY && core_rsp_error !== request.expect_error[0])
+        fail($sformatf("read ID %h: core_rsp_error %b on the second beat, expected %0d", request.id, core_rsp_error, request.expect_error));
+      rsp_in_line = 1'b0;
+      complete_request(request);
+    end
+  endfunction
+
+  function automatic void core_side_step();
+    bit first_beat_taken;
+    int owed_beats;
+
+    // Write beat rule, checked against beats owed before this edge
+    owed_beats = wd_queue.size();
+    if (core_wd_ready === 1'b1 && owed_beats == 0)
+      fail("core_wd_ready high while no accepted write is waiting for beats");
+
+    // Request transfer
+    if (core_req_valid && core_req_ready === 1'b1) begin
+      if (trace)
+        note($sformatf("core_req %s id %h address %h", opcode_name(req_current.opcode), req_current.id, req_current.address));
+      accept_request(req_current);
+      if (req_current.opcode == OP_WRITE) begin
+        wd_queue.push_back(req_current.data[255:0]);
+        wd_queue.push_back(req_current.data[511:256]);
+      end
+      req_busy = 1'b0;
+    end
+
+    // Write beat transfer
+    if (core_wd_valid && core_wd_ready === 1'b1) begin
+      void'(wd_queue.pop_front());
+      count_wd_beats++;
+      wd_busy = 1'b0;
+    end
+
+    // Response transfer and output rules
+    first_beat_taken = 1'b0;
+    if (rsp_stalled && (core_rsp_valid !== 1'b1 || {core_rsp_data, core_rsp_id, core_rsp_last, core_rsp_error} !== rsp_payload))
+      fail("core_rsp dropped or changed while stalled by core_rsp_ready");
+    if (rsp_first_prev && core_rsp_valid !== 1'b1)
+      fail($sformatf("gap between the beats of read ID %h on core_rsp", rsp_request.id));
+    if (core_rsp_valid === 1'b1 && core_rsp_ready) begin
+      if (trace)
+        note($sformatf("core_rsp id %h last %b error %b data %h", core_rsp_id, core_rsp_last, core_rsp_error, core_rsp_data));
+      first_beat_taken = !rsp_in_line;
+      count_rsp_beats++;
+      last_response_cycle = cycle;
+      check_response_beat();
+      first_beat_taken = first_beat_taken && rsp_in_line;
+    end
+    rsp_first_prev = first_beat_taken;
+    rsp_stalled = core_rsp_valid === 1'b1 && !core_rsp_ready;
+    rsp_payload = {core_rsp_data, core_rsp_id, core_rsp_last, core_rsp_error};
+
+    // Next request
+    if (!req_busy && req_queue.size() > 0) begin
+      if (req_wait < 0)
+        req_wait = req_queue[0].gap + (random_percent(req_gap_percent) ? int'(random_below(6)) + 1 : 0);
+      if (req_wait > 0)
+        req_wait--;
+      if (req_wait == 0) begin
+        req_current = req_queue.pop_front();
+        req_busy = 1'b1;
+        req_wait = -1;
+      end
+    end
+
+    // Next write beat
+    if (!wd_busy && wd_queue.size() > 0) begin
+      if (wd_wait > 0)
+        wd_wait--;
+      else begin
+        wd_busy = 1'b1;
+        wd_wait = random_percent(wd_gap_percent) ? int'(random_below(8)) + 1 : 0;
+      end
+    end
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_req_valid <= 1'b0;
+      core_wd_valid <= 1'b0;
+      req_busy = 1'b0;
+      req_wait = -1;
+      wd_busy = 1'b0;
+      rsp_in_line = 1'b0;
+      rsp_first_prev = 1'b0;
+      rsp_stalled = 1'b0;
+      core_rsp_ready <= ready_draw(rsp_stall_percent, rsp_burst);
+    end else begin
+      core_side_step();
+      core_req_valid <= req_busy;
+      core_req_data <= {req_current.opcode, req_current.line_class, req_current.id, req_current.address};
+      core_wd_valid <= wd_busy;
+      core_wd_data <= wd_busy ? wd_queue[0] : '0;
+      core_rsp_ready <= ready_draw(rsp_stall_percent, rsp_burst);
+    end
+  end
+
+  // Memory side agent
+  miss_t misses[int];
+  bit miss_line_live[line_t];
+  bit fill_busy = 1'b0;
+  bit fill_beat = 1'b0;
+  int fill_tag = 0;
+  int fill_wait = 0;
+  line_data_t fill_data = '0;
+  bit mem_req_stalled = 1'b0;
+  logic [63:0] mem_req_payload = '0;
+  int mem_req_burst = 0;
+  bit wb_beat1_due = 1'b0;
+  bit wb_first_prev = 1'b0;
+  logic [53:0] wb_first_addr;
+  logic [255:0] wb_first_data;
+  bit wb_stalled = 1'b0;
+  logic [310:0] wb_payload = '0;
+  int wb_burst = 0;
+
+  function automatic void accept_miss(logic [63:0] data);
+    miss_t miss;
+    line_t line;
+    int tag;
+    line = data[49:0];
+    tag = int'(data[59:54]);
+    count_misses++;
+    if (data[63:60] !== 4'b0)
+      fail($sformatf("mem_req_data reserved bits [63:60] are %h", data[63:60]));
+    if (data[59:57] !== line[2:0])
+      fail($sformatf("miss request for line %h carries bank %0d in its fill tag", line, data[59:57]));
+    if (misses.exists(tag))
+      fail($sformatf("fill tag %h reused while its fill is outstanding (line %h)", tag, misses[tag].line));
+    if (miss_line_live.exists(line))
+      fail($sformatf("second miss request for line %h while its first is outstanding", line));
+    if (!reads_pending.exists(line))
+      fail($sformatf("miss request for line %h, which no outstanding read accepted since the last reset asks for", line));
+    if (hit_lines.exists(line))
+      fail($sformatf("miss request for line %h, which the test reads as a hit", line));
+    if (data[53:50] !== class_of(line))
+      fail($sformatf("miss request for line %h with class %0d, expected %0d", line, data[53:50], class_of(line)));
+    miss.line = line;
+    miss.line_class = data[53:50];
+    miss.data = memory_data(line);
+    miss.due_cycle = cycle + round_trip_min + random_below(round_trip_max - round_trip_min + 1);
+    miss.sending = 1'b0;
+    misses[tag] = miss;
+    miss_line_live[line] = 1'b1;
+  endfunction
+
+  line_t wb_expect_lines[$];
+  logic [3:0] wb_expect_classes[$];
+
+  function automatic void accept_writeback(logic [53:0] address, line_data_t data);
+    line_t line;
+    int found;
+    line = address[49:0];
+    if (address[53:50] !== class_of(line))
+      fail($sformatf("writeback of line %h with class %0d, expected %0d", line, address[53:50], class_of(line)));
+    if (!versions.exists(line)) begin
+      fail($sformatf("writeback of line %h, which no write since the last reset made dirty (data %h)", line, data));
+    end else begin
+      found = -1;
+      for (int i = version_floor[line]; i < versions[line].size(); i++)
+        if (found < 0 && versions[line][i] == data)
+          found = i;
+      if (found < 0)
+        fail($sformatf("writeback of line %h: data %h matches no write accepted after its last writeback", line, data));
+      else
+        version_floor[line] = found + 1;
+    end
+    if (wb_expect_lines.size() > 0) begin
+      if (line !== wb_expect_lines[0] || address[53:50] !== wb_expect_classes[0])
+        fail($sformatf("writeback of line %h class %0d, expected the victim line %h class %0d", line, address[53:50], wb_expect_lines[0], wb_expect_classes[0]));
+      void'(wb_expect_lines.pop_front());
+      void'(wb_expect_classes.pop_front());
+    end
+    mem_image[line] = data;
+    count_writebacks++;
+    writebacks_of[line] = writebacks_of.exists(line) ? writebacks_of[line] + 1 : 1;
+  endfunction
+
+  function automatic void memory_side_step();
+    int due[$];
+    bit wb_first_taken;
+
+    // Writebacks, taken before miss requests of the same edge
+    wb_first_taken = 1'b0;
+    if (wb_stalled && (mem_wb_valid !== 1'b1 || {mem_wb_data, mem_wb_addr, mem_wb_last} !== wb_payload))
+      fail("mem_wb dropped or changed while stalled by mem_wb_ready");
+    if (wb_first_prev && mem_wb_valid !== 1'b1)
+      fail($sformatf("gap between the beats of the writeback of line %h", wb_first_addr[49:0]));
+    if (mem_wb_valid === 1'b1 && mem_wb_ready) begin
+      if (trace)
+        note($sformatf("mem_wb address %h last %b data %h", mem_wb_addr, mem_wb_last, mem_wb_data));
+      count_wb_beats++;
+      if (!wb_beat1_due) begin
+        if (mem_wb_last !== 1'b0)
+          fail($sformatf("writeback of line %h starts with mem_wb_last high", mem_wb_addr[49:0]));
+        wb_first_addr = mem_wb_addr;
+        wb_first_data = mem_wb_data;
+        wb_beat1_due = 1'b1;
+        wb_first_taken = 1'b1;
+      end else begin
+        if (mem_wb_last !== 1'b1)
+          fail($sformatf("second beat of the writeback of line %h has mem_wb_last low", wb_first_addr[49:0]));
+        if (mem_wb_addr !== wb_first_addr)
+          fail($sformatf("writeback beats not contiguous: line %h after beat 0 of line %h", mem_wb_addr[49:0], wb_first_addr[49:0]));
+        else
+          accept_writeback(mem_wb_addr, {mem_wb_data, wb_first_data});
+        wb_beat1_due = 1'b0;
+      end
+    end
+    wb_first_prev = wb_first_taken;
+    wb_stalled = mem_wb_valid === 1'b1 && !mem_wb_ready;
+    wb_payload = {mem_wb_data, mem_wb_addr, mem_wb_last};
+
+    // Miss requests
+    if (mem_req_stalled && (mem_req_valid !== 1'b1 || mem_req_data !== mem_req_payload))
+      fail("mem_req dropped or changed while stalled by mem_req_ready");
+    if (mem_req_valid === 1'b1 && mem_req_ready) begin
+      if (trace)
+        note($sformatf("mem_req %h", mem_req_data));
+      accept_miss(mem_req_data);
+    end
+    mem_req_stalled = mem_req_valid === 1'b1 && !mem_req_ready;
+    mem_req_payload = mem_req_data;
+
+    // Fill beats, the two of a fill back to back
+    if (mem_fill_valid && mem_fill_ready === 1'b1) begin
+      if (trace)
+        note($sformatf("mem_fill tag %h beat %0d data %h", mem_fill_tag, fill_beat, mem_fill_data));
+      count_fill_beats++;
+      if (!fill_beat)
+        fill_beat = 1'b1;
+      else begin
+        fill_done_cycle[misses[fill_tag].line] = cycle;
+        miss_line_live.delete(misses[fill_tag].line);
+        misses.delete(fill_tag);
+        fill_busy = 1'b0;
+        fill_beat = 1'b0;
+        fill_wait = random_percent(fill_gap_percent) ? int'(random_below(10)) + 1 : 0;
+      end
+    end
+
+    // Next fill, in any order among those due
+    if (!fill_busy) begin
+      if (fill_wait > 0)
+        fill_wait--;
+      else begin
+        foreach (misses[tag])
+          if (misses[tag].due_cycle <= cycle)
+            due.push_back(tag);
+        if (due.size() > 0) begin
+          fill_tag = due[random_below(due.size())];
+          misses[fill_tag].sending = 1'b1;
+          fill_data = misses[fill_tag].data;
+          fill_busy = 1'b1;
+          fill_beat = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mem_fill_valid <= 1'b0;
+      fill_busy = 1'b0;
+      fill_beat = 1'b0;
+      wb_beat1_due = 1'b0;
+      wb_first_prev = 1'b0;
+      wb_stalled = 1'b0;
+      mem_req_stalled = 1'b0;
+    end else begin
+      memory_side_step();
+      mem_fill_valid <= fill_busy;
+      mem_fill_tag <= 6'(fill_tag);
+      mem_fill_data <= !fill_busy ? '0 : fill_beat ? fill_data[511:256] : fill_data[255:0];
+    end
+    mem_req_ready <= !mem_req_hold && ready_draw(mem_req_stall_percent, mem_req_burst);
+    mem_wb_ready <= ready_draw(wb_stall_percent, wb_burst);
+  end
+
+  // Drop everything in flight when rst_n falls
+  always @(negedge rst_n) begin
+    if (checks_on) begin
+      if (pending.size() > 0 || misses.size() > 0)
+        note($sformatf("rst_n asserted: dropping %0d outstanding requests and %0d outstanding misses", pending.size(), misses.size()));
+      generation++;
+    end
+    req_queue.delete();
+    wd_queue.delete();
+    pending.delete();
+    line_order.delete();
+    reads_pending.delete();
+    hit_lines.delete();
+    shadow.delete();
+    versions.delete();
+    version_floor.delete();
+    misses.delete();
+    miss_line_live.delete();
+  end
+
+  // Port rules in reset and unknown values
+  always @(posedge clk) begin
+    if (checks_on) begin
+      if ($isunknown({core_req_ready, core_wd_ready, core_rsp_valid, mem_req_valid, mem_wb_valid, mem_fill_ready}))
+        fail("unknown value on a handshake output of the slice");
+      if (core_rsp_valid === 1'b1 && $isunknown({core_rsp_id, core_rsp_last, core_rsp_error}))
+        fail("unknown value on core_rsp_id, core_rsp_last or core_rsp_error");
+      if (!rst_n) begin
+        if (core_req_ready !== 1'b0 || core_wd_ready !== 1'b0 || mem_fill_ready !== 1'b0)
+          fail($sformatf("a ready is high while rst_n is low (core_req %b, core_wd %b, mem_fill %b)", core_req_ready, core_wd_ready, mem_fill_ready));
+        if (core_rsp_valid !== 1'b0 || mem_req_valid !== 1'b0 || mem_wb_valid !== 1'b0)
+          fail($sformatf("a valid is high while rst_n is low (core_rsp %b, mem_req %b, mem_wb %b)", core_rsp_valid, mem_req_valid, mem_wb_valid));
+      end
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: the test ran past %0d cycles", cycle_limit));
+    if (pending.size() > 0 && cycle - last_response_cycle > 20000)
+      fail($sformatf("watchdog: %0d requests outstanding and no response for 20000 cycles", pending.size()));
+  end
+
+  // Register host
+  typedef enum {REG_IDLE, REG_SETUP, REG_WAIT_ACK, REG_WAIT_RELEASE} reg_state_t;
+  reg_state_t reg_state = REG_IDLE;
+  bit reg_command = 1'b0;
+  bit reg_command_write;
+  logic [15:0] reg_command_address;
+  logic [31:0] reg_command_wdata;
+  bit reg_done = 1'b0;
+  bit reg_aborted = 1'b0;
+  logic [31:0] reg_result;
+  int reg_timer = 0;
+  int reg_cycles = 0;
+  bit reg_ack_low_seen = 1'b0;
+  bit reg_checks_on = 1'b0;
+
+  always @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_req <= 1'b0;
+      if (reg_state != REG_IDLE) begin
+        reg_aborted = 1'b1;
+        reg_done = 1'b1;
+      end
+      reg_state = REG_IDLE;
+      reg_ack_low_seen = 1'b0;
+      reg_timer = 0;
+    end else begin
+      case (reg_state)
+        REG_IDLE: begin
+          if (reg_ack === 1'b0) begin
+            reg_ack_low_seen = 1'b1;
+            reg_timer = 0;
+          end else if (reg_ack_low_seen && reg_checks_on) begin
+            fail("reg_ack rose with no register access in progress");
+          end else begin
+            reg_timer++;
+            if (reg_timer > 50 && reg_checks_on)
+              fail("reg_ack stays high with reg_req low");
+          end
+          if (reg_command && reg_ack_low_seen) begin
+            reg_write <= reg_command_write;
+            reg_addr <= reg_command_address;
+            reg_wdata <= reg_command_wdata;
+            reg_command = 1'b0;
+            reg_state = REG_SETUP;
+          end
+        end
+        REG_SETUP: begin
+          reg_req <= 1'b1;
+          reg_timer = 0;
+          reg_state = REG_WAIT_ACK;
+        end
+        REG_WAIT_ACK: begin
+          reg_timer++;
+          if (reg_ack === 1'b1) begin
+            reg_result = reg_rdata;
+            reg_cycles = reg_timer;
+            reg_req <= 1'b0;
+            reg_state = REG_WAIT_RELEASE;
+            if (!reg_command_write && $isunknown(reg_rdata))
+              fail($sformatf("unknown reg_rdata %h from address %h", reg_rdata, reg_command_address));
+          end else if (reg_timer > 500) begin
+            fail($sformatf("no reg_ack for the access to address %h after 500 reg_clk cycles", reg_command_address));
+          end
+        end
+        REG_WAIT_RELEASE: begin
+          reg_timer++;
+          if (reg_ack === 1'b1) begin
+            if (!reg_command_write && reg_rdata !== reg_result)
+              fail($sformatf("reg_rdata changed from %h to %h while reg_ack was high", reg_result, reg_rdata));
+            if (reg_timer > 500)
+              fail("reg_ack stays high after reg_req fell");
+          end else begin
+            reg_ack_low_seen = 1'b1;
+            reg_timer = 0;
+            reg_done = 1'b1;
+            reg_state = REG_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  task automatic reg_start(bit write, logic [15:0] address, logic [31:0] wdata);
+    reg_done = 1'b0;
+    reg_aborted = 1'b0;
+    reg_command_write = write;
+    reg_command_address = address;
+    reg_command_wdata = wdata;
+    reg_command = 1'b1;
+  endtask
+
+  task automatic reg_finish(output logic [31:0] rdata, output bit aborted);
+    while (!reg_done)
+      @(posedge reg_clk);
+    rdata = reg_result;
+    aborted = reg_aborted;
+  endtask
+
+  task automatic reg_write32(logic [15:0] address, logic [31:0] wdata);
+    logic [31:0] unused;
+    bit aborted;
+    reg_start(1'b1, address, wdata);
+    reg_finish(unused, aborted);
+    if (aborted)
+      fail($sformatf("register write to %h abandoned", address));
+  endtask
+
+  task automatic reg_read32(logic [15:0] address, output logic [31:0] rdata);
+    bit aborted;
+    reg_start(1'b0, address, '0);
+    reg_finish(rdata, aborted);
+    if (aborted)
+      fail($sformatf("register read of %h abandoned", address));
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read32(address, value);
+    if (value !== expected)
+      fail($sformatf("register %s (address %h) reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // Common sequences
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit core_idle();
+    return req_queue.size() == 0 && !req_busy && wd_queue.size() == 0 && pending.size() == 0 && misses.size() == 0 && !wb_beat1_due;
+  endfunction
+
+  task automatic drain(string what, int limit = 30000);
+    int waited;
+    waited = 0;
+    while (!core_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        foreach (pending[id])
+          note($sformatf("outstanding: %s ID %h line %h accepted at cycle %0d", opcode_name(pending[id].opcode), id, line_of(pending[id].address), pending[id].accept_cycle));
+        foreach (misses[tag])
+          note($sformatf("outstanding miss: tag %h line %h, fill sending %b", tag, misses[tag].line, misses[tag].sending));
+        fail($sformatf("%s did not drain in %0d cycles (%0d queued, %0d outstanding, %0d write beats owed)", what, limit, req_queue.size(), pending.size(), wd_queue.size()));
+      end
+    end
+
+    // Let trailing writebacks out
+    wait_cycles(60);
+    while (wb_beat1_due)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_request(logic [31:0] id, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!completed.exists(id)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("request ID %h got no response in %0d cycles", id, limit));
+    end
+  endtask
+
+  task automatic wait_ports_open(string what, int limit = 300);
+    int waited;
+    waited = 0;
+    while (core_req_ready !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        fail($sformatf("core_req_ready still low %0d cycles after %s", limit, what));
+    end
+  endtask
+
+  // Flush every line written since the last reset and compare the memory
+  task automatic flush_and_check(int expect_error = ERROR_NO);
+    line_t lines[$];
+    request_t request;
+    int mismatches;
+    foreach (shadow[line])
+      lines.push_back(line);
+    note($sformatf("flushing %0d written lines", lines.size()));
+    foreach (lines[i]) begin
+      request = make_request(OP_FLUSH, lines[i], 1'b0, 0);
+      request.expect_error = expect_error;
+      send_request(request);
+    end
+    drain("final flush");
+    mismatches = 0;
+    foreach (lines[i])
+      if (memory_data(lines[i]) !== shadow[lines[i]]) begin
+        mismatches++;
+        fail($sformatf("after the final flush the memory holds %h for line %h, expected %h", memory_data(lines[i]), lines[i], shadow[lines[i]]));
+      end
+  endtask
+
+  task automatic core_reset(int cycles, bit report = 1'b1);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    if (report)
+      note($sformatf("rst_n asserted for %0d cycles", cycles));
+    repeat (cycles) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic register_reset(int cycles, bit report = 1'b1);
+    @(posedge reg_clk);
+    #3.0;
+    reg_rst_n = 1'b0;
+    if (report)
+      note($sformatf("reg_rst_n asserted for %0d reg_clk cycles", cycles));
+    repeat (cycles) @(posedge reg_clk);
+    #3.0;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Random traffic
+  bit traffic_on = 1'b0;
+  int traffic_read_percent = 45;
+  int traffic_write_percent = 40;
+  int traffic_flush_percent = 12;
+  int traffic_banks = 8;
+  int traffic_sets = 4;
+  int traffic_tags = 20;
+  int traffic_set_base = 0;
+  int traffic_tag_base = 7;
+  int traffic_queue_depth = 3;
+  int traffic_gap_max = 2;
+
+  function automatic line_t traffic_line();
+    int bank;
+    int set_index;
+    int tag;
+    bank = random_below(traffic_banks);
+    set_index = (traffic_set_base + random_below(traffic_sets)) % SETS;
+    tag = traffic_tag_base + random_below(traffic_tags);
+    return make_line(41'(tag) << 20 | 41'(tag), 6'(set_index), 3'(bank));
+  endfunction
+
+  function automatic void traffic_one();
+    int draw;
+    logic [3:0] opcode;
+    line_t line;
+    draw = random_below(100);
+    line = traffic_line();
+    if (draw < traffic_read_percent)
+      opcode = OP_READ;
+    else if (draw < traffic_read_percent + traffic_write_percent)
+      opcode = OP_WRITE;
+    else if (draw < traffic_read_percent + traffic_write_percent + traffic_flush_percent)
+      opcode = OP_FLUSH;
+    else
+      opcode = 4'(3 + random_below(13));
+    void'(send(opcode, line, 1'(random32()), int'(random_below(traffic_gap_max + 1))));
+  endfunction
+
+  task automatic traffic_count(int count);
+    for (int i = 0; i < count; i++) begin
+      while (req_queue.size() >= traffic_queue_depth)
+        @(posedge clk);
+      traffic_one();
+    end
+  endtask
+
+  // Keep traffic going in the background until traffic_on falls
+  always @(posedge clk) begin
+    if (traffic_on && rst_n && req_queue.size() < traffic_queue_depth)
+      traffic_one();
+  end
+
+  // Interface, Requests and Responses: every opcode on a hit and on a miss, beat order,
+  // completions, reserved opcodes and dirty victims
+  task automatic test_basic();
+    line_t flushed[$];
+    line_t written[$];
+    line_t newer[$];
+    int used_set[BANKS];
+    int victim_set;
+    int count;
+
+    round_trip_min = 10;
+    round_trip_max = 60;
+    req_gap_percent = 20;
+
+    // Run each opcode on a miss and on a hit in every bank
+    note("opcodes on hits and misses in every bank");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      line_t a;
+      line_t b;
+      line_t c;
+      used_set[bank] = random_below(SETS);
+      a = fresh_line(bank, used_set[bank]);
+      b = fresh_line(bank, used_set[bank]);
+      c = fresh_line(bank, used_set[bank]);
+      flushed.push_back(a);
+      void'(send(OP_READ, a, 1'b0, 2));
+      void'(send(OP_READ, a, 1'b1, 2));
+      void'(send(OP_WRITE, a, 1'b0, 2));
+      void'(send(OP_READ, a, 1'b1, 2));
+      void'(send(OP_FLUSH, a, 1'b0, 2));
+      void'(send(OP_FLUSH, a, 1'b0, 2));
+      void'(send(OP_READ, a, 1'b0, 2));
+      void'(send(OP_FLUSH, a, 1'b1, 2));
+      void'(send(OP_WRITE, b, 1'b0, 2));
+      void'(send(OP_READ, b, 1'b1, 2));
+      void'(send(4'(3 + bank), b, 1'b0, 2));
+      void'(send(OP_READ, b, 1'b0, 2));
+      void'(send(4'(15 - bank), c, 1'b0, 2));
+      void'(send(OP_FLUSH, c, 1'b0, 2));
+      void'(send(OP_READ, c, 1'b1, 2));
+    end
+    drain("opcodes");
+
+    // Expect exactly one writeback, from the flush of the Modified copy
+    foreach (flushed[i])
+      if (!writebacks_of.exists(flushed[i]) || writebacks_of[flushed[i]] != 1)
+        fail($sformatf("line %h was flushed once while Modified, and written back %0d times", flushed[i], writebacks_of.exists(flushed[i]) ? writebacks_of[flushed[i]] : 0));
+
+    // Send every reserved opcode
+    note("every reserved opcode");
+    for (int code = 3; code < 16; code++)
+      void'(send(4'(code), fresh_line(random_below(BANKS), random_below(SETS)), 1'(code), 1));
+    drain("reserved opcodes");
+
+    // Fill one set with Modified lines, so that every later install evicts a dirty line
+    victim_set = (used_set[3] + 1) % SETS;
+    note($sformatf("dirty victims in bank 3, set %0d", victim_set));
+    for (int way = 0; way < WAYS; way++) begin
+      written.push_back(fresh_line(3, victim_set));
+      void'(send(OP_WRITE, written[way], 1'b0, 1));
+    end
+    drain("set fill");
+    for (int i = 0; i < 6; i++) begin
+      newer.push_back(fresh_line(3, victim_set));
+      void'(send(i < 4 ? OP_READ : OP_WRITE, newer[i], 1'(i), 3));
+    end
+    drain("dirty victims");
+    count = 0;
+    foreach (written[i])
+      if (writebacks_of.exists(written[i]))
+        count += writebacks_of[written[i]];
+    if (count != 6)
+      fail($sformatf("six installs into a set of 16 Modified lines gave %0d writebacks", count));
+
+    // Read every line back, from the cache or from the memory
+    foreach (written[i])
+      void'(send(OP_READ, written[i], 1'(i), 1));
+    foreach (newer[i])
+      void'(send(OP_READ, newer[i], 1'(i + 1), 1));
+    drain("read back");
+    flush_and_check();
+  endtask
+
+  // Interface, Ordering and collisions: requests to one line and to one set at spacings 1 to 5,
+  // a read miss followed by writes of its line, and two misses of one line
+  task automatic test_collide();
+    logic [3:0] ops[3];
+    logic [3:0] patterns[6][3];
+    line_t lines[$];
+
+    ops[0] = OP_READ;
+    ops[1] = OP_WRITE;
+    ops[2] = OP_FLUSH;
+    patterns = '{'{OP_READ, OP_WRITE, OP_READ}, '{OP_WRITE, OP_READ, OP_WRITE}, '{OP_WRITE, OP_WRITE, OP_READ},
+                 '{OP_FLUSH, OP_WRITE, OP_READ}, '{OP_WRITE, OP_FLUSH, OP_READ}, '{OP_READ, OP_FLUSH, OP_READ}};
+    round_trip_min = 15;
+    round_trip_max = 50;
+
+    // Pairs on one line, absent and present
+    for (int present = 0; present < 2; present++) begin
+      for (int spacing = 1; spacing <= 5; spacing++) begin
+        lines.delete();
+        for (int pair = 0; pair < 9; pair++)
+          lines.push_back(fresh_line(random_below(BANKS), random_below(SETS)));
+        if (present) begin
+          foreach (lines[i])
+            void'(send(i % 2 ? OP_WRITE : OP_READ, lines[i], 1'b0, 0));
+          drain("warm lines");
+        end
+        note($sformatf("pairs on one %s line at spacing %0d", pick(present != 0, "present", "absent"), spacing));
+        foreach (lines[i]) begin
+          void'(send(ops[i / 3], lines[i], 1'(random32()), 6));
+          void'(send(ops[i % 3], lines[i], 1'(random32()), spacing - 1));
+        end
+        drain("pairs");
+      end
+    end
+
+    // Three requests on one line
+    for (int spacing = 1; spacing <= 5; spacing++) begin
+      note($sformatf("three requests on one line at spacing %0d", spacing));
+      for (int pattern = 0; pattern < 6; pattern++) begin
+        line_t line;
+        line = fresh_line(random_below(BANKS), random_below(SETS));
+        for (int i = 0; i < 3; i++)
+          void'(send(patterns[pattern][i], line, 1'(random32()), i == 0 ? 6 : spacing - 1));
+      end
+      drain("triples");
+    end
+
+    // Different lines of one set, three present and three absent
+    for (int spacing = 1; spacing <= 5; spacing++) begin
+      int bank;
+      int set_index;
+      bank = random_below(BANKS);
+      set_index = random_below(SETS);
+      lines.delete();
+      for (int i = 0; i < 6; i++)
+        lines.push_back(fresh_line(bank, set_index));
+      void'(send(OP_WRITE, lines[0], 1'b0, 0));
+      void'(send(OP_READ, lines[1], 1'b0, 0));
+      void'(send(OP_WRITE, lines[2], 1'b0, 0));
+      drain("warm set");
+      note($sformatf("one set of bank %0d at spacing %0d", bank, spacing));
+      void'(send(OP_READ, lines[0], 1'b1, spacing - 1));
+      void'(send(OP_WRITE, lines[3], 1'b0, spacing - 1));
+      void'(send(OP_READ, lines[1], 1'b0, spacing - 1));
+      void'(send(OP_READ, lines[4], 1'b1, spacing - 1));
+      void'(send(OP_WRITE, lines[0], 1'b0, spacing - 1));
+      void'(send(OP_FLUSH, lines[1], 1'b0, spacing - 1));
+      void'(send(OP_READ, lines[5], 1'b0, spacing - 1));
+      void'(send(OP_WRITE, lines[2], 1'b0, spacing - 1));
+      void'(send(OP_READ, lines[3], 1'b1, spacing - 1));
+      void'(send(OP_FLUSH, lines[2], 1'b0, spacing - 1));
+      void'(send(OP_READ, lines[0], 1'b0, spacing - 1));
+      void'(send(OP_WRITE, lines[4], 1'b1, spacing - 1));
+      void'(send(OP_READ, lines[2], 1'b1, spacing - 1));
+      drain("one set");
+    end
+
+    // Read miss R1, write W2, the fill, then W3 and R4: R4 must see W3
+    round_trip_min = 40;
+    round_trip_max = 40;
+    for (int offset = 0; offset < 10; offset++) begin
+      line_t line;
+      int waited;
+      line = fresh_line(offset % BANKS, random_below(SETS));
+      note($sformatf("R1 W2, fill, W3 R4 on line %h with W3 %0d cycles after the fill", line, offset));
+      void'(send(OP_READ, line, 1'b0, 0));
+      void'(send(OP_WRITE, line, 1'b0, offset % 3));
+      waited = 0;
+      while (!fill_done_cycle.exists(line)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2000)
+          fail($sformatf("no fill for line %h", line));
+      end
+      wait_cycles(offset);
+      void'(send(OP_WRITE, line, 1'b0, 0));
+      void'(send(OP_READ, line, 1'b1, 0));
+      drain("R1 W2 W3 R4");
+      void'(send(OP_FLUSH, line, 1'b0, 0));
+      drain("flush after R4");
+      if (memory_data(line) !== shadow[line])
+        fail($sformatf("memory holds %h for line %h after the flush, expected W3's data %h", memory_data(line), line, shadow[line]));
+    end
+
+    // Two misses of one line within four cycles must install it once
+    round_trip_min = 15;
+    round_trip_max = 50;
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      line_t line;
+      line = fresh_line(random_below(BANKS), random_below(SETS));
+      note($sformatf("two read misses of line %h at spacing %0d", line, spacing));
+      void'(send(OP_READ, line, 1'b0, 0));
+      void'(send(OP_READ, line, 1'b1, spacing - 1));
+      drain("two misses");
+      void'(send(OP_WRITE, line, 1'b0, 0));
+      drain("write after two misses");
+      void'(send(OP_FLUSH, line, 1'b0, 0));
+      drain("flush after two misses");
+      if (!writebacks_of.exists(line) || writebacks_of[line] != 1)
+        fail($sformatf("line %h: %0d writebacks after one write and a flush", line, writebacks_of.exists(line) ? writebacks_of[line] : 0));
+      void'(send(OP_READ, line, 1'b0, 0));
+      void'(send(OP_FLUSH, line, 1'b0, 0));
+      void'(send(OP_READ, line, 1'b1, 2));
+      drain("read after two misses");
+    end
+    flush_and_check();
+  endtask
+
+  // Design review R5 and Specification, Rank bypass: the victims that same-set hits at
+  // spacings 1 to 4 leave, seen through the writeback address of each eviction
+  localparam int VICTIM_STEPS = 1024;
+  logic [79:0] victim_steps[VICTIM_STEPS];
+
+  task automatic test_victims();
+    int file;
+    int cases;
+    bit ended;
+    request_t request;
+    line_t line;
+    logic [79:0] item;
+
+    file = $fopen("tests/cases/victim_cases.hex", "r");
+    if (file == 0) begin
+      fail("cannot open tests/cases/victim_cases.hex");
+      return;
+    end
+    $fclose(file);
+    for (int i = 0; i < VICTIM_STEPS; i++)
+      victim_steps[i] = {4'hF, 76'h0};
+    $readmemh("tests/cases/victim_cases.hex", victim_steps);
+
+    round_trip_min = 20;
+    round_trip_max = 30;
+    cases = 0;
+    ended = 1'b0;
+    for (int i = 0; i < VICTIM_STEPS && !ended; i++) begin
+      item = victim_steps[i];
+      if ($isunknown(item)) begin
+        fail($sformatf("victim case step %0d could not be read", i));
+        return;
+      end
+      case (item[79:76])
+        4'd0, 4'd1, 4'd2: begin
+          line = line_of(item[55:0]);
+          class_choice[line] = item[75:72];
+          request = make_request(item[79:76], line, item[5], int'(item[71:64]));
+          request.address = item[55:0];
+          request.must_hit = item[79:76] == 4'd0;
+          send_request(request);
+        end
+        4'd4: begin
+          wb_expect_lines.push_back(item[55:6]);
+          wb_expect_classes.push_back(item[75:72]);
+          cases++;
+          note($sformatf("case %0d expects the eviction of line %h", cases, item[55:6]));
+        end
+        4'd5: drain("victim case");
+        4'd15: ended = 1'b1;
+        default: fail($sformatf("victim case step %0d has unknown kind %0d", i, item[79:76]));
+      endcase
+    end
+    drain("victim cases");
+    if (!ended)
+      fail("the victim cases have no end step");
+    if (cases == 0)
+      fail("the victim case file holds no case");
+    if (wb_expect_lines.size() > 0)
+      fail($sformatf("%0d expected evictions never showed on mem_wb", wb_expect_lines.size()));
+    note($sformatf("%0d victim cases checked", cases));
+    flush_and_check();
+  endtask
+
+  // Interface, Memory side and Write data: random traffic with stalls on every channel,
+  // more misses than one bank has entries, and writebacks while mem_req is held
+  task automatic test_stress();
+    line_t dirty[$];
+    line_t reads[$];
+    logic [31:0] ids[$];
+    longint writebacks_before;
+    longint hold_start;
+
+    round_trip_min = 5 + random_below(40);
+    round_trip_max = round_trip_min + random_below(101 - round_trip_min);
+    req_gap_percent = 25;
+    wd_gap_percent = 35;
+    rsp_stall_percent = 30;
+    mem_req_stall_percent = 30;
+    wb_stall_percent = 30;
+    fill_gap_percent = 30;
+    note($sformatf("memory round trip %0d to %0d cycles", round_trip_min, round_trip_max));
+
+    // Random traffic over a few hot sets per bank
+    traffic_sets = 3;
+    traffic_tags = 20;
+    traffic_set_base = random_below(SETS);
+    traffic_queue_depth = 4;
+    note("random traffic, 1500 requests");
+    traffic_count(1500);
+    drain("random traffic");
+
+    // More read misses to one bank than it has miss entries
+    round_trip_min = 90;
+    round_trip_max = 100;
+    begin
+      int bank;
+      bank = random_below(BANKS);
+      note($sformatf("16 read misses to bank %0d and traffic to the others", bank));
+      for (int i = 0; i < 16; i++) begin
+        void'(send(OP_READ, fresh_line(bank, random_below(SETS)), 1'(i), 0));
+        if (i % 4 == 3)
+          void'(send(OP_WRITE, fresh_line((bank + 1 + i) % BANKS, random_below(SETS)), 1'b0, 0));
+      end
+      drain("miss entries");
+    end
+
+    // Fill two sets of bank 5 with Modified lines
+    round_trip_min = 20;
+    round_trip_max = 60;
+    for (int i = 0; i < 2 * WAYS; i++) begin
+      dirty.push_back(fresh_line(5, i < WAYS ? 9 : 10));
+      void'(send(OP_WRITE, dirty[i], 1'b0, 0));
+    end
+    drain("dirty sets");
+
+    // Hold mem_req_ready low with misses waiting, and write over the dirty sets
+    note("mem_req_ready held low for 500 cycles while write misses evict dirty lines");
+    mem_req_hold = 1'b1;
+    hold_start = cycle;
+    for (int i = 0; i < 4; i++) begin
+      reads.push_back(fresh_line(i, 30 + i));
+      void'(send(OP_READ, reads[i], 1'b0, 0));
+    end
+    writebacks_before = count_writebacks;
+    for (int i = 0; i < 24; i++)
+      ids.push_back(send(OP_WRITE, fresh_line(5, i % 2 ? 9 : 10), 1'b0, 1));
+    foreach (ids[i])
+      wait_request(ids[i], 450);
+    if (count_writebacks - writebacks_before < 24)
+      fail($sformatf("only %0d writebacks while mem_req_ready was low, expected 24", count_writebacks - writebacks_before));
+    while (cycle - hold_start < 500)
+      @(posedge clk);
+    if (mem_req_valid !== 1'b1)
+      fail("no miss request waits on mem_req after 500 cycles of mem_req_ready low");
+    foreach (reads[i])
+      if (!reads_pending.exists(reads[i]))
+        fail($sformatf("read of line %h finished while mem_req_ready was low", reads[i]));
+    note($sformatf("%0d writebacks drained while mem_req_ready was low", count_writebacks - writebacks_before));
+    mem_req_hold = 1'b0;
+    drain("after the hold");
+    flush_and_check();
+  endtask
+
+  // Expected feedback state
+  int model_occupancy[CLASSES];
+  int model_factor[CLASSES];
+  int model_target[CLASSES];
+  int model_epoch_count;
+  int model_epoch_length;
+  int install_slot = 0;
+
+  function automatic void model_feedback_reset();
+    for (int c = 0; c < CLASSES; c++) begin
+      model_occupancy[c] = 0;
+      model_factor[c] = FACTOR_RESET;
+      model_target[c] = TARGET_RESET;
+    end
+    model_epoch_count = 0;
+    model_epoch_length = EPOCH_LENGTH_RESET;
+  endfunction
+
+  function automatic void model_evict(int line_class);
+    if (model_occupancy[line_class] > 0)
+      model_occupancy[line_class]--;
+  endfunction
+
+  // Specification, Feedback: step each factor by 8 toward its target, within 1 to 255
+  function automatic void model_install(int line_class, int evicted_class = -1);
+    int length;
+    if (evicted_class >= 0)
+      model_evict(evicted_class);
+    if (model_occupancy[line_class] < OCCUPANCY_MAX)
+      model_occupancy[line_class]++;
+    model_epoch_count++;
+    length = model_epoch_length == 0 ? 65536 : model_epoch_length;
+    if (model_epoch_count < length)
+      return;
+
+    // The install that ends an epoch may or may not be counted in its class by then
+    if (model_target[line_class] == model_occupancy[line_class] || model_target[line_class] == model_occupancy[line_class] - 1)
+      fail($sformatf("bench sequence error: the epoch ends on class %0d at its target", line_class));
+    model_epoch_count = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      if (model_occupancy[c] > model_target[c])
+        model_factor[c] = model_factor[c] + FACTOR_STEP > FACTOR_MAX ? FACTOR_MAX : model_factor[c] + FACTOR_STEP;
+      else if (model_occupancy[c] < model_target[c])
+        model_factor[c] = model_factor[c] - FACTOR_STEP < FACTOR_MIN ? FACTOR_MIN : model_factor[c] - FACTOR_STEP;
+    end
+  endfunction
+
+  // Install one line in a set of its own, waiting for its response
+  task automatic install_line(logic [3:0] opcode, int line_class, output line_t line);
+    logic [31:0] id;
+    line = fresh_line(install_slot % BANKS, (install_slot / BANKS) % SETS);
+    install_slot++;
+    class_choice[line] = 4'(line_class);
+    id = send(opcode, line, 1'b0, 0);
+    wait_request(id);
+    model_install(line_class);
+  endtask
+
+  task automatic check_feedback(string when);
+    wait_cycles(40);
+    note($sformatf("checking OCCUPANCY and FACTOR %s", when));
+    for (int c = 0; c < CLASSES; c++) begin
+      reg_expect(REG_OCCUPANCY + 16'(4 * c), 32'(model_occupancy[c]), $sformatf("OCCUPANCY[%0d] %s", c, when));
+      reg_expect(REG_FACTOR + 16'(4 * c), 32'(model_factor[c]), $sformatf("FACTOR[%0d] %s", c, when));
+    end
+  endtask
+
+  task automatic write_target(int line_class, logic [31:0] value);
+    reg_write32(REG_TARGET + 16'(4 * line_class), value);
+    model_target[line_class] = value[13:0];
+  endtask
+
+  task automatic write_epoch_length(logic [31:0] value);
+    reg_write32(REG_EPOCH_LENGTH, value);
+    model_epoch_length = value[15:0];
+  endtask
+
+  // Specification, Feedback and Interface, Registers: occupancy counters, epochs, the factor
+  // step and its bounds, and the register file after rst_n
+  task automatic test_feedback();
+    line_t line;
+    line_t class3_lines[$];
+    line_t full_set[$];
+
+    round_trip_min = 10;
+    round_trip_max = 30;
+    model_feedback_reset();
+
+    // Targets around the classes under test
+    write_epoch_length(8);
+    write_target(1, 0);
+    write_target(2, 1000);
+    write_target(3, 5);
+    write_target(4, 32'hFFFF_FFFF);
+    for (int c = 0; c < CLASSES; c++)
+      reg_expect(REG_TARGET + 16'(4 * c), 32'(model_target[c]), $sformatf("TARGET[%0d]", c));
+
+    // First epoch: class 3 lands on its target, class 1 above, the rest below
+    for (int i = 0; i < 5; i++) begin
+      install_line(i % 2 ? OP_READ : OP_WRITE, 3, line);
+      class3_lines.push_back(line);
+    end
+    for (int i = 0; i < 3; i++)
+      install_line(i == 1 ? OP_READ : OP_WRITE, 1, line);
+    check_feedback("after the first epoch");
+
+    // Run factors into both bounds
+    write_epoch_length(4);
+    for (int i = 0; i < 100; i++) begin
+      install_line(i % 5 == 4 ? OP_READ : OP_WRITE, i % 2 ? 2 : 1, line);
+      if (i == 15)
+        check_feedback("after five epochs");
+    end
+    check_feedback("after 30 epochs");
+
+    // Fill one set with class 5, so that the seventeenth install evicts a class 5 line
+    for (int i = 0; i < WAYS + 1; i++) begin
+      logic [31:0] id;
+      full_set.push_back(fresh_line(2, 60));
+      class_choice[full_set[i]] = 4'd5;
+      id = send(OP_WRITE, full_set[i], 1'b0, 0);
+      wait_request(id);
+      model_install(5, i == WAYS ? 5 : -1);
+    end
+
+    // A flush takes class 3 below its target, and class 2 gets a target of 0
+    begin
+      logic [31:0] id;
+      id = send(OP_FLUSH, class3_lines[0], 1'b0, 0);
+      wait_request(id);
+      model_evict(3);
+    end
+    write_target(2, 0);
+
+    // Shorten the epoch while it runs: it ends at the next install
+    write_epoch_length(16);
+    while (model_epoch_count < 6)
+      install_line(OP_WRITE, 1, line);
+    write_epoch_length(2);
+    install_line(OP_WRITE, 1, line);
+    if (model_epoch_count != 0)
+      fail("bench sequence error: the shortened epoch did not end");
+    check_feedback("after the shortened epoch");
+
+    // EPOCH_LENGTH 0 stands for 65,536 and reads back as 0
+    write_epoch_length(0);
+    reg_expect(REG_EPOCH_LENGTH, 32'h0, "EPOCH_LENGTH");
+    for (int i = 0; i < 12; i++)
+      install_line(OP_WRITE, 6, line);
+    check_feedback("with EPOCH_LENGTH 0");
+
+    // rst_n returns every register to its reset value
+    core_reset(16);
+    wait_ports_open("rst_n");
+    model_feedback_reset();
+    reg_expect(REG_EPOCH_LENGTH, 32'(EPOCH_LENGTH_RESET), "EPOCH_LENGTH after rst_n");
+    reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS after rst_n");
+    reg_expect(REG_PARITY_INJECT, 32'h0, "PARITY_INJECT after rst_n");
+    for (int c = 0; c < CLASSES; c++)
+      reg_expect(REG_TARGET + 16'(4 * c), 32'(TARGET_RESET), $sformatf("TARGET[%0d] after rst_n", c));
+    check_feedback("after rst_n");
+  endtask
+
+  // Interface, Register port and Registers: reset values, read-back of every RW register,
+  // writes to RO registers, unmapped addresses, with core traffic in the clk domain
+  task automatic test_regs();
+    logic [15:0] unmapped[$];
+    logic [31:0] target_values[CLASSES];
+    logic [31:0] value;
+    logic [31:0] kept[CLASSES];
+
+    round_trip_min = 10;
+    round_trip_max = 60;
+    rsp_stall_percent = 10;
+
+    // Reset values
+    note("reset values");
+    reg_expect(REG_EPOCH_LENGTH, 32'(EPOCH_LENGTH_RESET), "EPOCH_LENGTH");
+    reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS");
+    reg_expect(REG_PARITY_INJECT, 32'h0, "PARITY_INJECT");
+    for (int c = 0; c < CLASSES; c++) begin
+      reg_expect(REG_TARGET + 16'(4 * c), 32'(TARGET_RESET), $sformatf("TARGET[%0d]", c));
+      reg_expect(REG_FACTOR + 16'(4 * c), 32'(FACTOR_RESET), $sformatf("FACTOR[%0d]", c));
+      reg_expect(REG_OCCUPANCY + 16'(4 * c), 32'h0, $sformatf("OCCUPANCY[%0d]", c));
+    end
+    note($sformatf("a register read takes %0d reg_clk cycles from reg_req to reg_ack", reg_cycles));
+
+    // Read back every RW register while core traffic runs
+    note("read-back of every RW register with traffic");
+    traffic_sets = 16;
+    traffic_tags = 24;
+    traffic_on = 1'b1;
+    foreach (target_values[c]) begin
+      target_values[c] = random32();
+      reg_write32(REG_TARGET + 16'(4 * c), target_values[c]);
+    end
+    foreach (target_values[c])
+      reg_expect(REG_TARGET + 16'(4 * c), {18'h0, target_values[c][13:0]}, $sformatf("TARGET[%0d]", c));
+    reg_write32(REG_EPOCH_LENGTH, 32'hFFFF_5A5A);
+    reg_expect(REG_EPOCH_LENGTH, 32'h0000_5A5A, "EPOCH_LENGTH");
+    reg_write32(REG_EPOCH_LENGTH, 32'h0000_A5A5);
+    reg_expect(REG_EPOCH_LENGTH, 32'h0000_A5A5, "EPOCH_LENGTH");
+    reg_write32(REG_PARITY_INJECT, 32'hFFFF_FFFE);
+    reg_expect(REG_PARITY_INJECT, 32'h0000_000E, "PARITY_INJECT");
+    reg_write32(REG_PARITY_INJECT, 32'h0000_0004);
+    reg_expect(REG_PARITY_INJECT, 32'h0000_0004, "PARITY_INJECT");
+    reg_write32(REG_PARITY_INJECT, 32'h0);
+    reg_expect(REG_PARITY_INJECT, 32'h0, "PARITY_INJECT");
+
+    // Writes to RO registers change nothing, checked with the traffic drained
+    write_epoch_length_raw(32'h0);
+    traffic_on = 1'b0;
+    drain("traffic");
+    note("writes to RO registers");
+    reg_write32(REG_PARITY_ERRORS, 32'hFFFF_FFFF);
+    reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS");
+    for (int c = 0; c < CLASSES; c++) begin
+      reg_read32(REG_FACTOR + 16'(4 * c), value);
+      reg_write32(REG_FACTOR + 16'(4 * c), ~value);
+      reg_expect(REG_FACTOR + 16'(4 * c), value, $sformatf("FACTOR[%0d]", c));
+      reg_read32(REG_OCCUPANCY + 16'(4 * c), value);
+      kept[c] = value;
+      reg_write32(REG_OCCUPANCY + 16'(4 * c), ~value);
+      reg_expect(REG_OCCUPANCY + 16'(4 * c), value, $sformatf("OCCUPANCY[%0d]", c));
+    end
+
+    // Unmapped and unaligned addresses read 0 and ignore writes
+    note("unmapped addresses");
+    unmapped = '{16'h000C, 16'h0010, 16'h0020, 16'h003C, 16'h0100, 16'h013C, 16'h0200, 16'h0400, 16'h1000,
+                 16'h1040, 16'h10C0, 16'h8000, 16'h8008, 16'hFFFC, 16'h0001, 16'h0002, 16'h0003, 16'h0042,
+                 16'h0081, 16'h00C3};
+    foreach (unmapped[i]) begin
+      reg_expect(unmapped[i], 32'h0, "unmapped");
+      reg_write32(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'h0, "unmapped after a write");
+    end
+    reg_expect(REG_EPOCH_LENGTH, 32'h0, "EPOCH_LENGTH after writes to unmapped addresses");
+    reg_expect(REG_PARITY_INJECT, 32'h0, "PARITY_INJECT after writes to unmapped addresses");
+    foreach (target_values[c])
+      reg_expect(REG_TARGET + 16'(4 * c), {18'h0, target_values[c][13:0]}, $sformatf("TARGET[%0d] after writes to unmapped addresses", c));
+    for (int c = 0; c < CLASSES; c++)
+      reg_expect(REG_OCCUPANCY + 16'(4 * c), kept[c], $sformatf("OCCUPANCY[%0d] after writes to unmapped addresses", c));
+    reg_write32(REG_EPOCH_LENGTH, 32'(EPOCH_LENGTH_RESET));
+    flush_and_check();
+  endtask
+
+  task automatic write_epoch_length_raw(logic [31:0] value);
+    reg_write32(REG_EPOCH_LENGTH, value);
+  endtask
+
+  // Parity bookkeeping for OCCUPANCY
+  int parity_occupancy[CLASSES];
+
+  function automatic void parity_install(line_t line);
+    parity_occupancy[class_of(line)]++;
+  endfunction
+
+  function automatic void parity_evict(line_t line);
+    if (parity_occupancy[class_of(line)] > 0)
+      parity_occupancy[class_of(line)]--;
+  endfunction
+
+  task automatic parity_access(logic [3:0] opcode, line_t line, int expect_error, bit must_hit = 1'b0);
+    request_t request;
+    request = make_request(opcode, line, 1'(random32()), 0);
+    request.expect_error = expect_error;
+    request.must_hit = must_hit;
+    send_request(request);
+    wait_request(request.id);
+  endtask
+
+  task automatic arm_injection(int bank);
+    reg_write32(REG_PARITY_INJECT, 32'((bank << 1) | 1));
+    reg_expect(REG_PARITY_INJECT, 32'((bank << 1) | 1), "PARITY_INJECT while armed");
+    wait_cycles(20);
+  endtask
+
+  // Interface, Registers (PARITY_INJECT, PARITY_ERRORS) and Responses (core_rsp_error);
+  // Specification, Victim choice: a way with a parity error is removed and counted once
+  task automatic test_parity();
+    line_t x;
+    line_t x2;
+    line_t w;
+    line_t z;
+    line_t y1;
+    line_t y2;
+    line_t v;
+    line_t x3;
+    line_t y3;
+    request_t request;
+    longint misses_before;
+
+    round_trip_min = 20;
+    round_trip_max = 40;
+    foreach (parity_occupancy[c])
+      parity_occupancy[c] = 0;
+
+    // Clean line: the read fill stores its entry with the parity bit inverted
+    note("injection on a read fill in bank 2");
+    x = fresh_line(2, 12);
+    arm_injection(2);
+    parity_access(OP_READ, x, ERROR_NO);
+    parity_install(x);
+    wait_cycles(20);
+    reg_expect(REG_PARITY_INJECT, 32'(2 << 1), "PARITY_INJECT after the injection");
+
+    // The entry still reads Exclusive, so the line misses without an error and is removed once
+    misses_before = count_misses;
+    parity_access(OP_READ, x, ERROR_NO);
+    parity_evict(x);
+    parity_install(x);
+    if (count_misses != misses_before + 1)
+      fail($sformatf("a read of line %h, whose entry has a parity error, did not miss", x));
+    parity_access(OP_READ, x, ERROR_NO, 1'b1);
+    reg_expect(REG_PARITY_ERRORS, 32'h1, "PARITY_ERRORS after the clean line");
+
+    // Modified line: the write hit stores its entry with the parity bit inverted
+    note("injection on a write hit in bank 5");
+    x2 = fresh_line(5, 44);
+    w = fresh_line(5, 44);
+    z = fresh_line(5, 44);
+    y1 = fresh_line(5, 44);
+    y2 = fresh_line(5, 44);
+    v = fresh_line(5, 44);
+    parity_access(OP_WRITE, x2, ERROR_NO);
+    parity_install(x2);
+    parity_access(OP_READ, w, ERROR_NO);
+    parity_install(w);
+    arm_injection(5);
+    parity_access(OP_WRITE, x2, ERROR_NO);
+    shadow[x2] = memory_data(x2);
+    wait_cycles(20);
+    reg_expect(REG_PARITY_INJECT, 32'(5 << 1), "PARITY_INJECT after the injection");
+
+    // A hit in the set is clean, a miss reports that Modified data may be lost
+    parity_access(OP_READ, w, ERROR_NO, 1'b1);
+    parity_access(OP_FLUSH, z, ERROR_YES);
+    parity_access(OP_FLUSH, x2, ERROR_YES);
+    if (writebacks_of.exists(x2))
+      fail($sformatf("line %h, whose entry has a parity error, was written back", x2));
+
+    // Two reads of other lines on consecutive cycles both see the error, which is counted once
+    request = make_request(OP_READ, y1, 1'b0, 0);
+    request.expect_error = ERROR_YES;
+    send_request(request);
+    request = make_request(OP_READ, y2, 1'b1, 0);
+    request.expect_error = ERROR_YES;
+    send_request(request);
+    drain("two reads in the set");
+    parity_evict(x2);
+    parity_install(y1);
+    parity_install(y2);
+    reg_expect(REG_PARITY_ERRORS, 32'h2, "PARITY_ERRORS after two reads in the set");
+
+    // The Modified data is lost, so the memory's copy comes back without an error
+    parity_access(OP_READ, x2, ERROR_NO);
+    parity_install(x2);
+    parity_access(OP_WRITE, v, ERROR_NO);
+    parity_install(v);
+
+    // A write miss removes an injected install and reports the error
+    note("injection on a write miss in bank 7");
+    x3 = fresh_line(7, 3);
+    y3 = fresh_line(7, 3);
+    arm_injection(7);
+    parity_access(OP_WRITE, x3, ERROR_NO);
+    parity_install(x3);
+    shadow[x3] = memory_data(x3);
+    parity_access(OP_WRITE, y3, ERROR_YES);
+    parity_evict(x3);
+    parity_install(y3);
+    parity_access(OP_READ, x3, ERROR_NO);
+    parity_install(x3);
+    if (writebacks_of.exists(x3))
+      fail($sformatf("line %h, whose entry has a parity error, was written back", x3));
+    drain("parity cases");
+    reg_expect(REG_PARITY_ERRORS, 32'h3, "PARITY_ERRORS after three injections");
+
+    // Occupancy follows every install and removal and never wraps below zero
+    wait_cycles(20);
+    for (int c = 0; c < CLASSES; c++)
+      reg_expect(REG_OCCUPANCY + 16'(4 * c), 32'(parity_occupancy[c]), $sformatf("OCCUPANCY[%0d]", c));
+
+    // Flush the written lines, every one of them present, and count again
+    flush_and_check();
+    foreach (shadow[line])
+      parity_evict(line);
+    wait_cycles(20);
+    for (int c = 0; c < CLASSES; c++)
+      reg_expect(REG_OCCUPANCY + 16'(4 * c), 32'(parity_occupancy[c]), $sformatf("OCCUPANCY[%0d] after the flushes", c));
+  endtask
+
+  // A line written before a reset, else a traffic line
+  function automatic line_t probe_line();
+    foreach (shadow[line])
+      return line;
+    return traffic_line();
+  endfunction
+
+  task automatic check_first_access(logic [31:0] id, string what);
+    @(posedge clk);
+    #0.1;
+    if (!pending.exists(id) && !completed.exists(id))
+      fail($sformatf("the request waiting at core_req was not taken in the first cycle after %s", what));
+  endtask
+
+  // Interface, Resets: each reset alone in mid-traffic, both together at their minimum
+  // lengths, and an access in the first cycle after each reset ends
+  task automatic test_reset();
+    line_t probe;
+    logic [31:0] probe_id;
+    logic [31:0] value;
+    bit aborted;
+    longint release_cycle;
+    string release_order[3];
+
+    release_order[0] = "rst_n released first";
+    release_order[1] = "reg_rst_n released first";
+    release_order[2] = "released together";
+    round_trip_min = 10 + random_below(40);
+    round_trip_max = round_trip_min + random_below(101 - round_trip_min);
+    wd_gap_percent = 20;
+    rsp_stall_percent = 20;
+    mem_req_stall_percent = 20;
+    wb_stall_percent = 20;
+    fill_gap_percent = 20;
+    traffic_sets = 8;
+    traffic_tags = 24;
+    traffic_set_base = random_below(SETS);
+
+    for (int round = 0; round < 3; round++) begin
+      // rst_n alone, with a read waiting at core_req when the ports reopen
+      reg_write32(REG_EPOCH_LENGTH, 32'(100 + round));
+      traffic_on = 1'b1;
+      wait_cycles(150 + random_below(400));
+      traffic_on = 1'b0;
+      probe = probe_line();
+      @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      note("rst_n asserted for 16 cycles in mid-traffic");
+      #0.1;
+      probe_id = send(OP_READ, probe, 1'b0, 0);
+      repeat (16) @(posedge clk);
+      #(period_ns * 0.3);
+      rst_n = 1'b1;
+      release_cycle = cycle;
+      wait_ports_open("rst_n");
+      note($sformatf("ports open %0d cycles after rst_n rose", cycle - release_cycle));
+      check_first_access(probe_id, "rst_n");
+      wait_request(probe_id);
+      reg_expect(REG_EPOCH_LENGTH, 32'(EPOCH_LENGTH_RESET), "EPOCH_LENGTH after rst_n");
+
+      // reg_rst_n alone, with a register read waiting for its end
+      reg_write32(REG_EPOCH_LENGTH, 32'(200 + round));
+      traffic_on = 1'b1;
+      wait_cycles(100 + random_below(300));
+      @(posedge reg_clk);
+      #3.0;
+      reg_rst_n = 1'b0;
+      note("reg_rst_n asserted for 4 reg_clk cycles in mid-traffic");
+      reg_start(1'b0, REG_EPOCH_LENGTH, 32'h0);
+      repeat (4) @(posedge reg_clk);
+      #3.0;
+      reg_rst_n = 1'b1;
+      reg_finish(value, aborted);
+      if (aborted || value !== 32'(200 + round))
+        fail($sformatf("EPOCH_LENGTH reads %h after reg_rst_n, expected %h", value, 200 + round));
+      wait_cycles(200);
+      traffic_on = 1'b0;
+
+      // Both resets together, released in either order or at once
+      reg_write32(REG_TARGET + 16'(4 * round), 32'(77 + round));
+      traffic_on = 1'b1;
+      wait_cycles(100 + random_below(300));
+      traffic_on = 1'b0;
+      probe = probe_line();
+      @(posedge reg_clk);
+      #3.0;
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      note($sformatf("rst_n and reg_rst_n asserted together, %s", release_order[round]));
+      #0.1;
+      probe_id = send(OP_READ, probe, 1'b0, 0);
+      reg_start(1'b0, REG_TARGET + 16'(4 * round), 32'h0);
+      fork
+        begin
+          if (round == 0) begin
+            repeat (17) @(posedge clk);
+            #(period_ns * 0.3);
+            rst_n = 1'b1;
+          end else if (round == 1) begin
+            repeat (60) @(posedge clk);
+            #(period_ns * 0.3);
+            rst_n = 1'b1;
+          end
+        end
+        begin
+          repeat (4) @(posedge reg_clk);
+          #3.0;
+          reg_rst_n = 1'b1;
+          if (round == 2)
+            rst_n = 1'b1;
+        end
+      join
+      wait_ports_open("both resets");
+      check_first_access(probe_id, "both resets");
+      reg_finish(value, aborted);
+      if (aborted || value !== 32'(TARGET_RESET))
+        fail($sformatf("TARGET[%0d] reads %h after both resets, expected %h", round, value, TARGET_RESET));
+      wait_request(probe_id);
+    end
+
+    // Run traffic after the last reset, so that the final flush has lines to write back
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    traffic_on = 1'b0;
+    drain("traffic after the resets");
+    flush_and_check();
+  endtask
+
+  // Interface, Resets and Register port: reg_rst_n, rst_n and both asserted in every reg_clk
+  // cycle of one register access
+  task automatic test_regreset();
+    int span;
+    logic [15:0] address;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    bit aborted;
+    bit allowed;
+    string mode_name[3];
+
+    mode_name[0] = "reg_rst_n";
+    mode_name[1] = "rst_n";
+    mode_name[2] = "both resets";
+    address = REG_TARGET + 16'(4 * 5);
+
+    // Measure one access
+    reg_write32(address, 32'h123);
+    span = reg_cycles + 4;
+    note($sformatf("a register access holds reg_req for %0d reg_clk cycles, so the sweep covers %0d cycles", reg_cycles, span + 1));
+
+    for (int mode = 0; mode < 3; mode++) begin
+      note($sformatf("%s in every cycle of a register read and of a write", mode_name[mode]));
+      for (int write = 0; write < 2; write++) begin
+        for (int point = 0; point <= span; point++) begin
+          old_value = 32'h100 + 32'(16 * mode + point);
+          new_value = 32'h2000 + 32'(256 * write + 16 * mode + point);
+          reg_write32(address, old_value);
+
+          // Assert the resets 3 ns after the chosen reg_clk edge of the access
+          reg_start(1'(write), address, new_value);
+          do begin
+            @(posedge reg_clk);
+            #1.0;
+          end while (reg_state != REG_WAIT_ACK && !reg_done);
+          #(2.0 + 10.0 * point);
+          if (mode != 1)
+            reg_rst_n = 1'b0;
+          if (mode != 0)
+            rst_n = 1'b0;
+          fork
+            begin
+              if (mode != 1) begin
+                repeat (4) @(posedge reg_clk);
+                #3.0;
+                reg_rst_n = 1'b1;
+              end
+            end
+            begin
+              if (mode != 0) begin
+                repeat (17) @(posedge clk);
+                #(period_ns * 0.3);
+                rst_n = 1'b1;
+              end
+            end
+          join
+          reg_finish(value, aborted);
+          if (mode != 0)
+            wait_ports_open(mode_name[mode]);
+
+          // rst_n alone lets the access finish, and a read returns the value before or after the reset
+          if (mode == 1 && aborted)
+            fail($sformatf("rst_n at cycle %0d abandoned a register %s", point, pick(write != 0, "write", "read")));
+          if (!aborted && !write) begin
+            allowed = value === old_value || (mode != 0 && value === 32'(TARGET_RESET));
+            if (!allowed)
+              fail($sformatf("%s at cycle %0d: the read returned %h, expected %h", mode_name[mode], point, value, old_value));
+          end
+
+          // Check what the register holds afterwards
+          reg_read32(address, value);
+          case (mode)
+            0: allowed = value === old_value || (write && value === new_value);
+            1: allowed = value === 32'(TARGET_RESET) || (write && value === new_value);
+            default: allowed = value === 32'(TARGET_RESET);
+          endcase
+          if (!allowed)
+            fail($sformatf("%s at cycle %0d of a %s: TARGET[5] holds %h (before %h, written %h)", mode_name[mode], point, pick(write != 0, "write", "read"), value, old_value, new_value));
+        end
+      end
+    end
+  endtask
+
+  function automatic void latency_send(line_t line, int gap);
+    request_t request;
+    request = make_request(OP_READ, line, 1'(random32()), gap);
+    request.expect_hit = 1'b1;
+    send_request(request);
+  endfunction
+
+  // Requirements, hit latency: at most 8 cycles from the core_req transfer edge to the
+  // first response beat, on idle banks and on busy ones
+  task automatic test_latency();
+    line_t target[BANKS];
+    line_t others[BANKS][4];
+
+    round_trip_min = 20;
+    round_trip_max = 30;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      target[bank] = fresh_line(bank, random_below(SETS));
+      void'(send(OP_READ, target[bank], 1'b0, 0));
+      for (int i = 0; i < 4; i++) begin
+        others[bank][i] = fresh_line(bank, random_below(SETS));
+        void'(send(i % 2 ? OP_WRITE : OP_READ, others[bank][i], 1'b0, 0));
+      end
+    end
+    drain("warm lines");
+
+    // One hit to each idle bank, whose clock gate has been closed for a while
+    note("hits to idle banks");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_cycles(80);
+      latency_send(target[bank], 0);
+      drain("idle hit");
+    end
+    note($sformatf("hit latency on idle banks at most %0d cycles", hit_latency_max));
+
+    // Hits to one bank among hits to the other banks
+    note("hits among traffic to the other banks");
+    for (int round = 0; round < 24; round++) begin
+      int bank;
+      bank = round % BANKS;
+      latency_send(others[(bank + 1 + round % 7) % BANKS][round % 4], 2);
+      latency_send(target[bank], 2);
+      latency_send(others[(bank + 3) % BANKS][(round + 1) % 4], 2);
+    end
+    drain("hits among traffic");
+
+    // Hits back to back to one bank
+    note("hits back to back to one bank");
+    for (int i = 0; i < 16; i++)
+      latency_send(i % 2 ? target[6] : others[6][i % 4], 1);
+    drain("hits to one bank");
+    note($sformatf("hit latency at most %0d cycles", hit_latency_max));
+    flush_and_check();
+  endtask
+
+  // Requirements, throughput: one request and one line every two cycles in each direction,
+  // under sustained reads and writes with a 100-cycle memory round trip
+  task automatic test_workload();
+    int warmup;
+    int window;
+    longint start_cycle;
+    longint start_requests;
+    longint start_wd;
+    longint start_reads;
+    longint start_fill;
+    longint start_wb;
+    real requests;
+    real write_lines;
+    real read_lines;
+    real fill_lines;
+    real writeback_lines;
+    real cycles_per_request;
+    real inbound;
+    real outbound;
+    line_t probe[BANKS];
+
+    warmup = 4000;
+    window = 3000;
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", window));
+    round_trip_min = 100;
+    round_trip_max = 100;
+
+    // Hit latency on idle banks
+    for (int bank = 0; bank < BANKS; bank++) begin
+      probe[bank] = fresh_line(bank, 40 + bank);
+      void'(send(OP_READ, probe[bank], 1'b0, 0));
+    end
+    drain("latency lines");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      wait_cycles(40);
+      latency_send(probe[bank], 0);
+      drain("idle hit");
+    end
+
+    // Reads and writes over 16 sets of every bank, three times what those sets hold
+    traffic_read_percent = 50;
+    traffic_write_percent = 50;
+    traffic_flush_percent = 0;
+    traffic_sets = 16;
+    traffic_set_base = 0;
+    traffic_tags = 48;
+    traffic_gap_max = 0;
+    traffic_queue_depth = 4;
+    note($sformatf("sustained traffic, %0d cycles of warm-up and %0d measured", warmup, window));
+    traffic_on = 1'b1;
+    wait_cycles(warmup);
+    start_cycle = cycle;
+    start_requests = count_requests;
+    start_wd = count_wd_beats;
+    start_reads = count_read_lines;
+    start_fill = count_fill_beats;
+    start_wb = count_wb_beats;
+    wait_cycles(window);
+    requests = real'(count_requests - start_requests);
+    write_lines = real'(count_wd_beats - start_wd) / 2.0;
+    read_lines = real'(count_read_lines - start_reads);
+    fill_lines = real'(count_fill_beats - start_fill) / 2.0;
+    writeback_lines = real'(count_wb_beats - start_wb) / 2.0;
+    traffic_on = 1'b0;
+    drain("sustained traffic");
+
+    // Lines in are write data and fills, lines out are read responses and writebacks
+    cycles_per_request = real'(window) / requests;
+    inbound = real'(window) / (write_lines + fill_lines);
+    outbound = real'(window) / (read_lines + writeback_lines);
+    note($sformatf("%0.0f requests, %0.1f lines on core_wd, %0.1f on core_rsp, %0.1f on mem_fill, %0.1f on mem_wb in %0d cycles", requests, write_lines, read_lines, fill_lines, writeback_lines, window));
+    note($sformatf("cycles per line: %0.2f in, %0.2f out", inbound, outbound));
+    $display("FIGURE cycles_per_request %0.2f", cycles_per_request);
+    $display("FIGURE cycles_per_line %0.2f", inbound > outbound ? inbound : outbound);
+    $display("FIGURE hit_latency_max %0d", hit_latency_max);
+  endtask
+
+  // Test selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_failures=%d", max_failures));
+    trace = $test$plusargs("trace");
+    random_seed(seed);
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // Power-on reset, long enough for both clocks
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    checks_on = 1'b1;
+    repeat (6) @(posedge reg_clk);
+    #1.3;
+    reg_rst_n = 1'b1;
+    #0.4;
+    rst_n = 1'b1;
+    reg_checks_on = 1'b1;
+    wait_ports_open("power-on reset");
+    note($sformatf("ports open at cycle %0d", cycle));
+
+    case (test_name)
+      "basic": test_basic();
+      "collide": test_collide();
+      "victims": test_victims();
+      "stress": test_stress();
+      "feedback": test_feedback();
+      "regs": test_regs();
+      "parity": test_parity();
+      "reset": test_reset();
+      "regreset": test_regreset();
+      "latency": test_latency();
+      "workload": test_workload();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (failures > 0 || stopping) begin
+      finish_fail();
+    end else begin
+      note($sformatf("done: %0d requests, %0d misses, %0d writebacks, %0d cycles", count_requests, count_misses, count_writebacks, cycle));
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+endmodule
