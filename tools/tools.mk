@@ -7,6 +7,9 @@ EQCHECK ?= eqcheck
 LAYPNR ?= laypnr
 POPPY ?= poppy
 
+# Router of the layout flow
+PNR_EXE ?= $(LAYPNR)
+
 SYNTH_THREADS ?= 4
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL_S ?= 3600
