@@ -831,6 +831,7 @@ module llc_slice_tb;
 
   task automatic drain(string what, int limit = 30000);
     int waited;
+    int quiet;
     waited = 0;
     while (!core_idle()) begin
       @(posedge clk);
@@ -844,10 +845,15 @@ module llc_slice_tb;
       end
     end
 
-    // Let trailing writebacks out
-    wait_cycles(60);
-    while (wb_beat1_due)
+    // Completions can leave before their writebacks, so wait for mem_wb to stay quiet
+    quiet = 0;
+    while (quiet < 100) begin
       @(posedge clk);
+      quiet = (mem_wb_valid === 1'b1 || wb_beat1_due) ? 0 : quiet + 1;
+      waited++;
+      if (waited > 2 * limit)
+        fail($sformatf("%s: mem_wb did not go quiet", what));
+    end
   endtask
 
   task automatic wait_request(logic [31:0] id, int limit = 20000);
@@ -1649,7 +1655,7 @@ module llc_slice_tb;
     y1 = fresh_line(5, 44);
     y2 = fresh_line(5, 44);
     v = fresh_line(5, 44);
-    parity_access(OP_WRITE, x2, ERROR_NO);
+    parity_access(OP_READ, x2, ERROR_NO);
     parity_install(x2);
     parity_access(OP_READ, w, ERROR_NO);
     parity_install(w);
@@ -2036,6 +2042,7 @@ module llc_slice_tb;
     note($sformatf("sustained traffic, %0d cycles of warm-up and %0d measured", warmup, window));
     traffic_on = 1'b1;
     wait_cycles(warmup);
+    $display("FIGURE workload_start_ns %0.0f", $realtime);
     start_cycle = cycle;
     start_requests = count_requests;
     start_wd = count_wd_beats;
@@ -2043,6 +2050,7 @@ module llc_slice_tb;
     start_fill = count_fill_beats;
     start_wb = count_wb_beats;
     wait_cycles(window);
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
     requests = real'(count_requests - start_requests);
     write_lines = real'(count_wd_beats - start_wd) / 2.0;
     read_lines = real'(count_read_lines - start_reads);
