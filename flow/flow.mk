@@ -22,6 +22,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   REPORTS_DIR=$(abspath $($(1)_place))/reports \
   OBJECTS_DIR=$(abspath $($(1)_place))/objects \
   SYNTH_NETLIST_FILES=$(abspath $($(1)_netlist)) \
+  LLC_BANK_VIEWS=$(abspath $(llc_bank_views)) \
   OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
   NUM_CORES=$(FLOW_THREADS) \
   -o $(abspath $($(1)_place))/1_2_yosys.v \

@@ -7,9 +7,15 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw about 900 pixels across, without the supply nets
+# Draw about 640 pixels across, cells and macros as outlines, without
+# supply nets, pin names or the lower metal inside cells and SRAMs
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 900.0}]
-save_image -resolution $resolution \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $::env(PICTURE_FILE)
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 640.0}]
+set options {}
+foreach {control visible} {
+  Nets/Power false Nets/Ground false {Shape Types/Pin Names} false {Misc/Detailed view} true
+  Layers/M1 false Layers/M2 false Layers/M3 false Layers/M4 false
+} {
+  lappend options -display_option [list $control $visible]
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_FILE)

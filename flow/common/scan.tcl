@@ -137,8 +137,10 @@ proc scan_swap {} {
 }
 
 # Tell whether a register samples another clock domain or an asynchronous
-# port through logic alone, which makes it a synchronizer's first stage
-proc scan_first_stage {flop domain async_ports} {
+# port through logic alone, which makes it a synchronizer's first stage.
+# Ports take the domain of the first pattern in port_domains that matches
+# them, else the register's own.
+proc scan_first_stage {flop domain port_domains} {
   set todo [list [[$flop findITerm D] getNet]]
   set seen {}
   while {[llength $todo]} {
@@ -153,8 +155,13 @@ proc scan_first_stage {flop domain async_ports} {
       continue
     }
     if {[string match *dbBTerm* $driver]} {
-      if {[$driver getName] in $async_ports} {
-        return 1
+      foreach {pattern port_domain} $port_domains {
+        if {[string match $pattern [$driver getName]]} {
+          if {$port_domain ne $domain} {
+            return 1
+          }
+          break
+        }
       }
       continue
     }
@@ -219,7 +226,7 @@ proc scan_order {flops} {
 # scan_out. Chains that share a domain split its registers east to west.
 # Each SDFH inverts, so a chain of odd length ends in an inverter and
 # every chain shifts its input unchanged to its output.
-proc scan_stitch {domains async_ports report} {
+proc scan_stitch {domains port_domains report} {
   set block [ord::get_db_block]
   set db [ord::get_db]
 
@@ -263,7 +270,7 @@ proc scan_stitch {domains async_ports report} {
 
     # Move the last register that is no first stage to the end
     for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
-      if {![scan_first_stage [lindex $order $tail] $domain $async_ports]} {
+      if {![scan_first_stage [lindex $order $tail] $domain $port_domains]} {
         break
       }
     }

@@ -1,0 +1,39 @@
+# LLC slice layout settings
+
+LLC_SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+LLC_ROOT := $(abspath $(LLC_SLICE_FLOW)/../..)
+LLC_BANK_VIEWS ?= $(LLC_ROOT)/build/llc_bank/views
+
+# Design
+export DESIGN_NAME = llc_slice
+export DESIGN_NICKNAME = llc_slice
+export PLATFORM = asap7
+export SDC_FILE = $(LLC_ROOT)/constraints/llc_slice.sdc
+export SYNTH_NETLIST_FILES ?= $(LLC_ROOT)/build/llc_slice/synth/llc_slice.v
+
+# Libraries at the slow corner, with the placed bank's abstract and view
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export ADDITIONAL_LEFS = $(LLC_BANK_VIEWS)/llc_bank.lef
+export ADDITIONAL_LIBS = $(LLC_BANK_VIEWS)/llc_bank_SS.lib
+
+# Floorplan
+export DIE_AREA = 0 0 890.352 449.28
+export CORE_AREA = 0 0 890.352 449.28
+export FOOTPRINT_TCL = $(LLC_SLICE_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS = $(LLC_SLICE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LLC_SLICE_FLOW)/scan_insert.tcl
+export MACRO_PLACEMENT_TCL = $(LLC_SLICE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export PRE_TAPCELL_TCL = $(LLC_SLICE_FLOW)/keepouts.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(LLC_SLICE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LLC_SLICE_FLOW)/scan_stitch.tcl
