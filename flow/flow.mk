@@ -82,7 +82,13 @@ $(llc_slice_place)/reports/placed.rpt: $(llc_slice_place)/3_place.odb flow/commo
 	$(call orfs,llc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=placed_report PLACED_REPORT=$(abspath $@)
 
-gplace-llc_bank: $(llc_bank_place)/3_3_place_gp.def
+# Stop on constraints that match nothing, unconstrained endpoints, illegal
+# macros and supply pins off the grid
+$(llc_bank_place)/reports/placed_checks.log: $(llc_bank_place)/3_3_place_gp.odb flow/common/check_placed.tcl
+	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=placed_checks
+	cp $(llc_bank_place)/logs/placed_checks.log $@
+
+gplace-llc_bank: $(llc_bank_place)/3_3_place_gp.def $(llc_bank_place)/reports/placed_checks.log
 place-llc_bank: $(llc_bank_place)/3_place.def $(llc_bank_place)/reports/placed.rpt
 place-llc_slice: $(llc_slice_place)/3_place.def $(llc_slice_place)/reports/placed.rpt
 
@@ -118,7 +124,8 @@ check-floorplan-llc_bank: $(llc_bank_place)/3_3_place_gp.def
 	python3 scripts/check_floorplan.py --level llc_bank --def $< --config flow/llc_bank/config.mk
 
 check-floorplan-llc_slice: $(llc_slice_place)/3_place.def
-	python3 scripts/check_floorplan.py --level llc_slice --def $< --config flow/llc_slice/config.mk
+	python3 scripts/check_floorplan.py --level llc_slice --def $< --config flow/llc_slice/config.mk \
+	  --lef $(llc_bank_views)/llc_bank.lef
 
 clean-place-llc_bank:
 	rm -rf $(llc_bank_place) $(llc_bank_views)

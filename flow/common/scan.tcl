@@ -312,4 +312,5 @@ proc scan_stitch {domains port_domains report} {
     puts "scan: chain $chain on $domain, [llength $order] registers, ends in $kind"
   }
   close $file
+  global_connect
 }

@@ -33,6 +33,7 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(LLC_BANK_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(LLC_ROOT)/flow/common/check_grid.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
