@@ -80,6 +80,7 @@ module llc_bank_data_exec (
   logic [1:0]   credits_needed;
   logic         issue;
   logic [1:0]   credits;
+  logic [1:0]   credits_available;
   logic [1:0]   credits_next;
   logic         rsp_credit_q;
   logic         cmd_done_q;
@@ -174,7 +175,8 @@ module llc_bank_data_exec (
     endcase
   end
 
-  // Hold two credits before the first beat of a two-beat response
+  // Hold two credits before the first beat of a two-beat response. A credit
+  // counts from the cycle after its pulse, one cycle ahead of the counter.
   always_comb begin
     if (!step_rsp) begin
       credits_needed = 2'd0;
@@ -183,7 +185,8 @@ module llc_bank_data_exec (
     end else begin
       credits_needed = 2'd1;
     end
-    issue = head_valid && credits >= credits_needed;
+    credits_available = credits + {1'b0, rsp_credit_q};
+    issue = head_valid && credits_available >= credits_needed;
     pop = issue && step_final;
   end
 
@@ -198,7 +201,7 @@ module llc_bank_data_exec (
 
   // Count response credits
   always_comb begin
-    credits_next = credits + {1'b0, rsp_credit_q};
+    credits_next = credits_available;
     if (dh_valid) begin
       credits_next = credits_next - 2'd2;
     end else if (issue && step_rsp) begin
@@ -381,7 +384,7 @@ module llc_bank_data_exec (
     if (rst_n) begin
       assert (!(dh_valid && !dh_ok_q));
       assert (!(dh_valid && (head_valid || array_active_q || dh_valid_q)));
-      assert (!(rsp_credit_q && credits == 2'd2 && !dh_valid && !(issue && step_rsp)));
+      assert (!(rsp_credit_q && credits == 2'd2));
     end
   end
 
