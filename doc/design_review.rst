@@ -27,19 +27,19 @@ configuration of ``llc_slice``.
      - high
      - Fills enter B1 from their own buffer with priority. Matching requests
        and requests without a free miss entry wait in the replay queue.
-     - Bank pipeline model (deadlock). Runs ``sameline`` and ``stress``.
+     - Bank pipeline model (deadlock). Runs ``collide`` and ``stress``.
    * - R2
      - Two misses of one line within four cycles install it twice.
      - high
      - B0 compares the line with B1 to B4, the live miss entries, the
        writeback buffer and the replay queue.
-     - Bank pipeline model (one copy per set). Run ``sameline``.
+     - Bank pipeline model (one copy per set). Run ``collide``.
    * - R3
      - The single-port tag SRAM is read and written in one cycle.
      - high
      - No operation issues into B1 in a cycle in which B4 writes the tag row.
      - Assertions in the tag SRAM wrapper and model, in every run. Run
-       ``sameline``.
+       ``collide``.
    * - R4
      - Registering both sides of the bank edge makes the hit latency 9
        cycles and doubles the top's flip-flops.
@@ -61,7 +61,7 @@ configuration of ``llc_slice``.
      - high
      - The root gate is held on during reset, and busy resets to 1 until the
        sweep ends.
-     - Run ``resets``. Four-state reset simulation.
+     - Run ``reset``. Four-state reset simulation.
    * - R7
      - The root gate closes before the bank's busy flag reaches it.
      - high
@@ -80,7 +80,7 @@ configuration of ``llc_slice``.
      - medium
      - The clk-side handshake flip-flops are reset by ``reg_rst_n``
        synchronized into ``clk``. ``rst_n`` only stops new accesses.
-     - Run ``resets`` (each reset in every cycle of a transfer).
+     - Run ``regreset`` (each reset in every cycle of a transfer).
    * - R10
      - A central merge point cannot be routed in the spine.
      - high
@@ -119,7 +119,7 @@ configuration of ``llc_slice``.
      - A new request is also compared with every replay queue entry and
        queues behind a match. The replay head has priority over new requests
        into B1, so a request held in B0 never blocks it.
-     - Bank pipeline model (order). Run ``sameline``.
+     - Bank pipeline model (order). Run ``collide``.
    * - L2
      - A fill requested before ``rst_n`` arrives after the sweep with a tag
        that a new miss has reused, and installs the wrong line.
@@ -127,7 +127,7 @@ configuration of ``llc_slice``.
      - The interface makes the core and memory sides drop every transfer in
        flight when ``rst_n`` is asserted, and the minimum reset length of 16
        cycles covers it.
-     - Run ``resets``: the bench's memory drops its misses at reset and
+     - Run ``reset``: the bench's memory drops its misses at reset and
        checks that every fill matches a miss accepted since the reset.
    * - L3
      - A write miss has no defined way into the cache and no storage for its
