@@ -449,3 +449,158 @@ pin to its register and 581 ps from its register to an output pin, against
 about 200 ps that a register next to the pin needs. A top path to a bank pin
 that needs more than its share must take another register stage in the top,
 not time from the bank.
+
+Model checking
+--------------
+
+Two Murphi models in ``model/`` check the ordering and replay rules of this
+document before the lookup, miss and memory merge RTL is written. You run
+them with ``make model``, which generates each checker, compiles it and fails
+on any error, counterexample, deadlock or time-out. They are not part of CI.
+A message that a state does not expect is an error in both.
+
+The message model (``slice_messages.m``) treats the slice as one bank and
+the core and memory as its neighbours. It exchanges requests (write data
+folded into the write), responses, miss requests, writebacks and fills, and
+checks one copy of a line, no line both cached and in the writeback buffer,
+clean lines equal to memory, read data against the last accepted write,
+responses of one line in acceptance order, and that every request can still
+finish from every reached state. The pipeline model (``bank_pipeline.m``)
+advances B0 to B6 once per clock rule with the tag row, rank row, miss
+entries, replay queue, writeback buffer and an occupancy count for the data
+command queue, and only the issue rules, line checks, set interlock, tag-port
+rule and rank bypass given above. It checks one copy of a line in a set,
+read data, acceptance order, every rank row used in B2 and every victim
+against a sequential reference, the tag SRAM never read and written in one
+cycle, every parity error removed and counted once, and deadlock.
+
+.. list-table:: Model sizes and runs (two threads)
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - Messages
+     - 1 set of 1 way, 3 lines, 2 requests in flight, 2 miss entries,
+       1 writeback line, 2 reads at the memory, data values 0 and 1
+     - 222,386
+     - 4 s
+   * - Pipeline
+     - 1 set of 2 ways, 3 lines, 2 requests in flight, 2 miss entries,
+       replay queue of 2, 2 writeback lines, command queue of 4 lines
+       draining one beat a cycle, 1-bit ranks, factors 1, one parity
+       injection, data values 0 and 1
+     - 16,808,714
+     - 146 s
+
+The pipeline model with three requests in flight passed 40 million states
+without an error but did not finish in five minutes, so ``make model`` runs
+two. The broken copy for the replay queue compare below was run with three,
+which its case needs. The models leave out response credits, write line slots and beat
+timing, the fill and request credits, classes, factors and occupancy
+events, reserved opcodes, parity errors on Modified lines, resets and the
+top's merges. With one set the tag-port rule is implied by the set
+interlock, so it is checked only together with it.
+
+Decisions
+~~~~~~~~~
+
+The models rest on these choices where this document leaves room:
+
+* An operation reads the tag row and the rank row at the clock edge at which
+  it enters B1, and writes them at the edge at which it leaves B4. The tag
+  SRAM and the rank register file return the old row when a row is read
+  and written at the same edge.
+* The set interlock is decided by opcode (write, flush, fill). The tag-port
+  rule looks at the real write, so a flush miss in B4 does not block issue.
+* A write hit updates the rank row, and a flush does not.
+* Every issued operation reserves one command queue line, and a read miss
+  returns it in B4. A read hit on the direct path is counted as queued.
+* The input head can move to the replay queue in the cycle in which another
+  operation issues.
+* Parity is injected only into a clean install, so that the model's data
+  check stays exact.
+* The memory reads a line when it accepts the miss request. A writeback
+  that reaches the memory while a read of its line is outstanding there is
+  an error, because the memory may then return old data.
+* Writes store the opposite of the line's current value, so a read that
+  misses the last write always returns wrong data.
+
+Rank bypass at a spacing of four
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the rows kept only in B3, B4 and B5 (Rank bypass), the pipeline model
+finds a lost update. A read hit of line A issues, the bank issues nothing
+for three cycles, and a read of line B in the same set issues four cycles
+after A. B reads the rank row at the edge at which A writes it and gets the
+old row, while A's row has left B5 by the time B is in B2. The set compares
+registered in B1 with B2 to B5 already see A in B5, so the fix is to
+register A's row with that compare, which is the same as keeping the row one
+stage more, in B6. The model forwards from B3 to B6 and passes. A rank
+register file that returns the new row on a same-edge read and write would
+also close the hole, but the SRAM views do not promise it.
+
+The model also shows that the line compare with B1 to B4 is never the only
+check that stops a request. A same-line write, flush or fill there is held
+off by the set interlock, and a same-line read holds a miss entry from its
+issue. Removing the compare alone left the model passing, and it fails only
+when the miss entry is also allocated in B4. The compare is kept, because it
+keeps ordering independent of when the entry is allocated.
+
+Counterexamples and bench tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rule was removed once in a copy of its model to show that the checks
+catch its loss. Every counterexample is a directed bench test.
+
+.. list-table:: Broken rules and the tests that cover them
+   :header-rows: 1
+
+   * - Rule removed
+     - Model result
+     - Bench test
+   * - Rank rows forwarded from B6
+     - Rank row differs from the reference
+     - Read hits of two ways of one set issued four cycles apart, then a
+       miss to the set. The victim must be the way that the reference model
+       picks.
+   * - Input head compared with the replay queue (three requests in flight)
+     - Acceptance order broken
+     - Hold ``mem_wb_ready`` low. Write and flush line A, read A, read B
+       (a miss), return B's fill, read B, then write B. The second read of
+       B must return the fill's data before the write's completion.
+   * - Compare with B1 to B4, with miss entries allocated in B4
+     - Acceptance order broken
+     - Two reads of one absent line 1 to 5 cycles apart. Exactly one miss
+       request, responses in order with the same data, one fill event.
+   * - Reads never write the tag row (a read removes the error instead)
+     - Victim differs from the reference
+     - Arm PARITY_INJECT, install a line by a read miss, then read two other
+       absent lines of the set back to back. PARITY_ERRORS rises by exactly
+       1 and ``evt_parity`` pulses once.
+   * - Set interlock
+     - Victim differs from the reference
+     - A write miss of a line followed 1 to 4 cycles later by reads of that
+       line and of another line of the set. The read returns the written
+       data and no line is installed twice.
+   * - Set interlock and tag-port rule
+     - Tag SRAM read and written in one cycle
+     - A fill, a write hit or a flush hit followed 3 cycles later by a
+       lookup to another set. Its result must be correct.
+   * - A request waits while its line is in the writeback buffer
+     - Writeback reaches a memory that has accepted a read of its line
+     - Hold ``mem_wb_ready`` low, flush a Modified line, then read it. No
+       miss request for the line appears until the writeback's last beat,
+       and the read returns the written data.
+   * - Memory accepts writebacks while it holds a fill
+     - Deadlock
+     - Keep fills back and fill the writeback buffer with dirty victims.
+       ``mem_wb_valid`` must rise and drain without any fill.
+   * - A request waits while its line's miss is outstanding
+     - Two miss entries for one line
+     - Two reads of one line during its miss. Exactly one miss request.
+   * - A request waits behind an older one of its line
+     - Responses out of acceptance order
+     - A write and a read of one line while the line's miss is outstanding.
+       The write's completion comes first and the read returns its data.
