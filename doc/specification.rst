@@ -57,8 +57,9 @@ Exclusive is two bits away from Modified, so one flipped bit cannot turn a
 Modified entry into one that reads Exclusive. A way whose parity fails and
 whose state reads anything but Exclusive may have been Modified.
 
-Each way also has an 8-bit rank, an age: a hit or an install sets the way's
-rank to 0 and increments every other rank of the set, saturating at 255.
+Each way also has an 8-bit rank, an age: a read or write hit, or an install,
+sets the way's rank to 0 and increments every other rank of the set,
+saturating at 255. A flush leaves the ranks as they are.
 
 Victim choice
 -------------
@@ -73,8 +74,8 @@ A fill or a write miss takes one way of its set, chosen in this order:
 A victim that was valid sends an eviction event with its class, and a
 Modified victim is written back. A victim with a parity error is removed and
 counted in PARITY_ERRORS. It sends an eviction event with its stored class
-unless its state reads Invalid, and it is written back only if it reads
-Modified and its tag is trusted, which it is not, so it never is.
+unless its state reads Invalid. It is never written back, because its tag
+cannot be trusted.
 
 Reads never write the tag row. A parity error found by a read is left in
 place, the way is treated as a miss, and the entry is removed by the next
@@ -305,7 +306,8 @@ that report an eviction event of class c. The result saturates at 0 and at
 8,191, because a corrupt class field in a removed entry could otherwise make a
 counter wrap.
 
-The epoch counter counts fill events from all banks. When it reaches
+The epoch counter counts fill events from all banks, that is installs by
+read fills and by write misses. When it reaches
 EPOCH_LENGTH it restarts at 0, and each factor steps once toward its target:
 
 .. list-table:: Factor rule
