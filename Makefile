@@ -1,0 +1,34 @@
+# LLC slice build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export NUM_CORES ?= 4
+
+include tools/tools.mk
+include flow/flow.mk
+include tb/bench.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+LEVELS := llc_bank llc_slice
+
+.PHONY: help ci signoff-function signoff-early check-floorplan
+
+help:
+	@echo "make ci               checks that run on every landing"
+	@echo "make bench            all bench runs in both simulators"
+	@echo "make model            protocol and pipeline models"
+	@echo "make synth-LEVEL      synthesis of llc_bank or llc_slice"
+	@echo "make place-LEVEL      floorplan and placement"
+
+# Run the function checks of both levels
+signoff-function:
+	$(SIGNOFF) run signoff/llc_bank.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench,mutants
+
+# Hold both levels' constraints to their limits before routing
+signoff-early: gplace-llc_bank synth-llc_slice
+	$(SIGNOFF) run signoff/llc_bank.toml --early build/llc_bank/place/3_3_place_gp.def
+	$(SIGNOFF) run signoff/llc_slice.toml --early build/llc_slice/synth/llc_slice.v
+
+ci: signoff-function gplace-llc_bank check-floorplan-llc_bank eqcheck-llc_bank signoff-early
