@@ -24,25 +24,14 @@ module llc_top_response_merge (
   logic [7:0][WIDTH-1:0] head;
   logic [7:0]            head_valid;
   logic [7:0]            pop;
-  logic [3:0]            column_request;
-  logic [3:0]            column_south;
-  logic [1:0]            half_request;
-  logic [1:0]            half_odd;
-  logic                  east;
+  logic [7:0]            grant_next;
   logic [7:0]            grant;
-  logic [7:0]            grant_tree;
-  logic                  grant_valid;
-  logic [3:0][WIDTH-1:0] column_beat;
-  logic [1:0][WIDTH-1:0] half_beat;
   logic [WIDTH-1:0]      beat;
   logic                  room;
   logic                  move;
   logic                  move_last;
   logic                  locked;
   logic [7:0]            lock_grant;
-  logic [3:0]            column_priority;
-  logic [1:0]            half_priority;
-  logic                  top_priority;
   logic [1:0]            unused_count;
 
   // Buffer two beats per bank
@@ -61,45 +50,20 @@ module llc_top_response_merge (
     );
   end
 
-  // Arbitrate between facing banks, then columns, then halves. Bank c of the
-  // north row faces bank c + 4 of the south row. A priority bit set to 1
-  // favours the south bank, the odd column or the east half.
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      column_request[column] = head_valid[column] || head_valid[column + 4];
-      column_south[column] = head_valid[column + 4] && (!head_valid[column] || column_priority[column]);
-    end
-    for (int half = 0; half < 2; half++) begin
-      half_request[half] = column_request[2 * half] || column_request[2 * half + 1];
-      half_odd[half] = column_request[2 * half + 1] && (!column_request[2 * half] || half_priority[half]);
-    end
-    east = half_request[1] && (!half_request[0] || top_priority);
-    grant_tree = '0;
-    for (int bank = 0; bank < 8; bank++) begin
-      grant_tree[bank] = (bank[1] == east)
-                      && (bank[0] == half_odd[bank / 2 % 2])
-                      && (bank[2] == column_south[bank % 4]);
-    end
-    grant_tree = grant_tree & {8{half_request != 2'b00}};
-  end
+  llc_top_tree_arbiter u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(head_valid),
+    .advance(move && move_last),
+    .grant(grant_next)
+  );
 
-  // Hold the grant on one bank until the last beat of its response has moved
+  // Hold the grant on one bank until the last beat of its response has
+  // moved. The bank sends a read's second beat in the cycle after the first.
   always_comb begin
-    grant = locked ? lock_grant : grant_tree;
-    grant_valid = (grant & head_valid) != '0;
-    move = room && grant_valid;
+    grant = locked ? lock_grant : grant_next;
+    move = room && (grant & head_valid) != '0;
     pop = grant & {8{move}};
-  end
-
-  // Merge the beats in the same order
-  always_comb begin
-    for (int column = 0; column < 4; column++) begin
-      column_beat[column] = grant[column + 4] ? head[column + 4] : head[column];
-    end
-    for (int half = 0; half < 2; half++) begin
-      half_beat[half] = (grant[2 * half + 1] || grant[2 * half + 5]) ? column_beat[2 * half + 1] : column_beat[2 * half];
-    end
-    beat = (grant[3:2] != '0 || grant[7:6] != '0) ? half_beat[1] : half_beat[0];
     move_last = beat[LAST];
   end
 
@@ -107,27 +71,19 @@ module llc_top_response_merge (
     if (!rst_n) begin
       locked <= 1'b0;
       lock_grant <= '0;
-      column_priority <= '0;
-      half_priority <= '0;
-      top_priority <= 1'b0;
     end else if (move) begin
       locked <= !move_last;
       lock_grant <= grant;
-      if (move_last) begin
-        for (int column = 0; column < 4; column++) begin
-          if (grant[column] || grant[column + 4]) begin
-            column_priority[column] <= grant[column];
-          end
-        end
-        for (int half = 0; half < 2; half++) begin
-          if (grant[2 * half] || grant[2 * half + 4] || grant[2 * half + 1] || grant[2 * half + 5]) begin
-            half_priority[half] <= grant[2 * half] || grant[2 * half + 4];
-          end
-        end
-        top_priority <= grant[1:0] != '0 || grant[5:4] != '0;
-      end
     end
   end
+
+  llc_top_tree_select #(
+    .WIDTH(WIDTH)
+  ) u_select (
+    .word(head),
+    .select(grant),
+    .merged(beat)
+  );
 
   // Register the merged beat for the core
   llc_top_output_queue #(
