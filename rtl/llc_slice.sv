@@ -58,7 +58,8 @@ module llc_slice (
   logic              access_write;
   logic [15:0]       access_address;
   logic [15:0]       access_write_data;
-  logic [31:0]       access_read_data;
+  logic [15:0]       access_read_data;
+  logic [15:0]       read_data;
   logic [15:0]       epoch_length;
   logic [15:0][13:0] target;
   logic [15:0][13:0] occupancy;
@@ -249,7 +250,7 @@ module llc_slice (
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata[15:0]),
     .reg_ack(reg_ack),
-    .reg_rdata(reg_rdata),
+    .reg_rdata(read_data),
     .clk(clk),
     .clk_reg_rst_n(clk_reg_rst_n),
     .clk_rst_n(core_rst_n),
@@ -647,6 +648,9 @@ module llc_slice (
   // Chains 2 and 3 run through the banks. Chains 0 and 1 hold the top's own
   // clk and reg_clk flip-flops and are stitched after placement.
   assign scan_out = {bank_scan_out[7][1], bank_scan_out[3][1], 2'b00};
+
+  // Registers are at most 16 bits wide and read 0 above
+  assign reg_rdata = {16'd0, read_data};
 
   // Pins that no logic reads
   assign unused_pins = &{1'b0, scan_in[1:0], core_req_data[4:0], reg_wdata[31:16]};

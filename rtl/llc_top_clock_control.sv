@@ -19,6 +19,7 @@ module llc_top_clock_control (
   logic [7:0]      swept;
   logic [7:0][1:0] hold;
   logic [7:0]      enable;
+  logic            bank_reset_n;
 
   // Capture bank status. Busy resets to 1 so that no gate closes before the
   // banks have seen their reset.
@@ -58,8 +59,10 @@ module llc_top_clock_control (
 
   // Register the reset once more for the banks
   always_ff @(posedge clk) begin
-    bank_rst_n <= {8{rst_n}};
+    bank_reset_n <= rst_n;
   end
+
+  assign bank_rst_n = {8{bank_reset_n}};
 
   llc_clock_gate u_gate0 (
     .clk(clk),

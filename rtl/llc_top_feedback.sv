@@ -19,7 +19,7 @@ module llc_top_feedback (
   output logic              fac_commit
 );
 
-  localparam logic [13:0] OCCUPANCY_MAX = 14'd8191;
+  localparam logic [12:0] OCCUPANCY_MAX = 13'd8191;
   localparam logic [7:0]  FACTOR_RESET = 8'd64;
   localparam logic [7:0]  FACTOR_STEP = 8'd8;
   localparam logic [7:0]  FACTOR_MIN = 8'd1;
@@ -35,8 +35,9 @@ module llc_top_feedback (
   logic [15:0][3:0]      evict_count_next;
   logic [3:0]            fill_total;
   logic [3:0]            fill_total_next;
-  logic [15:0][15:0]     occupancy_sum;
-  logic [15:0][13:0]     occupancy_next;
+  logic [15:0][12:0]     count;
+  logic [15:0][14:0]     occupancy_sum;
+  logic [15:0][12:0]     occupancy_next;
   logic [16:0]           epoch_count;
   logic [16:0]           epoch_sum;
   logic [16:0]           epoch_limit;
@@ -102,15 +103,15 @@ module llc_top_feedback (
   // Update the occupancy counters, saturating at both ends
   always_comb begin
     for (int class_index = 0; class_index < 16; class_index++) begin
-      occupancy_sum[class_index] = {2'b00, occupancy[class_index]}
-                                 + {12'd0, fill_count[class_index]}
-                                 - {12'd0, evict_count[class_index]};
-      if (occupancy_sum[class_index][15]) begin
+      occupancy_sum[class_index] = {2'b00, count[class_index]}
+                                 + {11'd0, fill_count[class_index]}
+                                 - {11'd0, evict_count[class_index]};
+      if (occupancy_sum[class_index][14]) begin
         occupancy_next[class_index] = '0;
-      end else if (occupancy_sum[class_index][14:0] > {1'b0, OCCUPANCY_MAX}) begin
+      end else if (occupancy_sum[class_index][13]) begin
         occupancy_next[class_index] = OCCUPANCY_MAX;
       end else begin
-        occupancy_next[class_index] = occupancy_sum[class_index][13:0];
+        occupancy_next[class_index] = occupancy_sum[class_index][12:0];
       end
     end
   end
@@ -124,13 +125,20 @@ module llc_top_feedback (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      occupancy <= '0;
+      count <= '0;
       epoch_count <= '0;
       epoch_end <= 1'b0;
     end else begin
-      occupancy <= occupancy_next;
+      count <= occupancy_next;
       epoch_count <= epoch_done ? '0 : epoch_sum;
       epoch_end <= epoch_done;
+    end
+  end
+
+  // The counters stop at 8191, so the top bit of the 14-bit registers is 0
+  always_comb begin
+    for (int class_index = 0; class_index < 16; class_index++) begin
+      occupancy[class_index] = {1'b0, count[class_index]};
     end
   end
 

@@ -53,8 +53,9 @@ module llc_top_memory_merge (
   logic [7:0][2:0]          miss_blocked;
   logic [7:0]               miss_request;
   logic [7:0]               miss_choice;
-  logic [7:0][63:0]         miss_word;
-  logic [63:0]              miss_merged;
+  logic [7:0][56:0]         miss_word;
+  logic [56:0]              miss_merged;
+  logic [56:0]              miss_out;
   logic                     miss_room;
   logic                     miss_move;
   logic [7:0]               miss_pop;
@@ -203,10 +204,9 @@ module llc_top_memory_merge (
       end
     end
 
-    // Form the memory request: fill tag, class and line address
+    // Add the bank number, which goes out twice: in the fill tag and in the line address
     always_comb begin
-      miss_word[bank] = {4'd0, 3'(bank), miss_hold[bank][49:47], miss_hold[bank][53:50],
-                         miss_hold[bank][46:0], 3'(bank)};
+      miss_word[bank] = {3'(bank), miss_hold[bank][49:47], miss_hold[bank][53:50], miss_hold[bank][46:0]};
     end
   end
 
@@ -228,7 +228,7 @@ module llc_top_memory_merge (
   );
 
   llc_top_tree_select #(
-    .WIDTH(64)
+    .WIDTH(57)
   ) u_miss_select (
     .word(miss_word),
     .select(miss_choice),
@@ -236,7 +236,7 @@ module llc_top_memory_merge (
   );
 
   llc_top_output_queue #(
-    .WIDTH(64),
+    .WIDTH(57),
     .DEPTH(2)
   ) u_miss_output (
     .clk(clk),
@@ -246,9 +246,11 @@ module llc_top_memory_merge (
     .room(miss_room),
     .count(unused_miss_count),
     .out_valid(mem_req_valid),
-    .out_data(mem_req_data),
+    .out_data(miss_out),
     .out_ready(mem_req_ready)
   );
+
+  assign mem_req_data = {4'd0, miss_out, miss_out[56:54]};
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

@@ -6,7 +6,7 @@ module llc_top_register_file (
   input  logic              access_write,
   input  logic [15:0]       access_address,
   input  logic [15:0]       access_write_data,
-  output logic [31:0]       access_read_data,
+  output logic [15:0]       access_read_data,
 
   output logic [15:0]       epoch_length,
   output logic [15:0][13:0] target,
@@ -55,10 +55,10 @@ module llc_top_register_file (
   always_comb begin
     access_read_data = '0;
     if (select_epoch) begin
-      access_read_data[15:0] = epoch_length;
+      access_read_data = epoch_length;
     end
     if (select_parity) begin
-      access_read_data[15:0] = parity_errors;
+      access_read_data = parity_errors;
     end
     if (select_inject) begin
       access_read_data[3:0] = {inject_bank, inject_pending[inject_bank]};

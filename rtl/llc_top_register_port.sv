@@ -7,7 +7,7 @@ module llc_top_register_port (
   input  logic [15:0] reg_addr,
   input  logic [15:0] reg_wdata,
   output logic        reg_ack,
-  output logic [31:0] reg_rdata,
+  output logic [15:0] reg_rdata,
 
   input  logic        clk,
   input  logic        clk_reg_rst_n,
@@ -15,7 +15,7 @@ module llc_top_register_port (
   output logic        access_write,
   output logic [15:0] access_address,
   output logic [15:0] access_write_data,
-  input  logic [31:0] access_read_data
+  input  logic [15:0] access_read_data
 );
 
   logic        request;
@@ -30,7 +30,7 @@ module llc_top_register_port (
   logic        pending;
   logic        pending_write;
   logic        acknowledge;
-  logic [31:0] read_data;
+  logic [15:0] read_data;
 
   // Register the request and hold its fields on reg_clk
   always_ff @(posedge reg_clk) begin
