@@ -144,7 +144,8 @@ module llc_top_memory_merge (
 
   llc_top_output_queue #(
     .WIDTH(WB_WIDTH),
-    .DEPTH(WB_DEPTH)
+    .DEPTH(WB_DEPTH),
+    .HAS_ROOM(1'b0)
   ) u_wb_output (
     .clk(clk),
     .rst_n(rst_n),

@@ -2,6 +2,7 @@
 module llc_top_output_queue #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
+  parameter bit HAS_ROOM = 1'b1,
   parameter int COUNT_WIDTH = $clog2(DEPTH + 1)
 ) (
   input  logic                   clk,
@@ -26,7 +27,6 @@ module llc_top_output_queue #(
   logic                         store_valid;
   logic [WIDTH-1:0]             store_data;
   logic [STORE_COUNT_WIDTH-1:0] store_count;
-  logic [COUNT_WIDTH-1:0]       count_next;
 
   // Refill the output register from the queue first
   always_comb begin
@@ -35,7 +35,6 @@ module llc_top_output_queue #(
     store_pop = head_free && store_valid;
     store_push = push && !(head_free && !store_valid);
     count = COUNT_WIDTH'(out_valid) + COUNT_WIDTH'(store_count);
-    count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(take);
   end
 
   llc_top_fifo #(
@@ -56,13 +55,26 @@ module llc_top_output_queue #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      room <= 1'b0;
-    end else begin
-      if (head_free) begin
-        out_valid <= store_valid || push;
-      end
-      room <= count_next < COUNT_WIDTH'(DEPTH);
+    end else if (head_free) begin
+      out_valid <= store_valid || push;
     end
+  end
+
+  // Register the room for one more push, so that out_ready reaches no further
+  if (HAS_ROOM) begin : gen_room
+    logic [COUNT_WIDTH-1:0] count_next;
+
+    assign count_next = count + COUNT_WIDTH'(push) - COUNT_WIDTH'(take);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        room <= 1'b0;
+      end else begin
+        room <= count_next < COUNT_WIDTH'(DEPTH);
+      end
+    end
+  end else begin : gen_no_room
+    assign room = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -73,7 +85,7 @@ module llc_top_output_queue #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && !room));
+      assert (!(push && count == COUNT_WIDTH'(DEPTH) && !take));
     end
   end
 
