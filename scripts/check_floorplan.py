@@ -10,8 +10,8 @@ import sys
 UTILIZATION_TARGET = 53.0
 UTILIZATION_TOLERANCE = 2.0
 MAX_CHANNEL_UM = 12.0
-PIN_HALO_UM = 1.0
-SOFT_STRIP_UM = 2.0
+PIN_HALO_UM = 0.5
+SOFT_STRIP_UM = 1.0
 WEST_END_SHARE = 0.1
 
 LEVELS = {
@@ -394,15 +394,22 @@ def check_bank_macros(checks, design, masters):
     for name in data:
         orient = design.components[name]["orient"]
         box = boxes[name]
-        if orient not in ("N", "FN"):
+        edge = placed_edge(pin_edge(masters["fakeram_256x128"]), orient)
+        if edge not in ("W", "E"):
             unpaired.append(f"{name} {orient}")
             continue
-        # An R0 SRAM has its pins west and needs an MY partner west of it,
+        # An SRAM with its pins west needs a partner west of it with its
         # pins east, across a channel of at most the allowed width.
-        facing = "FN" if orient == "N" else "N"
-        partner = [other for other in data if other != name and design.components[other]["orient"] == facing
-                   and min(box[3], boxes[other][3]) - max(box[1], boxes[other][1]) > 1.0
-                   and 0 < ((box[0] - boxes[other][2]) if orient == "N" else (boxes[other][0] - box[2])) <= MAX_CHANNEL_UM]
+        partner = []
+        for other in data:
+            other_edge = placed_edge(pin_edge(masters["fakeram_256x128"]), design.components[other]["orient"])
+            if other == name or other_edge != ("E" if edge == "W" else "W"):
+                continue
+            if min(box[3], boxes[other][3]) - max(box[1], boxes[other][1]) <= 1.0:
+                continue
+            gap = box[0] - boxes[other][2] if edge == "W" else boxes[other][0] - box[2]
+            if 0 < gap <= MAX_CHANNEL_UM:
+                partner.append(other)
         if not partner:
             unpaired.append(name)
     checks.report("data SRAM pairs", len(data) == 16 and not unpaired,

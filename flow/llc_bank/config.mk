@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-export DIE_AREA = 0 0 211.248 190.08
-export CORE_AREA = 0 0 211.248 190.08
+export DIE_AREA = 0 0 214.704 190.08
+export CORE_AREA = 0 0 214.704 190.08
 export FOOTPRINT_TCL = $(LLC_BANK_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LLC_BANK_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LLC_BANK_FLOW)/scan_insert.tcl

@@ -7,9 +7,9 @@ set dbu [$block getDbUnitsPerMicron]
 # beyond the halo on the pin edge. The fakeram pins all lie on the left
 # edge of the master.
 set keepouts {
-  fakeram_256x128   {1.0 0.54 2.0}
-  fakeram7_64x256   {1.0 0.54 3.0}
-  fakeregfile_64x64 {1.0 0.54 2.0}
+  fakeram_256x128   {0.5 0.54 1.0}
+  fakeram7_64x256   {0.5 0.54 1.5}
+  fakeregfile_64x64 {0.5 0.54 1.0}
 }
 
 # Halos are given the same on both sides, because the row cutter sorts
@@ -30,16 +30,16 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set width [expr {round($soft * $dbu)}]
   switch [$inst getOrient] {
-    R0 {
+    R0 - MX {
       set x1 [expr {[$box xMin] - $side - $width}]
       set x2 [expr {[$box xMin] - $side}]
     }
-    MY {
+    MY - R180 {
       set x1 [expr {[$box xMax] + $side}]
       set x2 [expr {[$box xMax] + $side + $width}]
     }
     default {
-      error "keepouts: [$inst getName] is [$inst getOrient], expected R0 or MY"
+      error "keepouts: [$inst getName] is [$inst getOrient], expected R0, MX, MY or R180"
     }
   }
   set blockage [odb::dbBlockage_create $block $x1 [$box yMin] $x2 [$box yMax]]

@@ -60,28 +60,39 @@ proc snap_down {value pitch} {
 
 # Data SRAMs
 # Each half holds two units of two columns whose pin edges face a shared
-# channel: an MY column, the channel, then an R0 column. Low halves of the
-# beats go west, high halves east. Pairs 0 to 3 take the outer unit.
-set channel 8.0
+# channel: a column with its pins east, the channel, then a column with
+# its pins west. Low halves of the beats go west, high halves east, and
+# pairs 0 to 3 take the outer unit. The north row is flipped upside down,
+# so that the address and enable pins of both rows meet along the middle
+# of the bank, where the hit decode that drives them stands. A flipped
+# SRAM snaps 24 nm lower onto its pin tracks, so the south row is placed
+# under the north row as it landed.
+set channel 6.5
 set unit [expr {2 * $data_width + $channel}]
-set north [expr {$top - $data_height}]
-set south [expr {$top - 2 * $data_height}]
-foreach half {lo hi} {
-  for {set pair 0} {$pair < 8} {incr pair} {
-    set outer [expr {$pair < 4 ? 0 : 1}]
-    set column [expr {($pair % 4) < 2 ? "MY" : "R0"}]
-    set y [expr {$pair % 2 == 0 ? $north : $south}]
-    if {$half eq "lo"} {
-      set x [expr {$left + $outer * $unit}]
-    } else {
-      set x [expr {$right - ($outer + 1) * $unit}]
+set orients {north {R180 MX} south {MY R0}}
+set y [expr {$top - $data_height}]
+foreach row {north south} {
+  foreach half {lo hi} {
+    for {set pair [expr {$row eq "north" ? 0 : 1}]} {$pair < 8} {incr pair 2} {
+      set outer [expr {$pair < 4 ? 0 : 1}]
+      set pins_west [expr {($pair % 4) >= 2}]
+      if {$half eq "lo"} {
+        set x [expr {$left + $outer * $unit}]
+      } else {
+        set x [expr {$right - ($outer + 1) * $unit}]
+      }
+      if {$pins_west} {
+        set x [expr {$x + $data_width + $channel}]
+      }
+      set inst [dict get $data $half $pair]
+      place_macro -macro_name [$inst getName] -location [list $x $y] \
+        -orientation [lindex [dict get $orients $row] $pins_west]
     }
-    if {$column eq "R0"} {
-      set x [expr {$x + $data_width + $channel}]
-    }
-    place_macro -macro_name [[dict get $data $half $pair] getName] -location [list $x $y] -orientation $column
   }
+  set landed [expr {[[$inst getBBox] yMin] / double($dbu)}]
+  set y [snap_down [expr {$landed - $data_height}] $pitch]
 }
+set south $landed
 
 # Tag SRAMs
 # The tags stand in one column against the back of the high half, with
@@ -106,5 +117,5 @@ for {set index 0} {$index < 2} {incr index} {
   place_macro -macro_name [[dict get $ranks $index] getName] -location [list $x $rank_y] -orientation R0
 }
 
-puts [format "macros: data channels %.2f um, lookup channel %.2f um, port strip %.2f um" \
-  $channel $lookup_channel [expr {$rank_y - $bottom}]]
+puts [format "macros: data channels %.2f um, lookup channel %.2f um, port strip %.2f um under the data rows" \
+  $channel $lookup_channel [expr {$south - $bottom}]]
