@@ -608,3 +608,39 @@ catch its loss. Every counterexample is a directed bench test.
      - Responses out of acceptance order
      - A write and a read of one line while the line's miss is outstanding.
        The write's completion comes first and the read returns its data.
+
+Bank lookup implementation
+--------------------------
+
+The choice in B0 and the row read in B1 take one cycle. The chosen operation
+presents its set to the tag SRAMs and the rank register files in the cycle in
+which it is chosen, the rows are read at the end of that cycle, and the B2
+compare works on the SRAM outputs in the next cycle, which keeps the hit
+latency at 7 cycles. An operation therefore writes its rows three edges after
+it reads them, not four as in the pipeline model, which gives B1 a cycle of
+its own. The older operations that have read their rows and not yet written
+them are those in B2 to B4, and the line check, the set interlock and the
+tag-port rule compare with exactly these. An operation that issues three
+cycles after a hit reads the rank row at the edge at which the hit writes it
+and takes the hit's row from B5. The rows kept in B3 to B5 thus cover every
+spacing, and the RTL has no B6 register.
+
+A read records its line, class, request ID and first beat in its miss entry
+when it issues, as in the pipeline model, and the line check compares with
+every entry in use. Every issued operation holds one line of the data command
+queue. A read miss returns it in B4, and so does a read hit that took the
+direct path, because the data side sends no completion for that hit. The
+lookup does not count response credits. The data side holds them and starts
+a command or a direct hit only when it has them.
+
+A flush hit writes the way as all zeros, which is Invalid with good parity,
+and a flush miss writes nothing. A reserved opcode passes the line check and
+the pipeline like any request, so that it keeps its place among the requests
+of its line. It holds only a command queue line and ends in an error
+completion. An arming of parity injection that arrives while one is still
+pending merges with it.
+
+The bank registers ``miss_grant`` at its pin and learns of a transfer one
+cycle late, so ``miss_valid`` and ``miss_data`` still show the granted request
+in the cycle after the grant. The top must not grant the bank in that cycle.
+A grant in a cycle in which ``miss_valid`` is low transfers nothing.
