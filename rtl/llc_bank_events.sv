@@ -15,6 +15,7 @@ module llc_bank_events (
   output logic       busy
 );
 
+  // Load a class only with its event, so that an idle class output stays known
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       evt_fill_valid <= 1'b0;
@@ -24,10 +25,14 @@ module llc_bank_events (
       evt_parity <= 1'b0;
     end else begin
       evt_fill_valid <= fill;
-      evt_fill_class <= fill_class;
       evt_evict_valid <= evict;
-      evt_evict_class <= evict_class;
       evt_parity <= parity;
+      if (fill) begin
+        evt_fill_class <= fill_class;
+      end
+      if (evict) begin
+        evt_evict_class <= evict_class;
+      end
     end
   end
 
