@@ -108,21 +108,21 @@ module llc_bank_lookup (
   logic        sweep_write;
 
   // Input buffer and replay queue
-  logic        ib_valid;
-  logic [87:0] ib_head;
-  logic        ib_pop;
-  logic        ib_busy;
-  logic [2:0]  ib_kind;
-  logic [46:0] ib_line;
-  logic        rq_valid;
-  logic [88:0] rq_head;
-  logic        rq_full;
-  logic        rq_match;
-  logic        rq_push;
-  logic        rq_pop;
-  logic        rq_busy;
-  logic [2:0]  rq_kind;
-  logic [46:0] rq_line;
+  logic        input_valid;
+  logic [87:0] input_head;
+  logic        input_pop;
+  logic        input_busy;
+  logic [2:0]  input_kind;
+  logic [46:0] input_line;
+  logic        replay_valid;
+  logic [88:0] replay_head;
+  logic        replay_full;
+  logic        replay_match;
+  logic        replay_push;
+  logic        replay_pop;
+  logic        replay_busy;
+  logic [2:0]  replay_kind;
+  logic [46:0] replay_line;
 
   // Miss entries and writeback lines
   logic        miss_free;
@@ -135,16 +135,16 @@ module llc_bank_lookup (
   logic [31:0] fill_id;
   logic        fill_beat;
   logic        fill_error;
-  logic        miss_match_ib;
-  logic        miss_match_rq;
+  logic        miss_match_input;
+  logic        miss_match_replay;
   logic        miss_busy;
   logic        wb_free_any;
   logic        wb_line_free;
   logic        wb_reserve;
   logic        wb_release;
   logic        wb_hold;
-  logic        wb_match_ib;
-  logic        wb_match_rq;
+  logic        wb_match_input;
+  logic        wb_match_replay;
   logic        wb_busy;
 
   // Issue
@@ -152,23 +152,23 @@ module llc_bank_lookup (
   logic        place_free;
   logic        place_release;
   logic        port_busy;
-  logic        flight_ib;
-  logic        flight_rq;
+  logic        flight_input;
+  logic        flight_replay;
   logic [2:0]  writer;
   logic [5:0]  writer_set [3];
   logic        interlock_fill;
-  logic        interlock_rq;
-  logic        interlock_ib;
+  logic        interlock_replay;
+  logic        interlock_input;
   logic        fill_ok;
-  logic        rq_ok;
-  logic        ib_ready;
-  logic        ib_blocked;
-  logic        ib_move;
-  logic        ib_ok;
+  logic        replay_ok;
+  logic        input_ready;
+  logic        input_blocked;
+  logic        input_move;
+  logic        input_ok;
   logic        can_issue;
   logic        issue_fill;
-  logic        issue_rq;
-  logic        issue_ib;
+  logic        issue_replay;
+  logic        issue_input;
   logic        issue;
   logic [2:0]  b0_kind;
   logic [46:0] b0_line;
@@ -313,24 +313,24 @@ module llc_bank_lookup (
     .req_valid  (req_valid),
     .req_data   (req_data),
     .req_credit (req_credit),
-    .head_valid (ib_valid),
-    .head_data  (ib_head),
-    .pop        (ib_pop),
-    .busy       (ib_busy)
+    .head_valid (input_valid),
+    .head_data  (input_head),
+    .pop        (input_pop),
+    .busy       (input_busy)
   );
 
   llc_bank_replay u_replay (
     .clk         (clk),
     .rst_n       (rst_n),
-    .push        (rq_push),
-    .push_data   ({ws_slot, ib_head}),
-    .pop         (rq_pop),
-    .head_valid  (rq_valid),
-    .head_data   (rq_head),
-    .full        (rq_full),
-    .check_line  (ib_line),
-    .check_match (rq_match),
-    .busy        (rq_busy)
+    .push        (replay_push),
+    .push_data   ({ws_slot, input_head}),
+    .pop         (replay_pop),
+    .head_valid  (replay_valid),
+    .head_data   (replay_head),
+    .full        (replay_full),
+    .check_line  (input_line),
+    .check_match (replay_match),
+    .busy        (replay_busy)
   );
 
   llc_bank_miss u_miss (
@@ -355,10 +355,10 @@ module llc_bank_lookup (
     .fill_id       (fill_id),
     .fill_beat     (fill_beat),
     .fill_error    (fill_error),
-    .check_a       (ib_line),
-    .match_a       (miss_match_ib),
-    .check_b       (rq_line),
-    .match_b       (miss_match_rq),
+    .check_a       (input_line),
+    .match_a       (miss_match_input),
+    .check_b       (replay_line),
+    .match_b       (miss_match_replay),
     .miss_valid    (miss_valid),
     .miss_data     (miss_data),
     .miss_grant    (miss_grant),
@@ -376,25 +376,25 @@ module llc_bank_lookup (
     .line         (s3_wb_line),
     .hold_line    ({b4_old[40:0], s3_line[5:0]}),
     .wb_free      (wb_free),
-    .check_a      (ib_line),
-    .match_a      (wb_match_ib),
-    .check_b      (rq_line),
-    .match_b      (wb_match_rq),
+    .check_a      (input_line),
+    .match_a      (wb_match_input),
+    .check_b      (replay_line),
+    .match_b      (wb_match_replay),
     .busy         (wb_busy)
   );
 
   // Decode the heads in B0
   always_comb begin
-    ib_kind = kind_of(ib_head[87:84]);
-    ib_line = ib_head[47:1];
-    rq_kind = kind_of(rq_head[87:84]);
-    rq_line = rq_head[47:1];
+    input_kind = kind_of(input_head[87:84]);
+    input_line = input_head[47:1];
+    replay_kind = kind_of(replay_head[87:84]);
+    replay_line = replay_head[47:1];
   end
 
   // Compare lines with the operations that have read their rows
   always_comb begin
-    flight_ib = (s1_valid && s1_line == ib_line) || (s2_valid && s2_line == ib_line) || (s3_valid && s3_line == ib_line);
-    flight_rq = (s1_valid && s1_line == rq_line) || (s2_valid && s2_line == rq_line) || (s3_valid && s3_line == rq_line);
+    flight_input = (s1_valid && s1_line == input_line) || (s2_valid && s2_line == input_line) || (s3_valid && s3_line == input_line);
+    flight_replay = (s1_valid && s1_line == replay_line) || (s2_valid && s2_line == replay_line) || (s3_valid && s3_line == replay_line);
   end
 
   // Hold off a set whose tag row an older operation will write
@@ -406,12 +406,12 @@ module llc_bank_lookup (
     writer_set[1] = s2_line[5:0];
     writer_set[2] = s3_line[5:0];
     interlock_fill = 1'b0;
-    interlock_rq = 1'b0;
-    interlock_ib = 1'b0;
+    interlock_replay = 1'b0;
+    interlock_input = 1'b0;
     for (int i = 0; i < 3; i++) begin
       interlock_fill = interlock_fill || (writer[i] && writer_set[i] == fill_line[5:0]);
-      interlock_rq = interlock_rq || (writer[i] && writer_set[i] == rq_line[5:0]);
-      interlock_ib = interlock_ib || (writer[i] && writer_set[i] == ib_line[5:0]);
+      interlock_replay = interlock_replay || (writer[i] && writer_set[i] == replay_line[5:0]);
+      interlock_input = interlock_input || (writer[i] && writer_set[i] == input_line[5:0]);
     end
   end
 
@@ -432,23 +432,23 @@ module llc_bank_lookup (
 
   always_comb begin
     fill_ok = fb_valid && !interlock_fill && wb_free_any;
-    rq_ok = rq_valid && !flight_rq && !miss_match_rq && !wb_match_rq && !interlock_rq && resources_free(rq_kind, miss_free, wb_free_any);
-    ib_ready = ib_valid && (ib_kind != KIND_WRITE || ws_valid) && !sweeping;
-    ib_blocked = flight_ib || miss_match_ib || wb_match_ib || rq_match;
-    ib_move = ib_ready && (ib_blocked || (ib_kind == KIND_READ && !miss_free)) && !rq_full;
-    ib_ok = ib_ready && !ib_blocked && !interlock_ib && resources_free(ib_kind, miss_free, wb_free_any);
+    replay_ok = replay_valid && !flight_replay && !miss_match_replay && !wb_match_replay && !interlock_replay && resources_free(replay_kind, miss_free, wb_free_any);
+    input_ready = input_valid && (input_kind != KIND_WRITE || ws_valid) && !sweeping;
+    input_blocked = flight_input || miss_match_input || wb_match_input || replay_match;
+    input_move = input_ready && (input_blocked || (input_kind == KIND_READ && !miss_free)) && !replay_full;
+    input_ok = input_ready && !input_blocked && !interlock_input && resources_free(input_kind, miss_free, wb_free_any);
     issue_fill = can_issue && fill_ok;
-    issue_rq = can_issue && rq_ok && !fill_ok;
-    issue_ib = can_issue && ib_ok && !fill_ok && !rq_ok;
-    issue = issue_fill || issue_rq || issue_ib;
+    issue_replay = can_issue && replay_ok && !fill_ok;
+    issue_input = can_issue && input_ok && !fill_ok && !replay_ok;
+    issue = issue_fill || issue_replay || issue_input;
   end
 
   // Take the chosen operation from its queue
   always_comb begin
-    ib_pop = issue_ib || ib_move;
-    rq_push = ib_move;
-    rq_pop = issue_rq;
-    ws_take = ib_pop && ib_kind == KIND_WRITE;
+    input_pop = issue_input || input_move;
+    replay_push = input_move;
+    replay_pop = issue_replay;
+    ws_take = input_pop && input_kind == KIND_WRITE;
     fb_take = issue_fill;
     miss_reserve = issue && b0_kind == KIND_READ;
     wb_reserve = issue && writes_tags(b0_kind);
@@ -465,21 +465,21 @@ module llc_bank_lookup (
       b0_slot = 1'b0;
       b0_entry = fb_entry;
       b0_error = fill_error;
-    end else if (rq_ok) begin
-      b0_kind = rq_kind;
-      b0_line = rq_line;
-      b0_class = rq_head[83:80];
-      b0_id = rq_head[79:48];
-      b0_beat = rq_head[0];
-      b0_slot = rq_head[88];
+    end else if (replay_ok) begin
+      b0_kind = replay_kind;
+      b0_line = replay_line;
+      b0_class = replay_head[83:80];
+      b0_id = replay_head[79:48];
+      b0_beat = replay_head[0];
+      b0_slot = replay_head[88];
       b0_entry = miss_entry;
       b0_error = 1'b0;
     end else begin
-      b0_kind = ib_kind;
-      b0_line = ib_line;
-      b0_class = ib_head[83:80];
-      b0_id = ib_head[79:48];
-      b0_beat = ib_head[0];
+      b0_kind = input_kind;
+      b0_line = input_line;
+      b0_class = input_head[83:80];
+      b0_id = input_head[79:48];
+      b0_beat = input_head[0];
       b0_slot = ws_slot;
       b0_entry = miss_entry;
       b0_error = 1'b0;
@@ -865,7 +865,7 @@ module llc_bank_lookup (
     end
   end
 
-  assign lookup_busy = sweeping || !swept || ib_busy || rq_busy || s1_valid || s2_valid || s3_valid
+  assign lookup_busy = sweeping || !swept || input_busy || replay_busy || s1_valid || s2_valid || s3_valid
                     || s4_rank_valid || cmd_valid || places != '0 || miss_busy || wb_busy
                     || factors_busy || events_busy || inject_busy;
 
