@@ -109,7 +109,7 @@ queue, or a fill.
    * - B4
      - Write the tag row and the rank row, send events, allocate or free miss
        entries, queue the data commands.
-   * - B5, B6
+   * - B5
      - Hold the rank row written in B4 for the bypass.
    * - D0
      - Read or write one beat of the data array.
@@ -153,12 +153,16 @@ earlier one or finds it in flight.
 Rank bypass
 ~~~~~~~~~~~
 
-Every rank row written by a hit or an install is kept with its set in B3, B4,
-B5 and B6. In B2 the youngest of them whose set matches replaces the row read
+Every rank row written by a hit or an install is kept with its set in B3, B4
+and B5. In B2 the youngest of them whose set matches replaces the row read
 from the register file. The set compares are registered in B1, so the select
-is ready at the start of B2. B6 is needed because an operation that issues
-four cycles after a hit reads the register file at the edge at which the hit
-writes it, and gets the old row (see Model checking). A read hit computes its new row in B2, so two
+is ready at the start of B2. The register file captures its read address at
+the edge that ends B0 and a hit writes its row at the edge that ends B4,
+three edges later. An operation that reads at that same edge gets the old
+row and finds the hit's row in B5, and one that reads later gets the new row,
+so B5 is the last stage the bypass needs. The pipeline model gives B1 a cycle
+of its own, which moves the write one edge later and makes it need B6 (see
+Model checking). A read hit computes its new row in B2, so two
 back-to-back reads of one set see each other's update through B3: that is the
 one-cycle loop. An install computes its new row in B3, once the victim is
 known. The set interlock keeps any operation from reading the set until the
