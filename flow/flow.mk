@@ -124,7 +124,7 @@ check-floorplan-llc_bank: $(llc_bank_place)/3_3_place_gp.def
 	python3 scripts/check_floorplan.py --level llc_bank --def $< --config flow/llc_bank/config.mk
 
 check-floorplan-llc_slice: $(llc_slice_place)/3_place.def
-	python3 scripts/check_floorplan.py --level llc_slice --def $< --config flow/llc_slice/config.mk \
+	python3 scripts/check_floorplan.py --level llc_slice --def $< --config flow/llc_slice/config.mk --legal \
 	  --lef $(llc_bank_views)/llc_bank.lef
 
 clean-place-llc_bank:

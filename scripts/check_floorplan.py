@@ -279,7 +279,8 @@ def check_utilization(checks, design, masters):
         area = master.width * master.height
         if master.kind.startswith("BLOCK"):
             macro_area += area
-        elif master.kind == "CORE" and not master.name.startswith("TAPCELL"):
+        elif master.kind.startswith("CORE") and master.kind not in ("CORE WELLTAP", "CORE SPACER") \
+                and not re.match(r"^(TAPCELL|FILLER|DECAP)", master.name):
             cell_area += area
     utilization = 100.0 * cell_area / (core_area - macro_area)
     ok = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
@@ -288,7 +289,7 @@ def check_utilization(checks, design, masters):
                   f"target {UTILIZATION_TARGET:.0f}% +/- {UTILIZATION_TOLERANCE:.0f}")
 
 
-def check_keepouts(checks, design, masters, level):
+def check_keepouts(checks, design, masters, level, legal):
     macros = [name for name, component in design.components.items()
               if masters[component["master"]].kind.startswith("BLOCK")]
     missing = []
@@ -338,8 +339,11 @@ def check_keepouts(checks, design, masters, level):
                   if not missing and not thin else f"no halo: {missing[:4]}; thin: {thin[:4]}")
     checks.report("rows clear of halos", not rows,
                   "no row enters a macro or its halo" if not rows else f"rows under {rows[:4]}")
-    checks.report("cells clear of halos", not cells,
-                  "no cell in a macro or its halo" if not cells else f"{len(cells)} cells, such as {cells[:3]}")
+    if legal:
+        checks.report("cells clear of halos", not cells,
+                      "no cell in a macro or its halo" if not cells else f"{len(cells)} cells, such as {cells[:3]}")
+    else:
+        print(f"note cells clear of halos: not judged before legalization ({len(cells)} cells overlap a halo now)")
     if level == "llc_bank":
         checks.report("soft strips at SRAM pins", not strips,
                       f"a soft blockage of {SOFT_STRIP_UM} um or more beside every pin edge"
@@ -621,6 +625,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--config", required=True, help="the level's config.mk")
     parser.add_argument("--lef", action="append", default=[], help="LEF beyond the platform's")
+    parser.add_argument("--legal", action="store_true", help="the DEF is legalized, so cells must also clear the halos")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -649,7 +654,7 @@ def main():
     check_layers(checks, design, masters, settings, args.level, tech_layers)
     if args.level == "llc_bank":
         check_utilization(checks, design, masters)
-    check_keepouts(checks, design, masters, args.level)
+    check_keepouts(checks, design, masters, args.level, args.legal)
     check_pins(checks, design, args.level)
     if args.level == "llc_bank":
         check_bank_macros(checks, design, masters)

@@ -191,35 +191,64 @@ proc scan_first_stage {flop domain port_domains} {
   return 0
 }
 
-# Order registers in a loop: up the western half in bands, back down the
-# eastern half, reversing direction in every band
-proc scan_order {flops} {
+# Order registers in a loop that starts near one point and ends near
+# another: out along one half in bands, back along the other, reversing
+# direction in every band. The halves are split across x or across y,
+# whichever brings the ends closer to the scan ports.
+proc scan_loop {points axis} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set band [expr {round(5.4 * $dbu)}]
-  set points {}
-  foreach flop $flops {
-    lassign [$flop getLocation] x y
-    lappend points [list $flop $x $y]
-  }
-  set points [lsort -integer -index 1 $points]
+  set along [expr {$axis eq "x" ? 1 : 2}]
+  set across [expr {$axis eq "x" ? 2 : 1}]
+  set points [lsort -integer -index $along $points]
   set middle [expr {[llength $points] / 2}]
   set order {}
   foreach part [list [lrange $points 0 [expr {$middle - 1}]] [lrange $points $middle end]] \
           direction {increasing decreasing} {
     set rows {}
     foreach point $part {
-      dict lappend rows [expr {[lindex $point 2] / $band}] $point
+      dict lappend rows [expr {[lindex $point $across] / $band}] $point
     }
     set turn 0
     foreach row [lsort -integer -$direction [dict keys $rows]] {
       set sense [expr {$turn % 2 ? "decreasing" : "increasing"}]
-      foreach point [lsort -integer -$sense -index 1 [dict get $rows $row]] {
-        lappend order [lindex $point 0]
+      foreach point [lsort -integer -$sense -index $along [dict get $rows $row]] {
+        lappend order $point
       }
       incr turn
     }
   }
   return $order
+}
+
+proc scan_order {flops start end} {
+  set points {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend points [list $flop $x $y]
+  }
+  set best {}
+  set best_length 0
+  foreach axis {x y} {
+    set loop [scan_loop $points $axis]
+    foreach order [list $loop [lreverse $loop]] {
+      lassign [lindex $order 0] - x1 y1
+      lassign [lindex $order end] - x2 y2
+      set length [expr {abs($x1 - [lindex $start 0]) + abs($y1 - [lindex $start 1]) +
+                        abs($x2 - [lindex $end 0]) + abs($y2 - [lindex $end 1])}]
+      if {$best eq "" || $length < $best_length} {
+        set best $order
+        set best_length $length
+      }
+    }
+  }
+  return [lmap point $best {lindex $point 0}]
+}
+
+# Return the centre of a port's pin
+proc scan_pin_point {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Stitch one chain per entry of domains, in the order of scan_in and
@@ -266,7 +295,8 @@ proc scan_stitch {domains port_domains report} {
   puts $file "chain\tposition\tinverted\tregister"
   foreach chain [lsort -integer [dict keys $chains]] {
     set domain [lindex $domains $chain]
-    set order [scan_order [dict get $chains $chain]]
+    set order [scan_order [dict get $chains $chain] \
+      [scan_pin_point "scan_in\[$chain\]"] [scan_pin_point "scan_out\[$chain\]"]]
 
     # Move the last register that is no first stage to the end
     for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {

@@ -22,8 +22,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-export DIE_AREA = 0 0 214.704 190.08
-export CORE_AREA = 0 0 214.704 190.08
+export DIE_AREA = 0 0 211.68 190.08
+export CORE_AREA = 0 0 211.68 190.08
 export FOOTPRINT_TCL = $(LLC_BANK_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LLC_BANK_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LLC_BANK_FLOW)/scan_insert.tcl
@@ -42,4 +42,5 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LLC_BANK_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LLC_ROOT)/flow/common/repair_placed.tcl
 export SKIP_REPORT_METRICS ?= 0

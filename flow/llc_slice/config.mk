@@ -18,8 +18,8 @@ export ADDITIONAL_LEFS = $(LLC_BANK_VIEWS)/llc_bank.lef
 export ADDITIONAL_LIBS = $(LLC_BANK_VIEWS)/llc_bank_SS.lib
 
 # Floorplan
-export DIE_AREA = 0 0 890.352 449.28
-export CORE_AREA = 0 0 890.352 449.28
+export DIE_AREA = 0 0 904.176 449.28
+export CORE_AREA = 0 0 904.176 449.28
 export FOOTPRINT_TCL = $(LLC_SLICE_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LLC_SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LLC_SLICE_FLOW)/scan_insert.tcl
@@ -34,7 +34,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PLACE_DENSITY = 0.50
+# The spine is about a quarter full. A high target density keeps each top
+# unit compact between its pins and its bank taps instead of spread along
+# the spine, where its selects and handshakes would cross the slice.
+export PLACE_DENSITY = 0.85
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LLC_SLICE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LLC_ROOT)/flow/common/repair_placed.tcl

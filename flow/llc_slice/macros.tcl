@@ -47,5 +47,9 @@ for {set index 0} {$index < 8} {incr index} {
   place_macro -macro_name [[dict get $banks $index] getName] -location [list $x $y] -orientation $orient
 }
 
+set east [expr {$left + $margin + 4 * $width + 3 * $channel}]
+if {$east > [$core xMax] / double($dbu)} {
+  error [format "macros: the banks reach %.3f um, past the die" $east]
+}
 set spine [expr {$top - $bottom - 2 * ($strip + $height)}]
 puts [format "macros: banks %.3f x %.3f um, channels %.3f um, spine %.2f um" $width $height $channel $spine]

@@ -14,27 +14,33 @@ proc interleave {first second} {
   return $bits
 }
 
+# Split a list of pins into two halves around a middle group
+proc around {pins middle} {
+  set half [expr {[llength $pins] / 2}]
+  return [concat [lrange $pins 0 [expr {$half - 1}]] $middle [lrange $pins $half end]]
+}
+
 # Core side on the north edge
-set north {}
-foreach base {core_req_valid core_req_ready core_req_data} {
-  lappend north {*}[pins_of_bus $base]
+# The ports take the middle third of the edge, with the handshakes in the
+# middle of it, so that the queues behind them stay compact and each
+# handshake reaches all of its registers within one cycle.
+set north_data [concat [pins_of_bus core_req_data] [interleave core_wd_data core_rsp_data] [pins_of_bus core_rsp_id]]
+set north_control {}
+foreach base {core_req_valid core_req_ready core_wd_valid core_wd_ready core_rsp_valid core_rsp_ready core_rsp_last core_rsp_error} {
+  lappend north_control {*}[pins_of_bus $base]
 }
-lappend north {*}[interleave core_wd_data core_rsp_data]
-foreach base {core_wd_valid core_wd_ready core_rsp_valid core_rsp_ready core_rsp_id core_rsp_last core_rsp_error} {
-  lappend north {*}[pins_of_bus $base]
-}
-pins_spread $north north M5 12.0 [expr {$width - 12.0}]
+set north [around $north_data $north_control]
+pins_spread $north north M5 [expr {$width / 3}] [expr {2 * $width / 3}]
 
 # Memory side on the south edge
-set south {}
-foreach base {mem_req_valid mem_req_ready mem_req_data} {
-  lappend south {*}[pins_of_bus $base]
+set south_data [concat [pins_of_bus mem_req_data] [interleave mem_wb_data mem_fill_data] \
+  [pins_of_bus mem_wb_addr] [pins_of_bus mem_fill_tag]]
+set south_control {}
+foreach base {mem_req_valid mem_req_ready mem_wb_valid mem_wb_ready mem_wb_last mem_fill_valid mem_fill_ready} {
+  lappend south_control {*}[pins_of_bus $base]
 }
-lappend south {*}[interleave mem_wb_data mem_fill_data]
-foreach base {mem_wb_valid mem_wb_ready mem_wb_addr mem_wb_last mem_fill_valid mem_fill_ready mem_fill_tag} {
-  lappend south {*}[pins_of_bus $base]
-}
-pins_spread $south south M5 12.0 [expr {$width - 12.0}]
+set south [around $south_data $south_control]
+pins_spread $south south M5 [expr {$width / 3}] [expr {2 * $width / 3}]
 
 # Register port, clocks, resets and scan on the west edge, level with the
 # spine that holds their logic
