@@ -81,38 +81,49 @@ set_input_delay {*}$reg_outside -min 0 $reg_inputs
 set_output_delay {*}$reg_outside -max 4000 $reg_outputs
 set_output_delay {*}$reg_outside -min 0 $reg_outputs
 
-# Reset and scan
+# Scan
 # Chain 1 holds the register port's own flip-flops and shifts on reg_clk.
-set test_inputs [get_ports {rst_n scan_en scan_in[0] scan_in[2] scan_in[3]}]
-set test_outputs [get_ports {scan_out[0] scan_out[2] scan_out[3]}]
-set_input_delay {*}$outside -max [expr {0.2 * $clk_period}] $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
-set_output_delay {*}$outside -max [expr {0.2 * $clk_period}] $test_outputs
-set_output_delay {*}$outside -min 0 $test_outputs
+set scan_inputs [get_ports {scan_en scan_in[0] scan_in[2] scan_in[3]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[2] scan_out[3]}]
+set_input_delay {*}$outside -max [expr {0.2 * $clk_period}] $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max [expr {0.2 * $clk_period}] $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 set_input_delay {*}$reg_outside -max [expr {0.2 * $reg_clk_period}] [get_ports {scan_in[1]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[1]}]
 set_output_delay {*}$reg_outside -max [expr {0.2 * $reg_clk_period}] [get_ports {scan_out[1]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[1]}]
 
+# Core reset
+set rst_in [expr {0.2 * $clk_period}]
+set_input_delay {*}$outside -max $rst_in [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
 # Asynchronous resets
-# Both resets assert asynchronously at the pin and reach only two-flop
-# synchronizers, so hold is not checked. The wire to the synchronizers is
-# bounded to settle within one core cycle after the port's own delay.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {0.2 * $clk_period + 1111}]
+# Both resets assert asynchronously at the pin, so hold is not checked from
+# them. Each must reach its two-flop synchronizers within one core cycle
+# after its own outside delay.
+set core_cycle 1111
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {$rst_in + $core_cycle}]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] [expr {4000 + 1111}]
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] [expr {4000 + $core_cycle}]
 set_false_path -hold -from [get_ports reg_rst_n]
+
+# The rst_n pin also forces the valid and ready outputs low without waiting
+# for its synchronizer. Those paths get one core cycle between the outside
+# delays at both ends.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs] [expr {$rst_in + $core_out + $core_cycle}]
 
 # Register port crossings
 # The request, address and write data cross into clk behind a two-flop
 # synchronizer of the request and are held until the acknowledge returns, so
 # hold is not checked. One core cycle bounds their spread, so every bit is
 # settled before the synchronized request can sample it.
-set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1111
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $core_cycle
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # The acknowledge and read data cross into reg_clk behind a two-flop
 # synchronizer of the acknowledge, and the read data are held while it is
 # high, so hold is not checked. One core cycle bounds their spread.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1111
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $core_cycle
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
