@@ -7,10 +7,10 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw about 640 pixels across, cells and macros as outlines, without
+# Draw about 520 pixels across, cells and macros as outlines, without
 # supply nets, pin names or the lower metal inside cells and SRAMs
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[ord::dbu_to_microns [$die dx]] / 640.0}]
+set resolution [expr {[ord::dbu_to_microns [$die dx]] / 520.0}]
 set options {}
 foreach {control visible} {
   Nets/Power false Nets/Ground false {Shape Types/Pin Names} false {Misc/Detailed view} true

@@ -18,8 +18,8 @@ export ADDITIONAL_LEFS = $(LLC_BANK_VIEWS)/llc_bank.lef
 export ADDITIONAL_LIBS = $(LLC_BANK_VIEWS)/llc_bank_SS.lib
 
 # Floorplan
-export DIE_AREA = 0 0 904.176 449.28
-export CORE_AREA = 0 0 904.176 449.28
+export DIE_AREA = 0 0 892.08 449.28
+export CORE_AREA = 0 0 892.08 449.28
 export FOOTPRINT_TCL = $(LLC_SLICE_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LLC_SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LLC_SLICE_FLOW)/scan_insert.tcl
