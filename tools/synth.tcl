@@ -50,9 +50,10 @@ if {$level eq "llc_bank"} {
 # Gate register enables with the kit's clock gate
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
-# Read the RTL
+# Read the RTL, for the bank without the top's own units
 set rtl_files [lsort [glob rtl/*.sv]]
 if {$level eq "llc_bank"} {
+  set rtl_files [lsearch -all -inline -not -regexp $rtl_files {^rtl/llc_(slice|top_)}]
   read_rtl -top llc_bank {*}$rtl_files
 } else {
   read_rtl -top llc_slice -blackbox llc_bank {*}$rtl_files

@@ -18,6 +18,7 @@ ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 ASAP7_SRAM_LIBS := $(addprefix $(ASAP7_LIB_DIR)/,fakeram_256x128.lib fakeram7_64x256.lib fakeregfile_64x64.lib)
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
+BANK_RTL_FILES := $(filter-out rtl/llc_slice.sv rtl/llc_top_%,$(RTL_FILES))
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -29,7 +30,7 @@ BANK_VIEW_SLOW := build/llc_bank/views/llc_bank_SS.lib
 synth-llc_bank: build/llc_bank/synth/llc_bank.v
 synth-llc_slice: build/llc_slice/synth/llc_slice.v
 
-build/llc_bank/synth/llc_bank.v: tools/synth.tcl constraints/llc_bank.sdc $(RTL_FILES)
+build/llc_bank/synth/llc_bank.v: tools/synth.tcl constraints/llc_bank.sdc $(BANK_RTL_FILES)
 	@mkdir -p $(@D)
 	set -o pipefail; $(GATESYN) tools/synth.tcl llc_bank $(@D) $(SYNTH_THREADS) 2>&1 | tee $(@D)/llc_bank.log
 
@@ -50,7 +51,7 @@ eqcheck-llc_bank: $(EQCHECK_NETLIST) build/llc_bank/synth/llc_bank.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top llc_bank $(addprefix --lib ,$(ASAP7_SRAM_LIBS)) --remove-port scan_out \
-	  --findings $(EQCHECK_DIR)/in/reference.findings -o $(EQCHECK_DIR)/in/reference.v $(RTL_FILES)
+	  --findings $(EQCHECK_DIR)/in/reference.findings -o $(EQCHECK_DIR)/in/reference.v $(BANK_RTL_FILES)
 	python3 tools/drop_ports.py llc_bank $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v scan_out
 	cp -r build/llc_bank/synth/hints $(EQCHECK_DIR)/in/hints
 	{ echo "input_paths:"; \
