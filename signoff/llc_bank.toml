@@ -10,6 +10,14 @@ synth = "build/llc_bank/synth/llc_bank.v"
 def = "build/llc_bank/final/llc_bank.def"
 gds = "build/llc_bank/final/llc_bank.gds"
 
+# Bank port budgets, from the top's wire budget to the bank pins
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/llc_bank.sdc"]
