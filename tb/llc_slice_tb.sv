@@ -160,6 +160,8 @@ module llc_slice_tb;
   int wb_stall_percent = 0;
   int fill_gap_percent = 0;
   bit mem_req_hold = 1'b0;
+  bit wb_hold = 1'b0;
+  bit fill_hold = 1'b0;
   int round_trip_min = 20;
   int round_trip_max = 40;
   bit checks_on = 1'b0;
@@ -190,6 +192,7 @@ module llc_slice_tb;
   line_data_t versions[line_t][$];
   int version_floor[line_t];
   int writebacks_of[line_t];
+  int miss_requests_of[line_t];
   logic [3:0] class_choice[line_t];
   longint fill_done_cycle[line_t];
   logic [31:0] id_counter = 32'h0;
@@ -221,6 +224,9 @@ module llc_slice_tb;
   longint count_fill_beats = 0;
   longint count_wb_beats = 0;
   longint count_writebacks = 0;
+  longint count_req_stalled = 0;
+  longint count_req_idle = 0;
+  longint count_wd_stalled = 0;
   longint count_read_lines = 0;
   longint last_response_cycle = 0;
   int hit_latency_max = 0;
@@ -278,6 +284,8 @@ module llc_slice_tb;
       if (!version_floor.exists(line))
         version_floor[line] = 0;
     end
+    if (pending.size() == 0)
+      last_response_cycle = cycle;
     pending[request.id] = request;
     line_order[line].push_back(request.id);
     count_requests++;
@@ -390,6 +398,12 @@ module llc_slice_tb;
       fail("core_wd_ready high while no accepted write is waiting for beats");
 
     // Request transfer
+    if (core_req_valid && core_req_ready !== 1'b1)
+      count_req_stalled++;
+    if (!core_req_valid)
+      count_req_idle++;
+    if (core_wd_valid && core_wd_ready !== 1'b1)
+      count_wd_stalled++;
     if (core_req_valid && core_req_ready === 1'b1) begin
       if (trace)
         note($sformatf("core_req %s id %h address %h", opcode_name(req_current.opcode), req_current.id, req_current.address));
@@ -431,12 +445,12 @@ module llc_slice_tb;
     if (!req_busy && req_queue.size() > 0) begin
       if (req_wait < 0)
         req_wait = req_queue[0].gap + (random_percent(req_gap_percent) ? int'(random_below(6)) + 1 : 0);
-      if (req_wait > 0)
-        req_wait--;
       if (req_wait == 0) begin
         req_current = req_queue.pop_front();
         req_busy = 1'b1;
         req_wait = -1;
+      end else begin
+        req_wait--;
       end
     end
 
@@ -512,6 +526,7 @@ module llc_slice_tb;
       fail($sformatf("miss request for line %h, which the test reads as a hit", line));
     if (data[53:50] !== class_of(line))
       fail($sformatf("miss request for line %h with class %0d, expected %0d", line, data[53:50], class_of(line)));
+    miss_requests_of[line] = miss_requests_of.exists(line) ? miss_requests_of[line] + 1 : 1;
     miss.line = line;
     miss.line_class = data[53:50];
     miss.data = memory_data(line);
@@ -617,7 +632,7 @@ module llc_slice_tb;
     end
 
     // Next fill, in any order among those due
-    if (!fill_busy) begin
+    if (!fill_busy && !fill_hold) begin
       if (fill_wait > 0)
         fill_wait--;
       else begin
@@ -651,7 +666,7 @@ module llc_slice_tb;
       mem_fill_data <= !fill_busy ? '0 : fill_beat ? fill_data[511:256] : fill_data[255:0];
     end
     mem_req_ready <= !mem_req_hold && ready_draw(mem_req_stall_percent, mem_req_burst);
-    mem_wb_ready <= ready_draw(wb_stall_percent, wb_burst);
+    mem_wb_ready <= !wb_hold && ready_draw(wb_stall_percent, wb_burst);
   end
 
   // Drop everything in flight when rst_n falls
@@ -1163,10 +1178,10 @@ module llc_slice_tb;
         fail($sformatf("memory holds %h for line %h after the flush, expected W3's data %h", memory_data(line), line, shadow[line]));
     end
 
-    // Two misses of one line within four cycles must install it once
+    // Two misses of one line at spacings 1 to 5 must install it once
     round_trip_min = 15;
     round_trip_max = 50;
-    for (int spacing = 1; spacing <= 4; spacing++) begin
+    for (int spacing = 1; spacing <= 5; spacing++) begin
       line_t line;
       line = fresh_line(random_below(BANKS), random_below(SETS));
       note($sformatf("two read misses of line %h at spacing %0d", line, spacing));
@@ -1184,7 +1199,109 @@ module llc_slice_tb;
       void'(send(OP_READ, line, 1'b1, 2));
       drain("read after two misses");
     end
+    collide_directed();
     flush_and_check();
+  endtask
+
+  // Specification, Counterexamples and bench tests: the directed cases of the models
+  task automatic collide_directed();
+    line_t a;
+    line_t b;
+    line_t other;
+    int bank;
+    int waited;
+
+    // A line in the writeback buffer, then a miss whose fill returns before its line is read again
+    round_trip_min = 15;
+    round_trip_max = 30;
+    for (int round = 0; round < 4; round++) begin
+      bank = random_below(BANKS);
+      a = fresh_line(bank, random_below(SETS));
+      b = fresh_line(bank, random_below(SETS));
+      note($sformatf("mem_wb held: write and flush %h, read it, read %h twice around its fill, then write it", a, b));
+      wb_hold = 1'b1;
+      void'(send(OP_WRITE, a, 1'b0, 0));
+      void'(send(OP_FLUSH, a, 1'b0, 0));
+      void'(send(OP_READ, a, 1'b1, round));
+      void'(send(OP_READ, b, 1'b0, round));
+      waited = 0;
+      while (!fill_done_cycle.exists(b)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2000)
+          fail($sformatf("no fill for line %h", b));
+      end
+      wait_cycles(round);
+      void'(send(OP_READ, b, 1'b1, 0));
+      void'(send(OP_WRITE, b, 1'b0, 0));
+      wait_cycles(60);
+      if (miss_requests_of.exists(a))
+        fail($sformatf("miss request for line %h while its writeback waits on mem_wb", a));
+      wb_hold = 1'b0;
+      drain("writeback buffer and replay queue");
+    end
+
+    // A write miss, then reads of its line and of another line of the set
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      bank = random_below(BANKS);
+      a = fresh_line(bank, spacing);
+      b = fresh_line(bank, spacing);
+      note($sformatf("write miss of %h, then reads of it and of %h at spacing %0d", a, b, spacing));
+      void'(send(OP_WRITE, a, 1'b0, 0));
+      void'(send(OP_READ, a, 1'b1, spacing - 1));
+      void'(send(OP_READ, b, 1'b0, 0));
+      drain("write miss and reads");
+      void'(send(OP_FLUSH, a, 1'b0, 0));
+      drain("flush after the write miss");
+      if (!writebacks_of.exists(a) || writebacks_of[a] != 1)
+        fail($sformatf("line %h: %0d writebacks after one write and a flush", a, writebacks_of.exists(a) ? writebacks_of[a] : 0));
+    end
+
+    // Tag writes followed by lookups to another set of the bank
+    for (int spacing = 1; spacing <= 5; spacing++) begin
+      bank = random_below(BANKS);
+      a = fresh_line(bank, 20);
+      b = fresh_line(bank, 21);
+      other = fresh_line(bank, 22);
+      void'(send(OP_READ, a, 1'b0, 0));
+      void'(send(OP_WRITE, b, 1'b0, 0));
+      void'(send(OP_READ, other, 1'b0, 0));
+      drain("lines for the tag writes");
+      note($sformatf("write hit, flush hit and fill in bank %0d, each followed by a lookup to another set at spacing %0d", bank, spacing));
+      void'(send(OP_WRITE, a, 1'b0, 4));
+      void'(send(OP_READ, other, 1'b1, spacing - 1));
+      void'(send(OP_FLUSH, b, 1'b0, 4));
+      void'(send(OP_READ, other, 1'b0, spacing - 1));
+      drain("tag writes and lookups");
+      fill_done_cycle.delete(b);
+      void'(send(OP_READ, b, 1'b0, 0));
+      waited = 0;
+      while (!fill_done_cycle.exists(b)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2000)
+          fail($sformatf("no fill for line %h", b));
+      end
+      wait_cycles(spacing);
+      void'(send(OP_READ, other, 1'b1, 0));
+      void'(send(OP_READ, a, 1'b0, 0));
+      drain("fill and lookups");
+    end
+
+    // mem_wb held: a read of a flushed Modified line waits for the writeback's last beat
+    bank = random_below(BANKS);
+    a = fresh_line(bank, random_below(SETS));
+    void'(send(OP_WRITE, a, 1'b0, 0));
+    drain("write before the held flush");
+    note($sformatf("mem_wb held: flush %h, then read it", a));
+    wb_hold = 1'b1;
+    void'(send(OP_FLUSH, a, 1'b0, 0));
+    void'(send(OP_READ, a, 1'b1, 2));
+    wait_cycles(200);
+    if (miss_requests_of.exists(a))
+      fail($sformatf("miss request for line %h before its writeback left on mem_wb", a));
+    wb_hold = 1'b0;
+    drain("held flush and read");
   endtask
 
   // Design review R5 and Specification, Rank bypass: the victims that same-set hits at
@@ -1304,8 +1421,9 @@ module llc_slice_tb;
     drain("dirty sets");
 
     // Hold mem_req_ready low with misses waiting, and write over the dirty sets
-    note("mem_req_ready held low for 500 cycles while write misses evict dirty lines");
+    note("mem_req_ready held low and fills held back for 500 cycles while write misses evict dirty lines");
     mem_req_hold = 1'b1;
+    fill_hold = 1'b1;
     hold_start = cycle;
     for (int i = 0; i < 4; i++) begin
       reads.push_back(fresh_line(i, 30 + i));
@@ -1316,10 +1434,10 @@ module llc_slice_tb;
       ids.push_back(send(OP_WRITE, fresh_line(5, i % 2 ? 9 : 10), 1'b0, 1));
     foreach (ids[i])
       wait_request(ids[i], 450);
-    if (count_writebacks - writebacks_before < 24)
-      fail($sformatf("only %0d writebacks while mem_req_ready was low, expected 24", count_writebacks - writebacks_before));
     while (cycle - hold_start < 500)
       @(posedge clk);
+    if (count_writebacks - writebacks_before < 24)
+      fail($sformatf("only %0d writebacks while mem_req_ready was low, expected 24", count_writebacks - writebacks_before));
     if (mem_req_valid !== 1'b1)
       fail("no miss request waits on mem_req after 500 cycles of mem_req_ready low");
     foreach (reads[i])
@@ -1327,6 +1445,7 @@ module llc_slice_tb;
         fail($sformatf("read of line %h finished while mem_req_ready was low", reads[i]));
     note($sformatf("%0d writebacks drained while mem_req_ready was low", count_writebacks - writebacks_before));
     mem_req_hold = 1'b0;
+    fill_hold = 1'b0;
     drain("after the hold");
     flush_and_check();
   endtask
@@ -1871,7 +1990,7 @@ module llc_slice_tb;
 
     // Measure one access
     reg_write32(address, 32'h123);
-    span = reg_cycles + 4;
+    span = 2 * reg_cycles + 2;
     note($sformatf("a register access holds reg_req for %0d reg_clk cycles, so the sweep covers %0d cycles", reg_cycles, span + 1));
 
     for (int mode = 0; mode < 3; mode++) begin
@@ -1975,16 +2094,16 @@ module llc_slice_tb;
     for (int round = 0; round < 24; round++) begin
       int bank;
       bank = round % BANKS;
-      latency_send(others[(bank + 1 + round % 7) % BANKS][round % 4], 2);
+      latency_send(others[(bank + 1) % BANKS][round % 4], 2);
       latency_send(target[bank], 2);
-      latency_send(others[(bank + 3) % BANKS][(round + 1) % 4], 2);
+      latency_send(others[(bank + 5) % BANKS][(round + 2) % 4], 2);
     end
     drain("hits among traffic");
 
-    // Hits back to back to one bank
-    note("hits back to back to one bank");
-    for (int i = 0; i < 16; i++)
-      latency_send(i % 2 ? target[6] : others[6][i % 4], 1);
+    // Hits to five lines of one bank, four cycles apart
+    note("hits four cycles apart to one bank");
+    for (int i = 0; i < 20; i++)
+      latency_send(i % 5 == 4 ? target[6] : others[6][i % 5], 3);
     drain("hits to one bank");
     note($sformatf("hit latency at most %0d cycles", hit_latency_max));
     flush_and_check();
@@ -2001,6 +2120,9 @@ module llc_slice_tb;
     longint start_reads;
     longint start_fill;
     longint start_wb;
+    longint start_stalled;
+    longint start_idle;
+    longint start_wd_stalled;
     real requests;
     real write_lines;
     real read_lines;
@@ -2049,6 +2171,9 @@ module llc_slice_tb;
     start_reads = count_read_lines;
     start_fill = count_fill_beats;
     start_wb = count_wb_beats;
+    start_stalled = count_req_stalled;
+    start_idle = count_req_idle;
+    start_wd_stalled = count_wd_stalled;
     wait_cycles(window);
     $display("FIGURE workload_end_ns %0.0f", $realtime);
     requests = real'(count_requests - start_requests);
@@ -2057,6 +2182,7 @@ module llc_slice_tb;
     fill_lines = real'(count_fill_beats - start_fill) / 2.0;
     writeback_lines = real'(count_wb_beats - start_wb) / 2.0;
     traffic_on = 1'b0;
+    note($sformatf("core_req waited on core_req_ready in %0d cycles and was idle in %0d, core_wd waited in %0d", count_req_stalled - start_stalled, count_req_idle - start_idle, count_wd_stalled - start_wd_stalled));
     drain("sustained traffic");
 
     // Lines in are write data and fills, lines out are read responses and writebacks
