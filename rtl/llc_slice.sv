@@ -103,6 +103,12 @@ module llc_slice (
   logic [7:0]        bank_busy;
   logic [7:0]        bank_swept;
 
+  logic              request_ready;
+  logic              write_ready;
+  logic              response_valid;
+  logic              miss_valid;
+  logic              writeback_valid;
+  logic              fill_ready;
   logic              unused_pins;
 
   // Synchronize the resets
@@ -130,7 +136,7 @@ module llc_slice (
     .rst_n(core_rst_n),
     .banks_swept(banks_swept),
     .core_req_valid(core_req_valid),
-    .core_req_ready(core_req_ready),
+    .core_req_ready(request_ready),
     .core_req_data(core_req_data[95:5]),
     .write_accept(write_accept),
     .write_accept_bank(write_accept_bank),
@@ -145,7 +151,7 @@ module llc_slice (
     .rst_n(core_rst_n),
     .banks_swept(banks_swept),
     .core_wd_valid(core_wd_valid),
-    .core_wd_ready(core_wd_ready),
+    .core_wd_ready(write_ready),
     .core_wd_data(core_wd_data),
     .write_accept(write_accept),
     .write_accept_bank(write_accept_bank),
@@ -164,7 +170,7 @@ module llc_slice (
     .bank_rsp_last(bank_rsp_last),
     .bank_rsp_error(bank_rsp_error),
     .bank_rsp_credit(bank_rsp_credit),
-    .core_rsp_valid(core_rsp_valid),
+    .core_rsp_valid(response_valid),
     .core_rsp_ready(core_rsp_ready),
     .core_rsp_data(core_rsp_data),
     .core_rsp_id(core_rsp_id),
@@ -184,10 +190,10 @@ module llc_slice (
     .bank_wb_addr(bank_wb_addr),
     .bank_wb_last(bank_wb_last),
     .bank_wb_grant(bank_wb_grant),
-    .mem_req_valid(mem_req_valid),
+    .mem_req_valid(miss_valid),
     .mem_req_ready(mem_req_ready),
     .mem_req_data(mem_req_data),
-    .mem_wb_valid(mem_wb_valid),
+    .mem_wb_valid(writeback_valid),
     .mem_wb_ready(mem_wb_ready),
     .mem_wb_data(mem_wb_data),
     .mem_wb_addr(mem_wb_addr),
@@ -199,7 +205,7 @@ module llc_slice (
     .rst_n(core_rst_n),
     .banks_swept(banks_swept),
     .mem_fill_valid(mem_fill_valid),
-    .mem_fill_ready(mem_fill_ready),
+    .mem_fill_ready(fill_ready),
     .mem_fill_data(mem_fill_data),
     .mem_fill_tag(mem_fill_tag),
     .bank_fill_valid(bank_fill_valid),
@@ -648,6 +654,15 @@ module llc_slice (
   // Chains 2 and 3 run through the banks. Chains 0 and 1 hold the top's own
   // clk and reg_clk flip-flops and are stitched after placement.
   assign scan_out = {bank_scan_out[7][1], bank_scan_out[3][1], 2'b00};
+
+  // Hold every handshake low while the rst_n pin is low. The synchronized
+  // reset reaches the registers only two edges after the pin falls.
+  assign core_req_ready = request_ready && rst_n;
+  assign core_wd_ready = write_ready && rst_n;
+  assign core_rsp_valid = response_valid && rst_n;
+  assign mem_req_valid = miss_valid && rst_n;
+  assign mem_wb_valid = writeback_valid && rst_n;
+  assign mem_fill_ready = fill_ready && rst_n;
 
   // Registers are at most 16 bits wide and read 0 above
   assign reg_rdata = {16'd0, read_data};

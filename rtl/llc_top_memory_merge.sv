@@ -47,6 +47,7 @@ module llc_top_memory_merge (
 
   logic [7:0]               miss_seen;
   logic [7:0]               miss_granted;
+  logic [7:0]               miss_granted_earlier;
   logic [7:0]               miss_grant_next;
   logic [7:0]               miss_hold_valid;
   logic [7:0][53:0]         miss_hold;
@@ -61,20 +62,24 @@ module llc_top_memory_merge (
   logic [7:0]               miss_pop;
   logic [1:0]               unused_miss_count;
 
-  // Capture the request flags. A flag seen in the cycle of a grant or the
-  // cycle after still shows the request that the grant took, so such a bank
-  // is passed over for two cycles.
+  // Capture the request flags. The flag seen in the cycle after a grant
+  // still shows the request that the grant took, so a bank is passed over
+  // while its grant is on and for one cycle after. The bank registers
+  // miss_grant at its pin and drops miss_valid a cycle later than wb_valid,
+  // so a miss request is passed over for one more cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_seen <= '0;
       wb_granted <= '0;
       miss_seen <= '0;
       miss_granted <= '0;
+      miss_granted_earlier <= '0;
     end else begin
       wb_seen <= bank_wb_valid;
       wb_granted <= bank_wb_grant;
       miss_seen <= bank_miss_valid;
       miss_granted <= bank_miss_grant;
+      miss_granted_earlier <= miss_granted;
     end
   end
 
@@ -177,7 +182,7 @@ module llc_top_memory_merge (
 
   // Grant a miss request to every bank whose landing register is free
   always_comb begin
-    miss_grant_next = miss_seen & ~bank_miss_grant & ~miss_granted & ~miss_hold_valid;
+    miss_grant_next = miss_seen & ~bank_miss_grant & ~miss_granted & ~miss_granted_earlier & ~miss_hold_valid;
   end
 
   always_ff @(posedge clk) begin

@@ -89,7 +89,7 @@ module llc_top_write_steering (
 
   // Send the head beat once its bank has a line slot
   always_comb begin
-    launch = beat_valid && write_valid && (second_beat || credits[write_bank] != 2'd0);
+    launch = beat_valid && write_valid && (second_beat || credits[write_bank] != 2'd0 || credit_return[write_bank]);
     write_done = launch && second_beat;
     launch_bank = '0;
     launch_bank[write_bank] = launch;
