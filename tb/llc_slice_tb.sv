@@ -1392,8 +1392,8 @@ module llc_slice_tb;
     traffic_tags = 20;
     traffic_set_base = random_below(SETS);
     traffic_queue_depth = 4;
-    note("random traffic, 1500 requests");
-    traffic_count(1500);
+    note("random traffic, 3000 requests");
+    traffic_count(3000);
     drain("random traffic");
 
     // More read misses to one bank than it has miss entries
@@ -1880,7 +1880,7 @@ module llc_slice_tb;
     traffic_tags = 24;
     traffic_set_base = random_below(SETS);
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       // rst_n alone, with a read waiting at core_req when the ports reopen
       reg_write32(REG_EPOCH_LENGTH, 32'(100 + round));
       traffic_on = 1'b1;
@@ -1931,17 +1931,17 @@ module llc_slice_tb;
       #3.0;
       rst_n = 1'b0;
       reg_rst_n = 1'b0;
-      note($sformatf("rst_n and reg_rst_n asserted together, %s", release_order[round]));
+      note($sformatf("rst_n and reg_rst_n asserted together, %s", release_order[round % 3]));
       #0.1;
       probe_id = send(OP_READ, probe, 1'b0, 0);
       reg_start(1'b0, REG_TARGET + 16'(4 * round), 32'h0);
       fork
         begin
-          if (round == 0) begin
+          if (round % 3 == 0) begin
             repeat (17) @(posedge clk);
             #(period_ns * 0.3);
             rst_n = 1'b1;
-          end else if (round == 1) begin
+          end else if (round % 3 == 1) begin
             repeat (60) @(posedge clk);
             #(period_ns * 0.3);
             rst_n = 1'b1;
@@ -1951,7 +1951,7 @@ module llc_slice_tb;
           repeat (4) @(posedge reg_clk);
           #3.0;
           reg_rst_n = 1'b1;
-          if (round == 2)
+          if (round % 3 == 2)
             rst_n = 1'b1;
         end
       join
@@ -2133,8 +2133,8 @@ module llc_slice_tb;
     real outbound;
     line_t probe[BANKS];
 
-    warmup = 4000;
-    window = 3000;
+    warmup = 6000;
+    window = 4000;
     void'($value$plusargs("warmup=%d", warmup));
     void'($value$plusargs("window=%d", window));
     round_trip_min = 100;
