@@ -455,7 +455,7 @@ pulse per freed entry.
    * - ``rsp_credit``
      - in
      - 1
-     - Top response buffer entry freed. Two credits, one per beat.
+     - Top response buffer entry freed. Four credits, one per beat.
    * - ``miss_valid``, ``miss_data``
      - out
      - 1, 54

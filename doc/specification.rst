@@ -128,12 +128,12 @@ operation may issue only if all of these hold:
 * No older operation in B1 to B4 writes the tag row of the same set. Writes,
   flushes and fills write the tag row. Reads never do. This is the only set
   interlock.
-* The data command queue has room for the operation's commands, and the
-  response credits, writeback buffer line and miss entry that it may need are
-  free. A read reserves a miss entry and two response beats. A write or flush
-  reserves one response beat and a writeback line. A fill reserves two
-  response beats and a writeback line. What an operation does not use is
-  released in B4.
+* The data command queue has a place for the operation's command, and the
+  writeback buffer line and miss entry that it may need are free. A read
+  reserves a miss entry. A write, flush or fill reserves a writeback line.
+  What an operation does not use is released in B4. Response credits are not
+  part of issue: the data side starts a response only when it holds them,
+  two for a read or a fill and one for a completion.
 * For a write, both beats are in its write line slot.
 
 A request at the head of the input buffer is first compared with every
@@ -280,7 +280,7 @@ Top
        request credits per bank, and steers write beats to the bank of the
        oldest write still owed beats.
    * - Response merge
-     - Two beats of buffer for each bank, returned as credits. Round robin
+     - Four beats of buffer for each bank, returned as credits. Round robin
        over the banks, one whole response at a time, first between the two
        facing banks of a column, then within each half, then between halves.
    * - Memory merge

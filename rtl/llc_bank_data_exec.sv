@@ -77,11 +77,11 @@ module llc_bank_data_exec (
   logic         step_last;
   logic         step_final;
   logic         step_beat;
-  logic [1:0]   credits_needed;
+  logic [2:0]   credits_needed;
   logic         issue;
-  logic [1:0]   credits;
-  logic [1:0]   credits_available;
-  logic [1:0]   credits_next;
+  logic [2:0]   credits;
+  logic [2:0]   credits_available;
+  logic [2:0]   credits_next;
   logic         rsp_credit_q;
   logic         cmd_done_q;
   logic         dh_ok_q;
@@ -179,13 +179,13 @@ module llc_bank_data_exec (
   // counts from the cycle after its pulse, one cycle ahead of the counter.
   always_comb begin
     if (!step_rsp) begin
-      credits_needed = 2'd0;
+      credits_needed = 3'd0;
     end else if (step == MAIN_FIRST && two_beat_response) begin
-      credits_needed = 2'd2;
+      credits_needed = 3'd2;
     end else begin
-      credits_needed = 2'd1;
+      credits_needed = 3'd1;
     end
-    credits_available = credits + {1'b0, rsp_credit_q};
+    credits_available = credits + {2'b0, rsp_credit_q};
     issue = head_valid && credits_available >= credits_needed;
     pop = issue && step_final;
   end
@@ -203,16 +203,16 @@ module llc_bank_data_exec (
   always_comb begin
     credits_next = credits_available;
     if (dh_valid) begin
-      credits_next = credits_next - 2'd2;
+      credits_next = credits_next - 3'd2;
     end else if (issue && step_rsp) begin
-      credits_next = credits_next - 2'd1;
+      credits_next = credits_next - 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_q <= VICTIM_FIRST;
-      credits <= 2'd2;
+      credits <= 3'd4;
       rsp_credit_q <= 1'b0;
       cmd_done_q <= 1'b0;
       dh_ok_q <= 1'b0;
@@ -223,7 +223,7 @@ module llc_bank_data_exec (
       credits <= credits_next;
       rsp_credit_q <= rsp_credit;
       cmd_done_q <= pop;
-      dh_ok_q <= queue_count_next == 3'd0 && !issue && !dh_valid && credits_next == 2'd2;
+      dh_ok_q <= queue_count_next == 3'd0 && !issue && !dh_valid && credits_next >= 3'd2;
     end
   end
 
@@ -384,7 +384,7 @@ module llc_bank_data_exec (
     if (rst_n) begin
       assert (!(dh_valid && !dh_ok_q));
       assert (!(dh_valid && (head_valid || array_active_q || dh_valid_q)));
-      assert (!(rsp_credit_q && credits == 2'd2));
+      assert (!(rsp_credit_q && credits == 3'd4));
     end
   end
 

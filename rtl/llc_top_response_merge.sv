@@ -34,7 +34,7 @@ module llc_top_response_merge (
   logic [7:0]            lock_grant;
   logic [1:0]            unused_count;
 
-  // Buffer two beats per bank
+  // Buffer four beats per bank
   for (genvar bank = 0; bank < 8; bank++) begin : gen_buffer
     llc_top_response_buffer #(
       .WIDTH(WIDTH)
