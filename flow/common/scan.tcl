@@ -344,3 +344,103 @@ proc scan_stitch {domains port_domains report} {
   close $file
   global_connect
 }
+
+# Put one buffer beside each group of loads and return the buffers' inputs
+proc scan_buffer_groups {loads cell tile limit name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  set step [expr {round($tile * $dbu)}]
+  set tiles {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    dict lappend tiles "[expr {$x / $step}] [expr {$y / $step}]" [list $load $x $y]
+  }
+  set inputs {}
+  set index 0
+  dict for {key members} $tiles {
+    set members [lsort -integer -index 1 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $limit} {
+      set group [lrange $members $first [expr {$first + $limit - 1}]]
+      set buffer [odb::dbInst_create $block $master ${name}_$index]
+      set net [odb::dbNet_create $block ${name}_$index]
+      [$buffer findITerm Y] connect $net
+      set x 0
+      set y 0
+      foreach member $group {
+        [lindex $member 0] connect $net
+        set x [expr {$x + [lindex $member 1]}]
+        set y [expr {$y + [lindex $member 2]}]
+      }
+      $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      lappend inputs [$buffer findITerm A]
+      incr index
+    }
+  }
+  return $inputs
+}
+
+# Rebuild the scan enable as a tree of three levels: a root buffer beside
+# the port, one buffer for each 48 um tile and one for each group of up to
+# 32 loads in a 12 um tile. Repair strings a net of this fanout out in
+# chains across the block, so the tree is kept from repair. The buffers and
+# inverter pairs that placement put on it are taken out first.
+proc scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set net [scan_port_net scan_en]
+  set buffers {}
+  set loads {}
+  set todo [list [list $net 0]]
+  while {[llength $todo]} {
+    lassign [lindex $todo end] current inverted
+    set todo [lrange $todo 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master -> kind]} {
+        lappend buffers $inst
+        lappend todo [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+      } elseif {$inverted} {
+        puts "scan: [$inst getName] takes scan_en inverted, so its tree is left as it is"
+        return
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+
+  # Take the loads off the old buffers
+  foreach load $loads {
+    $load disconnect
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL" && [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+
+  # Build the tree from the leaves up
+  set leaves [scan_buffer_groups $loads BUFx4_ASAP7_75t_R 12.0 32 scan_en_leaf]
+  set branches [scan_buffer_groups $leaves BUFx8_ASAP7_75t_R 48.0 64 scan_en_branch]
+  set roots [scan_buffer_groups $branches BUFx12_ASAP7_75t_R 10000.0 64 scan_en_root]
+  set port [[$block findBTerm scan_en] getBBox]
+  foreach root $roots {
+    [$root getInst] setLocation [$port xMin] [$port yMax]
+    $root connect $net
+  }
+  global_connect
+  $net setDoNotTouch 1
+  foreach input [concat $leaves $branches $roots] {
+    [$input getInst] setDoNotTouch 1
+    [[[$input getInst] findITerm Y] getNet] setDoNotTouch 1
+  }
+  puts "scan: scan_en reaches [llength $loads] pins through [llength $roots] root,\
+    [llength $branches] branch and [llength $leaves] leaf buffers, replacing [llength $buffers]"
+}
+

@@ -6,3 +6,4 @@
 # belong to reg_clk, so registers that sample them are first stages.
 source [file join [file dirname [info script]] .. common scan.tcl]
 scan_stitch {clk reg_clk} {rst_n async reg_rst_n async reg_* reg_clk} $::env(RESULTS_DIR)/scan_chains.tsv
+scan_enable_tree

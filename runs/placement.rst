@@ -1,0 +1,406 @@
+Placement of the bank and the slice
+===================================
+
+Both levels are floorplanned, given their pins, power grid, taps and scan
+chains, and placed by the router in OpenROAD-flow-scripts, from the netlists of
+synthesis and the constraints in functional mode at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV derates and the SDC's uncertainty. Detailed
+placement ends with setup repair. Clocks are still ideal and hold is left for
+the clock tree. The slice places the banks as abstracts written from the
+placed bank. SRAM timing comes from typical-only views, so every slack below
+is an estimate.
+
+.. list-table:: Placed results with the committed netlists
+   :header-rows: 1
+
+   * - Level
+     - Step
+     - WNS (ps)
+     - TNS (ns)
+     - Cells
+     - SLVT
+     - Utilization
+   * - ``llc_bank``
+     - Global placement
+     - -25
+     -
+     -
+     -
+     - 53.2%
+   * - ``llc_bank``
+     - Detailed placement, before setup repair
+     - -41.5
+     - -0.50
+     -
+     -
+     -
+   * - ``llc_bank``
+     - Placed
+     - +79.8
+     - 0
+     - 48,609
+     - 12.2%
+     - 51.8%
+   * - ``llc_slice``
+     - Detailed placement, before setup repair
+     - -347.9
+     - -91.7
+     -
+     -
+     -
+   * - ``llc_slice``
+     - Placed
+     - +40.3
+     - 0
+     - 88,373
+     - 22.5%
+     - 16.1% (no target)
+
+Utilization is the standard-cell area, taps and fill left out, over the core
+area that macros leave free. The slice's figure is the spine, strips and
+channels, which the banks leave free. The global placement figure of WNS is
+the placer's own estimate. The worst paths are in the placement path
+excerpt kept with this record.
+
+Running the flow
+----------------
+
+You run the flow from the repository's root. Each stage keeps its own
+database in ``build/LEVEL/place/``, and a change of netlist, constraints or
+layout scripts starts that level again from the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make gplace-llc_bank``
+     - Bank through global placement, ``3_3_place_gp.def`` and the checks of
+       the placed flow (constraints that match nothing, unconstrained
+       endpoints, macro legality, supply pins)
+   * - ``make place-llc_bank``
+     - Placed bank, ``3_place.def`` and ``reports/placed.rpt``
+   * - ``make views-llc_bank``
+     - ``build/llc_bank/views/``: ``llc_bank.lef``, ``llc_bank_SS.lib`` and
+       ``llc_bank_FF.lib``, each corner written in a session of its own from
+       the constraints without port drivers
+   * - ``make place-llc_slice``
+     - Placed slice on those views, with its report
+   * - ``make check-floorplan-llc_bank``
+     - Floorplan and scan check of the bank's global placement
+   * - ``make check-floorplan-llc_slice``
+     - The same for the placed slice
+   * - ``make picture-llc_bank``, ``make picture-llc_slice``
+     - ``runs/LEVEL_placed.png``
+
+Bank floorplan
+--------------
+
+The bank is 211.68 um by 190.08 um, core equal to the die. Its 16 data SRAMs
+stand in two rows of eight, 168 um tall together, so the tag column cannot
+also sit along the port edge (168 + 46.8 > 190). The tags therefore stand in
+one column in the middle of the bank, from the top down, with the two rank
+files under them next to the port strip.
+
+.. list-table:: Bank sizes
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - Height
+     - 190.08 um
+     - Two data rows (168 um) and the port strip, rounded to whole pairs of
+       rows on the M4 pitch (2.16 um)
+   * - Port strip
+     - 22.03 um
+     - What the data rows leave, with the rank files standing 0.4 um into it
+   * - Data channel
+     - 6.5 um
+     - Two pin edges of 0.5 um halo and 1 um soft strip each, and 3.5 um of
+       free rows between them
+   * - Column unit
+     - 39.94 um
+     - Two data columns of 16.72 um around one channel
+   * - Lookup channel
+     - 18.67 um
+     - Width less four units and the 33.25 um tag column
+   * - Width
+     - 211.68 um
+     - Placed cell area 6,539 um2 at 53% needs 12,337 um2 free beside
+       27,608 um2 of macros, which is 210.1 um at this height. Global
+       placement, where CI checks the bank, reads 1.4 points higher, so
+       211.68 um on the 0.432 um site and M5 grid keeps both within
+       1.2 points of 53%
+   * - Utilization
+     - 51.8% placed, 53.2% at global placement
+     - Setup repair removes more buffers than it adds
+
+Low halves of the beats go to the west half and high halves to the east
+half, and pairs 0 to 3 take the outer unit of each half. In every unit the
+west column has its pins east and the east column its pins west, so the two
+face a shared channel. The north row is turned upside down (R180 and MX),
+because the SRAMs keep their address and enable pins at one end: the hit
+decode in the lookup channel then reaches both rows' controls along the
+middle of the bank. The tags face west into the lookup channel, with the tag
+compare, factor selects and multiplies beside them.
+
+Every SRAM has a 0.5 um halo across and 0.54 um along, the same on both sides
+because the row cutter sorts each pair of halo values. A soft placement
+blockage beyond the halo covers each pin edge (1 um at the data SRAMs and
+rank files, 1.5 um at the tags), where hold buffers can go after the clock
+tree and in Revision B. These strips give 1,600 um2 of rows for about
+3,300 SRAM inputs.
+
+The 1,303 pins are all on the south edge on M5. Clock, reset and scan take
+the west end (0.5 to 2 um). The four beat buses follow bit by bit, low halves
+under the west columns, the lookup ports and the data handshakes in the
+middle, high halves under the east columns.
+
+The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um
+at a 5.4 um pitch, vias from M5 onto the SRAMs' M4 supply bars, and the M6
+straps as the bank's supply pins. Fed at the points where the slice's M7
+straps cross them, with the SRAM powers of the specification and default
+switching activity (63.6 mW on VDD), the placed bank dropped at most 6.8 mV
+(1.08%, in the east outer data channel) in the router's static analysis,
+against the bank's 1.5%. An earlier placement of the same floorplan read
+0.68%, so the figure moves with placement, and it is an estimate for the
+grid's pitch, not the sign-off figure.
+
+Taps follow the platform's distance (25 um). The 8,751 flip-flops are swapped
+for SDFH after the floorplan and all 1,407 clock gates take ``scan_en`` on
+SE. Two chains of 4,375 and 4,376 registers are stitched after global
+placement, west and east, each starting and ending next to its ports. SDFH
+has only QN, so a chain of odd length ends in an inverter and every chain
+shifts its input unchanged. The flow writes each chain's order and the
+inversion at each register to ``scan_chains.tsv``. Timing-driven placement
+had strung ``scan_en`` out in buffers up to 49 deep, so the stitching step
+replaces them with a tree of one root, 20 branch and 401 leaf buffers (at
+most 32 loads a leaf), which repair leaves alone.
+
+Slice floorplan
+---------------
+
+The slice is 892.08 um by 449.28 um: a 10.08 um west margin, four banks of
+211.68 um 10.03 um apart, a 5.18 um east margin, and in height two rows of
+190.08 um around a 60.48 um spine with 4.32 um strips at the north and south
+edges. North banks are R0 and south banks MX, so every port edge faces the
+spine. The banks are found by master and number, 0 to 3 in the north row and
+4 to 7 in the south row, which keeps scan chains 2 and 3 each in one row.
+
+Core pins take the middle third of the north edge, memory pins the middle
+third of the south edge, each with its handshakes in the centre, and the
+register port, clocks, resets and scan the west edge level with the spine.
+M7 straps of 0.544 um at a 10.8 um pitch cross the banks and join their M6
+pins with vias at a 0.078 um cut pitch. Chain 0 holds the top's 15,815
+``clk`` registers and chain 1 its 55 ``reg_clk`` registers, and ``scan_en``
+reaches its 18,420 pins through a tree like the bank's. A register that
+samples another clock or an asynchronous reset never ends a chain.
+
+Runs that decided the floorplan
+-------------------------------
+
+The first runs used a bank netlist synthesized from the same RTL before the
+committed one existed. The slice runs used the bank views of those runs.
+
+.. list-table:: Bank runs, detailed placement before setup repair
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS (ps)
+     - TNS (ns)
+     - Utilization
+   * - 1
+     - 211.25 um wide, 8 um channels, 1 um halos, 2 and 3 um soft strips
+     - -190
+     - -8.3
+     - 55.3%
+   * - 2
+     - Halos 0.5 um, soft strips 1 and 1.5 um
+     - -272
+     - -9.6
+     - 55.8%
+   * - 3
+     - 6.5 um data channels, 214.7 um wide, 21.7 um lookup channel
+     - -215
+     - -5.2
+     - 52.8%
+   * - 4
+     - North data row upside down
+     - +4.8
+     - 0
+     - 52.1%
+   * - 5
+     - Committed netlist, setup repair after placement, 211.68 um wide,
+       scan enable tree
+     - -41.5 (+79.8 repaired)
+     - -0.50 (0 repaired)
+     - 51.8%
+
+In run 1 the keep-outs took 5,100 um2 of the 12,500 um2 that the macros
+leave, so global placement worked at 93% density, and the direct-hit path
+from the tag SRAMs to the data SRAM enables missed by 190 ps. Smaller
+keep-outs gave the placer room but moved the tag compare and the multiplies
+into the east data channels, 50 um from the tag pins (run 2). Narrower data
+channels and a wider lookup channel kept that logic beside the tags (run 3),
+and the worst paths became the SRAM enables of the outer pairs in the north
+row: the SRAM controls are at the top of the macro, 84 um above those of the
+south row.
+
+.. code-block:: text
+
+   run 3  u_data.g_pair[0].u_hi.u_macro/ce_in (fakeram_256x128) 1031.00 1245.53 -214.53
+   run 4  u_lookup.s2_scaled[253]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1039.34 1034.56 4.78
+
+Turning the north row over put both rows' controls on the bank's middle line
+and closed the bank (run 4). The rest of the bank's misses before repair
+were weak cells from synthesis driving long wires (an ``A2O1A1Ixp33`` with a
+284 ps transition), which only placement sees. Setup repair after detailed
+placement resizes them.
+
+.. list-table:: Slice runs, detailed placement before setup repair
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - WNS (ps)
+     - TNS (ns)
+   * - 1
+     - Pins spread along whole edges, density 0.5
+     - -597
+     - -259
+   * - 2
+     - Handshakes in the middle of their edges
+     - -416
+     - -83
+   * - 3
+     - Output registers fenced into the edge strips
+     - -1,170
+     - -571
+   * - 4
+     - Ports in the middle third of their edges, density 0.5, 0.7, 0.85
+     - -554, -977, -387
+     - -100, -223, -73
+   * - 5
+     - Setup repair after placement, density 0.85
+     - +40.5
+     - 0
+   * - 6
+     - Committed netlists, as run 5
+     - -347.9 (+40.3 repaired)
+     - -91.7 (0 repaired)
+
+In run 1 ``mem_wb_ready``, at 805 um on the south edge, reached the clock
+gates of the writeback output registers 1,175 ps after the pin, nearly all of
+it buffered wire. Centred handshakes took that path off the top of the list
+(run 2). Fencing the output registers into the strips pulled the queues behind
+them along the edges and failed by 1.2 ns, so it was dropped. Gathering the
+ports into the middle thirds keeps each input queue compact. Density moved the
+result by several hundred picoseconds without a trend, so the slice's raw
+placement is judged after setup repair. A high density was kept because it
+keeps each unit compact in a spine that is a quarter full.
+
+Open items
+----------
+
+The slice does not route as placed. A global route of the placed slice (run
+outside the flow) ended with 173,964 tracks of overflow: 43,700
+horizontal in the spine, 51,100 vertical in the channels between banks and
+10,700 in the strips, while M7 over the banks was 6% used. The bank's global
+route ended with 277 tracks of overflow, 202 of them on M6 at the east end of
+the port strip. The design review expected about 1,400 wires across the spine
+if responses and writebacks merge in halves, facing banks first. The top's
+merges hold each bank's beat in a register and select among all eight in the
+same cycle, so every bank's 309-bit writeback and 290-bit response runs to one
+place. A run that fenced each bank's holding and queue registers into the
+spine beside its bank failed by 3.0 ns after repair for the same reason. The
+RTL must register each merge level (facing pair, half, whole) before the
+placement can take the spine's buses apart, and the channels may need routing
+blockages on M2 to M6 so that the router crosses the banks on M7.
+
+The slice's worst endpoints before repair are its core and memory outputs
+(-525 ps), the scan outputs of the bank chains (-358 ps), the write beat queue
+(-349 ps) and the miss merge (-239 ps). Chains 2 and 3 run through their banks
+from west to east in the RTL, so each leaves its last bank about 700 um from
+its port on the west edge. Setup repair closes all of them at placement, but
+with 22.5% SLVT against the 28% cap, so the RTL should add a register stage
+between the response and memory merges and their output ports.
+
+Not run here: hold repair and shift-mode timing, which wait for the clock
+tree (synthesis notes that the kit's clock gate model leaves shift-mode
+endpoints untimed in the flow), routing, extraction and sign-off. The views
+are written from the placed bank with ideal clocks, so the slice sees no
+bank insertion delay yet.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads a placed DEF, the platform's LEF files
+(with ``--lef`` for the bank abstract) and the level's ``config.mk``, prints a
+line per check and ends with PASS or FAIL and its exit status. It holds the
+bank to a utilization of 53% within 2 points, every macro to a halo of at
+least 0.5 um at its pins with no row (and, on a legal placement, no cell)
+inside, every SRAM pin edge to a soft strip of at least 1 um, the pins to
+their sides, every data SRAM to a mirrored partner across a channel of at
+most 12 um, the tag and rank pins to free room, each chain from ``scan_in``
+to ``scan_out`` through registers of one clock that it never ends on a first
+synchronizer stage, every scan register to a chain, and
+``MAX_ROUTING_LAYER`` and the pins and grid to M6 (bank) or M7 (slice). It
+passes on both placed levels and on the bank's global placement. To see it
+fail, turn one data SRAM, or change the layer setting in a copy of the
+configuration:
+
+.. code-block:: text
+
+   sed 's/\(g_pair\\\[5\\\].u_lo.u_macro .* )\) FN/\1 N/' build/llc_bank/place/3_place.def > turned.def
+   python3 scripts/check_floorplan.py --level llc_bank --def turned.def --config flow/llc_bank/config.mk --legal
+   FAIL soft strips at SRAM pins: none beside ['u_data.g_pair\\[5\\].u_lo.u_macro']
+   FAIL data SRAM pairs: 16 found, unpaired ['u_data.g_pair\\[5\\].u_lo.u_macro', 'u_data.g_pair\\[7\\].u_lo.u_macro']
+   floorplan check: FAIL
+
+   FAIL routing layers: MAX_ROUTING_LAYER is M7, expected M6
+   floorplan check: FAIL
+
+Both exit with status 1. The bad inputs are not kept, since a placed DEF is
+13 MB.
+
+Stage times
+-----------
+
+Wall times on 4 threads with the committed netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - ``llc_bank`` (s)
+     - ``llc_slice`` (s)
+   * - Netlist to database
+     - 0.6
+     - 0.4
+   * - Floorplan, scan swap and pins
+     - 2.6
+     - 2.9
+   * - Macro placement
+     - 0.4
+     - 0.4
+   * - Taps
+     - 0.5
+     - 0.5
+   * - Power grid and its check
+     - 0.6
+     - 1.7
+   * - Global placement, stitching and the scan enable tree
+     - 11.0
+     - 28.3
+   * - Resizing
+     - 2.1
+     - 4.8
+   * - Detailed placement and setup repair
+     - 7.1
+     - 16.0
+
+The bank's ``make gplace-llc_bank check-floorplan-llc_bank place-llc_bank``
+took 41 s, DEF export, reports and checks included, of which about 30 s
+reach global placement and its checks. The slice takes about 90 s.
