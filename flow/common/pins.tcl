@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Return the bits of a port bus, or the port itself, in index order
 proc pins_of_bus {base} {
