@@ -97,7 +97,7 @@ module llc_slice_tb;
   longint cycle_limit = 400000;
   int max_failures = 1;
 
-  // Clock generation
+  // Generate clk in whole picoseconds, so that the period is exact
   initial begin
     int period_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -166,6 +166,8 @@ module llc_slice_tb;
   int round_trip_max = 40;
   bit checks_on = 1'b0;
 
+  // Draw a ready for the next cycle. One cycle in 50 starts a stall of up to 40
+  // cycles, so that buffers behind the port fill up.
   function automatic bit ready_draw(int percent, ref int burst);
     if (percent == 0)
       return 1'b1;
@@ -196,7 +198,6 @@ module llc_slice_tb;
   logic [3:0] class_choice[line_t];
   longint fill_done_cycle[line_t];
   logic [31:0] id_counter = 32'h0;
-  int generation = 0;
 
   function automatic logic [3:0] class_of(line_t line);
     if (class_choice.exists(line))
@@ -219,7 +220,6 @@ module llc_slice_tb;
   // Statistics
   longint count_requests = 0;
   longint count_wd_beats = 0;
-  longint count_rsp_beats = 0;
   longint count_misses = 0;
   longint count_fill_beats = 0;
   longint count_wb_beats = 0;
@@ -230,7 +230,6 @@ module llc_slice_tb;
   longint count_read_lines = 0;
   longint last_response_cycle = 0;
   int hit_latency_max = 0;
-  int read_latency_min = 1000000;
   int hit_latency_limit = 8;
 
   // Request construction
@@ -342,8 +341,6 @@ module llc_slice_tb;
 
       // Check the hit latency from the transfer edge
       latency = int'(cycle - request.accept_cycle);
-      if (request.opcode == OP_READ && latency < read_latency_min)
-        read_latency_min = latency;
       if (request.expect_hit) begin
         if (latency > hit_latency_max)
           hit_latency_max = latency;
@@ -351,7 +348,7 @@ module llc_slice_tb;
           fail($sformatf("read hit ID %h of line %h took %0d cycles to its first beat, more than %0d", request.id, line, latency, hit_latency_limit));
       end
 
-      if (request.expect_error != ERROR_ANY && core_rsp_error !== request.expect_error[0])
+      if (core_rsp_error !== request.expect_error[0])
         fail($sformatf("%s ID %h of line %h: core_rsp_error %b, expected %0d", opcode_name(request.opcode), request.id, line, core_rsp_error, request.expect_error));
 
       if (request.opcode == OP_READ) begin
@@ -381,7 +378,7 @@ module llc_slice_tb;
         fail($sformatf("read ID %h of line %h, second beat (beat %0d): data %h, expected %h", request.id, line, beat, core_rsp_data, expected));
       if (core_rsp_last !== 1'b1)
         fail($sformatf("read ID %h: core_rsp_last low on the second beat", request.id));
-      if (request.expect_error != ERROR_ANY && core_rsp_error !== request.expect_error[0])
+      if (core_rsp_error !== request.expect_error[0])
         fail($sformatf("read ID %h: core_rsp_error %b on the second beat, expected %0d", request.id, core_rsp_error, request.expect_error));
       rsp_in_line = 1'b0;
       complete_request(request);
@@ -432,7 +429,6 @@ module llc_slice_tb;
       if (trace)
         note($sformatf("core_rsp id %h last %b error %b data %h", core_rsp_id, core_rsp_last, core_rsp_error, core_rsp_data));
       first_beat_taken = !rsp_in_line;
-      count_rsp_beats++;
       last_response_cycle = cycle;
       check_response_beat();
       first_beat_taken = first_beat_taken && rsp_in_line;
@@ -671,11 +667,8 @@ module llc_slice_tb;
 
   // Drop everything in flight when rst_n falls
   always @(negedge rst_n) begin
-    if (checks_on) begin
-      if (pending.size() > 0 || misses.size() > 0)
-        note($sformatf("rst_n asserted: dropping %0d outstanding requests and %0d outstanding misses", pending.size(), misses.size()));
-      generation++;
-    end
+    if (checks_on && (pending.size() > 0 || misses.size() > 0))
+      note($sformatf("rst_n asserted: dropping %0d outstanding requests and %0d outstanding misses", pending.size(), misses.size()));
     req_queue.delete();
     wd_queue.delete();
     pending.delete();
@@ -894,25 +887,17 @@ module llc_slice_tb;
   endtask
 
   // Flush every line written since the last reset and compare the memory
-  task automatic flush_and_check(int expect_error = ERROR_NO);
+  task automatic flush_and_check();
     line_t lines[$];
-    request_t request;
-    int mismatches;
     foreach (shadow[line])
       lines.push_back(line);
     note($sformatf("flushing %0d written lines", lines.size()));
-    foreach (lines[i]) begin
-      request = make_request(OP_FLUSH, lines[i], 1'b0, 0);
-      request.expect_error = expect_error;
-      send_request(request);
-    end
-    drain("final flush");
-    mismatches = 0;
     foreach (lines[i])
-      if (memory_data(lines[i]) !== shadow[lines[i]]) begin
-        mismatches++;
+      void'(send(OP_FLUSH, lines[i], 1'b0, 0));
+    drain("final flush");
+    foreach (lines[i])
+      if (memory_data(lines[i]) !== shadow[lines[i]])
         fail($sformatf("after the final flush the memory holds %h for line %h, expected %h", memory_data(lines[i]), lines[i], shadow[lines[i]]));
-      end
   endtask
 
   task automatic core_reset(int cycles, bit report = 1'b1);
@@ -1660,7 +1645,7 @@ module llc_slice_tb;
     reg_expect(REG_PARITY_INJECT, 32'h0, "PARITY_INJECT");
 
     // Writes to RO registers change nothing, checked with the traffic drained
-    write_epoch_length_raw(32'h0);
+    reg_write32(REG_EPOCH_LENGTH, 32'h0);
     traffic_on = 1'b0;
     drain("traffic");
     note("writes to RO registers");
@@ -1694,10 +1679,6 @@ module llc_slice_tb;
       reg_expect(REG_OCCUPANCY + 16'(4 * c), kept[c], $sformatf("OCCUPANCY[%0d] after writes to unmapped addresses", c));
     reg_write32(REG_EPOCH_LENGTH, 32'(EPOCH_LENGTH_RESET));
     flush_and_check();
-  endtask
-
-  task automatic write_epoch_length_raw(logic [31:0] value);
-    reg_write32(REG_EPOCH_LENGTH, value);
   endtask
 
   // Parity bookkeeping for OCCUPANCY
@@ -2114,7 +2095,6 @@ module llc_slice_tb;
   task automatic test_workload();
     int warmup;
     int window;
-    longint start_cycle;
     longint start_requests;
     longint start_wd;
     longint start_reads;
@@ -2165,7 +2145,6 @@ module llc_slice_tb;
     traffic_on = 1'b1;
     wait_cycles(warmup);
     $display("FIGURE workload_start_ns %0.0f", $realtime);
-    start_cycle = cycle;
     start_requests = count_requests;
     start_wd = count_wd_beats;
     start_reads = count_read_lines;

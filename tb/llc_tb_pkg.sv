@@ -33,7 +33,6 @@ package llc_tb_pkg;
   // Error expectation of a response
   localparam int ERROR_NO = 0;
   localparam int ERROR_YES = 1;
-  localparam int ERROR_ANY = 2;
 
   typedef logic [49:0] line_t;
   typedef logic [511:0] line_data_t;
