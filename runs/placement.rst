@@ -22,39 +22,39 @@ is an estimate.
      - Utilization
    * - ``llc_bank``
      - Global placement
-     - -25
+     - +4
      -
      -
      -
-     - 53.2%
+     - 53.1%
    * - ``llc_bank``
      - Detailed placement, before setup repair
-     - -41.5
-     - -0.50
+     - -40.5
+     - -0.18
      -
      -
      -
    * - ``llc_bank``
      - Placed
-     - +79.8
+     - +58.1
      - 0
-     - 48,609
-     - 12.2%
-     - 51.8%
+     - 47,813
+     - 11.1%
+     - 51.7%
    * - ``llc_slice``
      - Detailed placement, before setup repair
-     - -347.9
-     - -91.7
+     - -439.1
+     - -15.3
      -
      -
      -
    * - ``llc_slice``
      - Placed
-     - +40.3
-     - 0
-     - 88,373
-     - 22.5%
-     - 16.1% (no target)
+     - -15.8
+     - -0.018
+     - 103,407
+     - 12.3%
+     - 19.8% (no target)
 
 Utilization is the standard-cell area, taps and fill left out, over the core
 area that macros leave free. The slice's figure is the spine, strips and
@@ -127,13 +127,13 @@ files under them next to the port strip.
      - Width less four units and the 33.25 um tag column
    * - Width
      - 211.68 um
-     - Placed cell area 6,539 um2 at 53% needs 12,337 um2 free beside
-       27,608 um2 of macros, which is 210.1 um at this height. Global
+     - Placed cell area 6,523 um2 at 53% needs 12,307 um2 free beside
+       27,608 um2 of macros, which is 210.0 um at this height. Global
        placement, where CI checks the bank, reads 1.4 points higher, so
        211.68 um on the 0.432 um site and M5 grid keeps both within
-       1.2 points of 53%
+       1.3 points of 53%
    * - Utilization
-     - 51.8% placed, 53.2% at global placement
+     - 51.7% placed, 53.1% at global placement
      - Setup repair removes more buffers than it adds
 
 Low halves of the beats go to the west half and high halves to the east
@@ -161,21 +161,21 @@ The grid has M1 and M2 rails, M5 straps of 0.12 um and M6 straps of 0.288 um
 at a 5.4 um pitch, vias from M5 onto the SRAMs' M4 supply bars, and the M6
 straps as the bank's supply pins. Fed at the points where the slice's M7
 straps cross them, with the SRAM powers of the specification and default
-switching activity (63.6 mW on VDD), the placed bank dropped at most 6.8 mV
-(1.08%, in the east outer data channel) in the router's static analysis,
-against the bank's 1.5%. An earlier placement of the same floorplan read
-0.68%, so the figure moves with placement, and it is an estimate for the
-grid's pitch, not the sign-off figure.
+switching activity (65.5 mW on VDD), the placed bank dropped at most 5.1 mV
+(0.81%) in the router's static analysis, against the bank's 1.5%. Other
+placements of the same floorplan read 0.68% and 1.08%, the worst in the
+east outer data channel, so the figure moves with placement. It is an
+estimate for the grid's pitch, not the sign-off figure.
 
-Taps follow the platform's distance (25 um). The 8,751 flip-flops are swapped
+Taps follow the platform's distance (25 um). The 8,752 flip-flops are swapped
 for SDFH after the floorplan and all 1,407 clock gates take ``scan_en`` on
-SE. Two chains of 4,375 and 4,376 registers are stitched after global
+SE. Two chains of 4,376 registers each are stitched after global
 placement, west and east, each starting and ending next to its ports. SDFH
 has only QN, so a chain of odd length ends in an inverter and every chain
 shifts its input unchanged. The flow writes each chain's order and the
 inversion at each register to ``scan_chains.tsv``. Timing-driven placement
 had strung ``scan_en`` out in buffers up to 49 deep, so the stitching step
-replaces them with a tree of one root, 20 branch and 401 leaf buffers (at
+replaces them with a tree of one root, 19 branch and 411 leaf buffers (at
 most 32 loads a leaf), which repair leaves alone.
 
 Slice floorplan
@@ -192,9 +192,9 @@ Core pins take the middle third of the north edge, memory pins the middle
 third of the south edge, each with its handshakes in the centre, and the
 register port, clocks, resets and scan the west edge level with the spine.
 M7 straps of 0.544 um at a 10.8 um pitch cross the banks and join their M6
-pins with vias at a 0.078 um cut pitch. Chain 0 holds the top's 15,815
+pins with vias at a 0.078 um cut pitch. Chain 0 holds the top's 20,495
 ``clk`` registers and chain 1 its 55 ``reg_clk`` registers, and ``scan_en``
-reaches its 18,420 pins through a tree like the bank's. A register that
+reaches its 23,881 pins through a tree like the bank's. A register that
 samples another clock or an asynchronous reset never ends a chain.
 
 Runs that decided the floorplan
@@ -234,9 +234,9 @@ committed one existed. The slice runs used the bank views of those runs.
    * - 5
      - Committed netlist, setup repair after placement, 211.68 um wide,
        scan enable tree
-     - -41.5 (+79.8 repaired)
-     - -0.50 (0 repaired)
-     - 51.8%
+     - -40.5 (+58.1 repaired)
+     - -0.18 (0 repaired)
+     - 51.7%
 
 In run 1 the keep-outs took 5,100 um2 of the 12,500 um2 that the macros
 leave, so global placement worked at 93% density, and the direct-hit path
@@ -288,8 +288,8 @@ placement resizes them.
      - 0
    * - 6
      - Committed netlists, as run 5
-     - -347.9 (+40.3 repaired)
-     - -91.7 (0 repaired)
+     - -439.1 (-15.8 repaired)
+     - -15.3 (-0.018 repaired)
 
 In run 1 ``mem_wb_ready``, at 805 um on the south edge, reached the clock
 gates of the writeback output registers 1,175 ps after the pin, nearly all of
@@ -305,27 +305,28 @@ Open items
 ----------
 
 The slice does not route as placed. A global route of the placed slice (run
-outside the flow) ended with 173,964 tracks of overflow: 43,700
-horizontal in the spine, 51,100 vertical in the channels between banks and
-10,700 in the strips, while M7 over the banks was 6% used. The bank's global
-route ended with 277 tracks of overflow, 202 of them on M6 at the east end of
-the port strip. The design review expected about 1,400 wires across the spine
-if responses and writebacks merge in halves, facing banks first. The top's
-merges hold each bank's beat in a register and select among all eight in the
-same cycle, so every bank's 309-bit writeback and 290-bit response runs to one
-place. A run that fenced each bank's holding and queue registers into the
-spine beside its bank failed by 3.0 ns after repair for the same reason. The
-RTL must register each merge level (facing pair, half, whole) before the
-placement can take the spine's buses apart, and the channels may need routing
-blockages on M2 to M6 so that the router crosses the banks on M7.
+outside the flow) ended with 381,752 tracks of overflow, four fifths of it
+horizontal in the spine and most of the rest vertical in the channels between
+banks, while M7 over the banks was 8% used. The bank's global route ended with
+86 tracks of overflow, 68 of them on M6. The design review expected about
+1,400 wires across the spine if responses and writebacks merge in halves,
+facing banks first. The top's merges hold each bank's beat in a register and
+select among all eight in the same cycle, so every bank's 309-bit writeback
+and 290-bit response runs to one place. A run that fenced each bank's holding
+and queue registers into the spine beside its bank failed by 3.0 ns after
+repair for the same reason. The RTL must register each merge level (facing
+pair, half, whole) before the placement can take the spine's buses apart, and
+the channels may need routing blockages on M2 to M6 so that the router crosses
+the banks on M7.
 
-The slice's worst endpoints before repair are its core and memory outputs
-(-525 ps), the scan outputs of the bank chains (-358 ps), the write beat queue
-(-349 ps) and the miss merge (-239 ps). Chains 2 and 3 run through their banks
-from west to east in the RTL, so each leaves its last bank about 700 um from
-its port on the west edge. Setup repair closes all of them at placement, but
-with 22.5% SLVT against the 28% cap, so the RTL should add a register stage
-between the response and memory merges and their output ports.
+The slice's worst endpoints before repair are the scan outputs of the bank
+chains (-447 ps), its core outputs (-442 ps), the fill router's beat slots
+(-270 ps) and its memory outputs (-186 ps). Setup repair closes all but the
+scan outputs of chains 3 (-15.8 ps) and 2 (-2.7 ps), within the -55 ps target,
+with 12.3% SLVT. Chains 2 and 3 run through their banks from west to east in
+the RTL, so each leaves its last bank about 700 um from its port on the west
+edge. Running each chain through its row east to west, or placing the chain's
+last bank at the west end, would shorten that wire.
 
 Not run here: hold repair and shift-mode timing, which wait for the clock
 tree (synthesis notes that the kit's clock gate model leaves shift-mode
@@ -368,7 +369,9 @@ Both exit with status 1. The bad inputs are not kept, since a placed DEF is
 Stage times
 -----------
 
-Wall times on 4 threads with the committed netlists:
+Wall times on 4 threads, measured when the machine was otherwise quiet. With
+other jobs running, the bank's global placement took 21 s and the slice's
+120 s.
 
 .. list-table::
    :header-rows: 1
@@ -401,6 +404,7 @@ Wall times on 4 threads with the committed netlists:
      - 7.1
      - 16.0
 
-The bank's ``make gplace-llc_bank check-floorplan-llc_bank place-llc_bank``
-took 41 s, DEF export, reports and checks included, of which about 30 s
-reach global placement and its checks. The slice takes about 90 s.
+From a clean build folder, ``make gplace-llc_bank check-floorplan-llc_bank``
+took 44 s with synthesis of the bank included, which is what CI runs. The
+rest of the bank's placement adds about 15 s, and the slice takes about
+90 s.
