@@ -12,7 +12,7 @@ include model/model.mk
 SIGNOFF ?= signoff
 LEVELS := llc_bank llc_slice
 
-.PHONY: help ci signoff-function signoff-early check-floorplan
+.PHONY: help ci signoff-function signoff-early model-selftest
 
 help:
 	@echo "make ci               checks that run on every landing"
@@ -27,8 +27,12 @@ signoff-function:
 	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench,mutants
 
 # Hold both levels' constraints to their limits before routing
-signoff-early: gplace-llc_bank synth-llc_slice
+signoff-early: gplace-llc_bank views-llc_bank synth-llc_slice
 	$(SIGNOFF) run signoff/llc_bank.toml --early build/llc_bank/place/3_3_place_gp.def
 	$(SIGNOFF) run signoff/llc_slice.toml --early build/llc_slice/synth/llc_slice.v
 
-ci: signoff-function gplace-llc_bank check-floorplan-llc_bank eqcheck-llc_bank signoff-early
+# Check the reference model against its worked cases
+model-selftest:
+	python3 model/test_llc_model.py
+
+ci: model-selftest signoff-function gplace-llc_bank check-floorplan-llc_bank eqcheck-llc_bank signoff-early

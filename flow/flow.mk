@@ -101,9 +101,13 @@ $(llc_bank_views)/llc_bank_SS.lib: $(llc_bank_place)/3_place.odb flow/llc_bank/v
 $(llc_bank_views)/llc_bank_FF.lib: $(llc_bank_place)/3_place.odb flow/llc_bank/views.tcl
 	$(call orfs,llc_bank) CORNER=BC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
 	  RUN_LOG_NAME_STEM=views_FF VIEW_NAME=FF VIEWS_DIR=$(abspath $(@D))
+$(llc_bank_views)/llc_bank_TT.lib: $(llc_bank_place)/3_place.odb flow/llc_bank/views.tcl
+	$(call orfs,llc_bank) CORNER=TC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
+	  RUN_LOG_NAME_STEM=views_TT VIEW_NAME=TT VIEWS_DIR=$(abspath $(@D))
 $(llc_bank_views)/llc_bank.lef: $(llc_bank_views)/llc_bank_SS.lib
 
-views-llc_bank: $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_FF.lib $(llc_bank_views)/llc_bank.lef
+views-llc_bank: $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_TT.lib $(llc_bank_views)/llc_bank_FF.lib \
+  $(llc_bank_views)/llc_bank.lef
 
 # Layout pictures
 picture-llc_bank: runs/llc_bank_placed.png
