@@ -88,7 +88,12 @@ $(llc_bank_place)/reports/placed_checks.log: $(llc_bank_place)/3_3_place_gp.odb 
 	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=placed_checks
 	cp $(llc_bank_place)/logs/placed_checks.log $@
 
-gplace-llc_bank: $(llc_bank_place)/3_3_place_gp.def $(llc_bank_place)/reports/placed_checks.log
+# Logic netlist of global placement, with the scan flip-flops and chains
+$(llc_bank_place)/3_3_place_gp.v: $(llc_bank_place)/3_3_place_gp.odb flow/common/write_netlist.tcl
+	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl \
+	  RUN_LOG_NAME_STEM=3_3_place_gp_netlist ODB_FILE=$(abspath $<) NETLIST_FILE=$(abspath $@)
+
+gplace-llc_bank: $(llc_bank_place)/3_3_place_gp.def $(llc_bank_place)/3_3_place_gp.v $(llc_bank_place)/reports/placed_checks.log
 place-llc_bank: $(llc_bank_place)/3_place.def $(llc_bank_place)/reports/placed.rpt
 place-llc_slice: $(llc_slice_place)/3_place.def $(llc_slice_place)/reports/placed.rpt
 
