@@ -1,0 +1,78 @@
+Runs
+====
+
+One row per run that reached a stage. Slack is at the slow corner (SS,
+0.63 V, 100 C) with 5% OCV derates, 10% on the SRAMs' typical-only views and
+30 ps of setup uncertainty, with ideal clocks, so every slack here is an
+estimate. Hold waits for the clock tree. Overflow is the global router's, in
+tracks. Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Commit
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - ``llc_bank``
+     - Synthesis
+     - 1a3b938
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not run
+     - 32,000
+     - 4,657
+   * - ``llc_slice``
+     - Synthesis, bank view
+     - 2e5c00b
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not run
+     - 35,434
+     - 6,261
+   * - ``llc_bank``
+     - Global placement
+     - 54b8181
+     - -25
+     - n/a
+     - not run
+     - not run
+     - not run
+     - n/a
+     - n/a
+   * - ``llc_bank``
+     - Placement, setup repaired
+     - 54b8181
+     - +58.1
+     - 0
+     - not run
+     - 86 (outside the flow)
+     - not run
+     - 47,813
+     - see placement record
+   * - ``llc_slice``
+     - Placement, setup repaired
+     - 54b8181
+     - -15.8
+     - -0.018
+     - not run
+     - 381,752 (outside the flow)
+     - not run
+     - 103,407
+     - see placement record
+
+Synthesis counts are before scan and repair. The slice's synthesis at the
+commit of its placement, with four response credits per bank, gave 46,564
+cells. The records that decided something are ``synthesis.rst`` (first cell
+counts and the way count), ``placement.rst`` (floorplans, placed timing and
+the spine's congestion) and ``function.rst`` (bench, models and mutants).
