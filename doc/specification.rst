@@ -393,6 +393,17 @@ and rank SRAMs sit next to the port edge beside the lookup and victim logic.
 The SRAMs block M1 to M4, so the bank routes over them on M5 and M6. Banks
 route on M1 to M6 and the top on M1 to M7.
 
+The bank's grid has M1 and M2 rails and M5 and M6 straps, which also reach the
+SRAM supply pins, and its supply pins are on M6. The top adds M7 straps over
+the banks and joins their M6 pins. The static drop limit of 3% is shared, 1.5%
+in the bank and 1.5% in the top, because the two levels' drops add. The
+bank's IR run is fed where the top's M7 straps cross its M6 pins, so no drop
+falls between the two checks. The top's IR run draws each bank's full-load
+power, its SRAMs (16 x 2.5 + 3 x 1.5 + 2 x 0.8 = 46.1 mW) and its standard
+cells, at that bank's M6 pins, taken from the bank's own sign-off run. A bank
+without a power figure fails the top's run, because M7 would otherwise carry
+only the top's own current.
+
 Sizes and margins
 -----------------
 
