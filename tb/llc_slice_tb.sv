@@ -260,12 +260,20 @@ module llc_slice_tb;
     req_queue.push_back(request);
   endfunction
 
-  // Fresh lines, never used before in the run
-  logic [40:0] fresh_tag = 41'h0;
+  // Fresh lines, never used before in the run, with random tags so that every tag bit toggles.
+  // Traffic tags stay below 2^26, so a fresh tag keeps a bit set above that.
+  bit fresh_used[line_t];
 
   function automatic line_t fresh_line(int bank, int set_index);
-    fresh_tag = fresh_tag + 1;
-    return make_line(41'h155_0000_0000 ^ {fresh_tag[20:0], 20'(fresh_tag * 7)}, 6'(set_index), 3'(bank));
+    logic [40:0] tag;
+    line_t line;
+    do begin
+      tag = {9'(random32()), random32()};
+      tag[30 + random_below(11)] = 1'b1;
+      line = make_line(tag, 6'(set_index), 3'(bank));
+    end while (fresh_used.exists(line));
+    fresh_used[line] = 1'b1;
+    return line;
   endfunction
 
   function automatic void accept_request(request_t request);
@@ -976,6 +984,108 @@ module llc_slice_tb;
       traffic_one();
   end
 
+  function automatic bit listed(int value, int list[$]);
+    foreach (list[i])
+      if (list[i] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Age every way of a set but one, as a hit or an install does
+  function automatic void touch_rank(ref int rank[WAYS], input int way);
+    for (int other = 0; other < WAYS; other++)
+      rank[other] = other == way ? 0 : (rank[other] < 255 ? rank[other] + 1 : 255);
+  endfunction
+
+  // Specification, Victim choice and Rank bypass: fill an empty set with Modified lines, hit it
+  // at spacings 1 to 5, and check that a write miss evicts the way of the highest scaled rank,
+  // through the address of its writeback. Every other round flushes a way first, which
+  // leaves the ranks as they are, so that the write takes that way instead.
+  task automatic check_victims(int bank, int set_index, int rounds, int class_pool[4], int factors[CLASSES], bit count_feedback);
+    line_t way_line[WAYS];
+    int way_class[WAYS];
+    int rank[WAYS];
+    int recent[$];
+    int writebacks_before_round[WAYS];
+    int victim;
+    int new_class;
+    int written_back;
+    line_t line;
+    request_t request;
+
+    for (int way = 0; way < WAYS; way++) begin
+      rank[way] = 0;
+      way_line[way] = fresh_line(bank, set_index);
+      way_class[way] = class_pool[random_below(4)];
+      class_choice[way_line[way]] = 4'(way_class[way]);
+      void'(send(OP_WRITE, way_line[way], 1'b0, int'(random_below(5))));
+      touch_rank(rank, way);
+      if (count_feedback)
+        model_install(way_class[way]);
+    end
+    drain("set fill for the victim check");
+
+    for (int round = 0; round < rounds; round++) begin
+      // Hit ways at random, none twice within five requests, so that no hit waits for another
+      recent.delete();
+      for (int i = 0; i < 6 + random_below(10); i++) begin
+        int way;
+        do
+          way = random_below(WAYS);
+        while (listed(way, recent));
+        recent.push_back(way);
+        if (recent.size() > 5)
+          void'(recent.pop_front());
+        request = make_request(OP_READ, way_line[way], 1'(random32()), int'(random_below(5)));
+        request.must_hit = 1'b1;
+        send_request(request);
+        touch_rank(rank, way);
+      end
+
+      // Choose the victim as the specification does, or flush a way
+      victim = 0;
+      if (round % 2 == 1) begin
+        do
+          victim = random_below(WAYS);
+        while (listed(victim, recent));
+        void'(send(OP_FLUSH, way_line[victim], 1'b0, int'(random_below(5))));
+      end else begin
+        for (int way = 1; way < WAYS; way++)
+          if (rank[way] * factors[way_class[way]] > rank[victim] * factors[way_class[victim]])
+            victim = way;
+      end
+      for (int way = 0; way < WAYS; way++)
+        writebacks_before_round[way] = writebacks_of.exists(way_line[way]) ? writebacks_of[way_line[way]] : 0;
+      line = fresh_line(bank, set_index);
+      new_class = class_pool[random_below(4)];
+      class_choice[line] = 4'(new_class);
+      void'(send(OP_WRITE, line, 1'b0, int'(random_below(5))));
+      drain("victim check");
+
+      // Expect one writeback, of the victim's line
+      written_back = 0;
+      for (int way = 0; way < WAYS; way++)
+        if (writebacks_of.exists(way_line[way]) && writebacks_of[way_line[way]] != writebacks_before_round[way]) begin
+          written_back++;
+          if (way != victim)
+            fail($sformatf("bank %0d set %0d: way %0d (line %h) left, expected way %0d (line %h)", bank, set_index, way, way_line[way], victim, way_line[victim]));
+        end
+      if (written_back != 1)
+        fail($sformatf("bank %0d set %0d: %0d lines left the set, expected way %0d (line %h)", bank, set_index, written_back, victim, way_line[victim]));
+      if (count_feedback) begin
+        if (round % 2 == 1) begin
+          model_evict(way_class[victim]);
+          model_install(new_class);
+        end else begin
+          model_install(new_class, way_class[victim]);
+        end
+      end
+      way_line[victim] = line;
+      way_class[victim] = new_class;
+      touch_rank(rank, victim);
+    end
+  endtask
+
   // Interface, Requests and Responses: every opcode on a hit and on a miss, beat order,
   // completions, reserved opcodes and dirty victims
   task automatic test_basic();
@@ -1163,26 +1273,35 @@ module llc_slice_tb;
         fail($sformatf("memory holds %h for line %h after the flush, expected W3's data %h", memory_data(line), line, shadow[line]));
     end
 
-    // Two misses of one line at spacings 1 to 5 must install it once
+    // Two misses of one line at spacings 1 to 5 must install it once, in every bank, with a
+    // tag and then its complement so that every tag bit is set in one of them
     round_trip_min = 15;
     round_trip_max = 50;
-    for (int spacing = 1; spacing <= 5; spacing++) begin
-      line_t line;
-      line = fresh_line(random_below(BANKS), random_below(SETS));
-      note($sformatf("two read misses of line %h at spacing %0d", line, spacing));
-      void'(send(OP_READ, line, 1'b0, 0));
-      void'(send(OP_READ, line, 1'b1, spacing - 1));
-      drain("two misses");
-      void'(send(OP_WRITE, line, 1'b0, 0));
-      drain("write after two misses");
-      void'(send(OP_FLUSH, line, 1'b0, 0));
-      drain("flush after two misses");
-      if (!writebacks_of.exists(line) || writebacks_of[line] != 1)
-        fail($sformatf("line %h: %0d writebacks after one write and a flush", line, writebacks_of.exists(line) ? writebacks_of[line] : 0));
-      void'(send(OP_READ, line, 1'b0, 0));
-      void'(send(OP_FLUSH, line, 1'b0, 0));
-      void'(send(OP_READ, line, 1'b1, 2));
-      drain("read after two misses");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      line_t first;
+      first = fresh_line(bank, random_below(SETS));
+      note($sformatf("two read misses of one line at spacings 1 to 5 in bank %0d", bank));
+      for (int spacing = 1; spacing <= 5; spacing++) begin
+        for (int complement = 0; complement < 2; complement++) begin
+          line_t line;
+          line = complement ? make_line(~first[49:9], 6'(random_below(SETS)), 3'(bank)) : fresh_line(bank, random_below(SETS));
+          if (!complement)
+            first = line;
+          void'(send(OP_READ, line, 1'b0, 0));
+          void'(send(OP_READ, line, 1'b1, spacing - 1));
+          drain("two misses");
+          void'(send(OP_WRITE, line, 1'b0, 0));
+          drain("write after two misses");
+          void'(send(OP_FLUSH, line, 1'b0, 0));
+          drain("flush after two misses");
+          if (!writebacks_of.exists(line) || writebacks_of[line] != 1)
+            fail($sformatf("line %h: %0d writebacks after one write and a flush", line, writebacks_of.exists(line) ? writebacks_of[line] : 0));
+          void'(send(OP_READ, line, 1'b0, 0));
+          void'(send(OP_FLUSH, line, 1'b0, 0));
+          void'(send(OP_READ, line, 1'b1, 2));
+          drain("read after two misses");
+        end
+      end
     end
     collide_directed();
     flush_and_check();
@@ -1199,16 +1318,16 @@ module llc_slice_tb;
     // A line in the writeback buffer, then a miss whose fill returns before its line is read again
     round_trip_min = 15;
     round_trip_max = 30;
-    for (int round = 0; round < 4; round++) begin
-      bank = random_below(BANKS);
+    for (int round = 0; round < BANKS; round++) begin
+      bank = round;
       a = fresh_line(bank, random_below(SETS));
       b = fresh_line(bank, random_below(SETS));
       note($sformatf("mem_wb held: write and flush %h, read it, read %h twice around its fill, then write it", a, b));
       wb_hold = 1'b1;
       void'(send(OP_WRITE, a, 1'b0, 0));
       void'(send(OP_FLUSH, a, 1'b0, 0));
-      void'(send(OP_READ, a, 1'b1, round));
-      void'(send(OP_READ, b, 1'b0, round));
+      void'(send(OP_READ, a, 1'b1, round % 4));
+      void'(send(OP_READ, b, 1'b0, round % 4));
       waited = 0;
       while (!fill_done_cycle.exists(b)) begin
         @(posedge clk);
@@ -1216,7 +1335,7 @@ module llc_slice_tb;
         if (waited > 2000)
           fail($sformatf("no fill for line %h", b));
       end
-      wait_cycles(round);
+      wait_cycles(round % 4);
       void'(send(OP_READ, b, 1'b1, 0));
       void'(send(OP_WRITE, b, 1'b0, 0));
       wait_cycles(60);
@@ -1273,25 +1392,30 @@ module llc_slice_tb;
       drain("fill and lookups");
     end
 
-    // mem_wb held: a read of a flushed Modified line waits for the writeback's last beat
-    bank = random_below(BANKS);
-    a = fresh_line(bank, random_below(SETS));
-    void'(send(OP_WRITE, a, 1'b0, 0));
-    drain("write before the held flush");
-    note($sformatf("mem_wb held: flush %h, then read it", a));
-    wb_hold = 1'b1;
-    void'(send(OP_FLUSH, a, 1'b0, 0));
-    void'(send(OP_READ, a, 1'b1, 2));
-    wait_cycles(200);
-    if (miss_requests_of.exists(a))
-      fail($sformatf("miss request for line %h before its writeback left on mem_wb", a));
-    wb_hold = 1'b0;
-    drain("held flush and read");
+    // mem_wb held: reads of two flushed Modified lines wait for their writebacks, in every bank
+    for (bank = 0; bank < BANKS; bank++) begin
+      a = fresh_line(bank, random_below(SETS));
+      b = fresh_line(bank, random_below(SETS));
+      void'(send(OP_WRITE, a, 1'b0, 0));
+      void'(send(OP_WRITE, b, 1'b0, 0));
+      drain("writes before the held flushes");
+      note($sformatf("mem_wb held: flush %h and %h, then read them", a, b));
+      wb_hold = 1'b1;
+      void'(send(OP_FLUSH, a, 1'b0, 0));
+      void'(send(OP_FLUSH, b, 1'b0, 0));
+      void'(send(OP_READ, b, 1'b1, 2));
+      void'(send(OP_READ, a, 1'b0, 0));
+      wait_cycles(200);
+      if (miss_requests_of.exists(a) || miss_requests_of.exists(b))
+        fail($sformatf("miss request for line %h or %h before its writeback left on mem_wb", a, b));
+      wb_hold = 1'b0;
+      drain("held flushes and reads");
+    end
   endtask
 
   // Design review R5 and Specification, Rank bypass: the victims that same-set hits at
   // spacings 1 to 4 leave, seen through the writeback address of each eviction
-  localparam int VICTIM_STEPS = 1024;
+  localparam int VICTIM_STEPS = 2048;
   logic [79:0] victim_steps[VICTIM_STEPS];
 
   task automatic test_victims();
@@ -1301,6 +1425,7 @@ module llc_slice_tb;
     request_t request;
     line_t line;
     logic [79:0] item;
+    int factors[CLASSES];
 
     file = $fopen("tests/cases/victim_cases.hex", "r");
     if (file == 0) begin
@@ -1350,6 +1475,14 @@ module llc_slice_tb;
     if (wb_expect_lines.size() > 0)
       fail($sformatf("%0d expected evictions never showed on mem_wb", wb_expect_lines.size()));
     note($sformatf("%0d victim cases checked", cases));
+
+    // Random cases in every bank, with every factor at 64
+    for (int c = 0; c < CLASSES; c++)
+      factors[c] = FACTOR_RESET;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      note($sformatf("random hits and victims in bank %0d", bank));
+      check_victims(bank, 24 + bank, 4, '{0, 5, 10, 15}, factors, 1'b0);
+    end
     flush_and_check();
   endtask
 
@@ -1512,6 +1645,228 @@ module llc_slice_tb;
     model_epoch_length = value[15:0];
   endtask
 
+  // Send one request to each line and wait for every response, so that steps never overlap
+  task automatic step_lines(logic [3:0] opcode, line_t lines[$]);
+    logic [31:0] ids[$];
+    request_t request;
+    foreach (lines[i]) begin
+      request = make_request(opcode, lines[i], 1'b0, 0);
+      request.must_hit = opcode == OP_READ;
+      send_request(request);
+      ids.push_back(request.id);
+    end
+    foreach (ids[i])
+      wait_request(ids[i]);
+  endtask
+
+  task automatic step_line(logic [3:0] opcode, line_t line);
+    line_t lines[$];
+    lines.push_back(line);
+    step_lines(opcode, lines);
+  endtask
+
+  function automatic int scaled_victim(int rank[WAYS], int way_class[WAYS], int factors[CLASSES], output bit tie);
+    int victim;
+    victim = 0;
+    tie = 1'b0;
+    for (int way = 1; way < WAYS; way++) begin
+      if (rank[way] * factors[way_class[way]] > rank[victim] * factors[way_class[victim]]) begin
+        victim = way;
+        tie = 1'b0;
+      end else if (rank[way] * factors[way_class[way]] == rank[victim] * factors[way_class[victim]]) begin
+        tie = 1'b1;
+      end
+    end
+    return victim;
+  endfunction
+
+  // Specification, Ranks: a flush hit leaves the ranks as they are. The case is drawn so that
+  // the victim of the second write after the flush would change if the flush aged the set.
+  // Every request waits for the one before, and the lines are indexed by the order of their
+  // last hit, so that neither the order of work within a set nor the ranks left from before
+  // the set was filled matter.
+  task automatic check_flush_ranks(int bank, int set_index);
+    int way_class[WAYS];
+    int rank[WAYS];
+    int aged[WAYS];
+    int hits[$];
+    int more_hits[$];
+    int flushed;
+    int new_class;
+    int victim;
+    int aged_victim;
+    bit tie;
+    bit aged_tie;
+    int tries;
+    int count;
+    line_t way_line[WAYS];
+    line_t first;
+    line_t second;
+    int writebacks_before[WAYS];
+    int written_back;
+
+    // Draw hits, a flushed way and more hits until the two rank rules disagree
+    tries = 0;
+    do begin
+      tries++;
+      hits.delete();
+      more_hits.delete();
+      for (int way = 0; way < WAYS; way++) begin
+        way_class[way] = random_below(4);
+        rank[way] = WAYS - 1 - way;
+      end
+      count = 3 + random_below(12);
+      for (int i = 0; i < count; i++) begin
+        hits.push_back(random_below(WAYS));
+        touch_rank(rank, hits[i]);
+      end
+      flushed = random_below(WAYS);
+      aged = rank;
+      touch_rank(aged, flushed);
+      count = random_below(5);
+      for (int i = 0; i < count; i++) begin
+        int way;
+        do
+          way = random_below(WAYS);
+        while (way == flushed);
+        more_hits.push_back(way);
+        touch_rank(rank, way);
+        touch_rank(aged, way);
+      end
+      new_class = random_below(4);
+      way_class[flushed] = new_class;
+      touch_rank(rank, flushed);
+      touch_rank(aged, flushed);
+      victim = scaled_victim(rank, way_class, model_factor, tie);
+      aged_victim = scaled_victim(aged, way_class, model_factor, aged_tie);
+    end while ((victim == aged_victim || tie || aged_tie) && tries < 1000);
+    if (victim == aged_victim) begin
+      fail("bench sequence error: no flush case found whose victim depends on the ranks after the flush");
+      return;
+    end
+    note($sformatf("bank %0d set %0d: %0d hits, flush, %0d hits, two write misses, victim way %0d (way %0d if the flush aged the set)",
+                   bank, set_index, hits.size(), more_hits.size(), victim, aged_victim));
+
+    // Fill the set, then hit every way in order, so that way w is at rank 15 - w
+    for (int way = 0; way < WAYS; way++) begin
+      way_line[way] = fresh_line(bank, set_index);
+      class_choice[way_line[way]] = 4'(way == flushed ? random_below(4) : way_class[way]);
+      step_line(OP_WRITE, way_line[way]);
+      model_install(int'(class_choice[way_line[way]]));
+    end
+    for (int way = 0; way < WAYS; way++)
+      step_line(OP_READ, way_line[way]);
+
+    // Hits, the flush and more hits
+    foreach (hits[i])
+      step_line(OP_READ, way_line[hits[i]]);
+    step_line(OP_FLUSH, way_line[flushed]);
+    model_evict(int'(class_of(way_line[flushed])));
+    foreach (more_hits[i])
+      step_line(OP_READ, way_line[more_hits[i]]);
+    drain("hits around the flush");
+
+    // The first write takes the flushed way, the second evicts by scaled rank
+    for (int way = 0; way < WAYS; way++)
+      writebacks_before[way] = writebacks_of.exists(way_line[way]) ? writebacks_of[way_line[way]] : 0;
+    first = fresh_line(bank, set_index);
+    class_choice[first] = 4'(new_class);
+    step_line(OP_WRITE, first);
+    model_install(new_class);
+    way_line[flushed] = first;
+    second = fresh_line(bank, set_index);
+    class_choice[second] = 4'(random_below(4));
+    step_line(OP_WRITE, second);
+    model_install(int'(class_choice[second]), way_class[victim]);
+    drain("writes after the flush");
+
+    written_back = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      int earlier;
+      earlier = way == flushed ? 0 : writebacks_before[way];
+      if (writebacks_of.exists(way_line[way]) && writebacks_of[way_line[way]] != earlier) begin
+        written_back++;
+        if (way != victim)
+          fail($sformatf("bank %0d set %0d: way %0d (line %h) left after the flush, expected way %0d (line %h)",
+                         bank, set_index, way, way_line[way], victim, way_line[victim]));
+      end
+    end
+    if (written_back != 1)
+      fail($sformatf("bank %0d set %0d: %0d lines left after the flush, expected way %0d (line %h)",
+                     bank, set_index, written_back, victim, way_line[victim]));
+  endtask
+
+  // Specification, Feedback: a victim chosen while the factors are broadcast uses the old 16
+  // factors or the new 16, never a mix. Each set holds an older class 15 line at rank 17 and a
+  // younger class 0 line at rank 16, and both classes step up at the epoch end. Class 0 is
+  // broadcast first, so only a mix of new and old factors evicts the younger line.
+  task automatic check_factor_commit(int round);
+    line_t set_lines[WAYS][$];
+    line_t burst[$];
+    line_t trigger;
+    line_t line;
+    int writebacks_before[WAYS][$];
+    int written_back;
+
+    write_epoch_length(0);
+    write_target(0, 0);
+    write_target(15, 0);
+    note($sformatf("round %0d: factors of classes 0 and 15 at %0d and %0d", round, model_factor[0], model_factor[15]));
+
+    // Four empty sets in every bank: install 16 lines, hit them in order, then hit slots 2 and 3
+    for (int slot = 0; slot < WAYS; slot++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          line = fresh_line(bank, 4 * round + k);
+          class_choice[line] = slot == 1 || (slot > 1 && slot % 2 == 0) ? 4'd0 : 4'd15;
+          set_lines[slot].push_back(line);
+          model_install(int'(class_choice[line]));
+        end
+      end
+      step_lines(OP_WRITE, set_lines[slot]);
+    end
+    for (int slot = 0; slot < WAYS; slot++)
+      step_lines(OP_READ, set_lines[slot]);
+    step_lines(OP_READ, set_lines[2]);
+    step_lines(OP_READ, set_lines[3]);
+    drain("sets for the factor broadcast");
+    for (int slot = 0; slot < WAYS; slot++)
+      foreach (set_lines[slot][i])
+        writebacks_before[slot].push_back(writebacks_of.exists(set_lines[slot][i]) ? writebacks_of[set_lines[slot][i]] : 0);
+
+    // End the epoch with the next install, then write into every set while the factors move
+    write_epoch_length(model_epoch_count + 1);
+    trigger = fresh_line(round, 60);
+    class_choice[trigger] = 4'd0;
+    void'(send(OP_WRITE, trigger, 1'b0, 0));
+    model_install(0);
+    for (int i = 0; i < set_lines[0].size(); i++) begin
+      line = fresh_line(bank_of(set_lines[0][i]), set_of(set_lines[0][i]));
+      class_choice[line] = 4'd0;
+      void'(send(OP_WRITE, line, 1'b0, i == 0 ? 8 * round : 0));
+      model_install(0, 15);
+    end
+    drain("writes during the factor broadcast");
+
+    // Expect the older line of every set to leave, and no other
+    for (int i = 0; i < set_lines[0].size(); i++) begin
+      written_back = 0;
+      for (int slot = 0; slot < WAYS; slot++) begin
+        line = set_lines[slot][i];
+        if (writebacks_of.exists(line) && writebacks_of[line] != writebacks_before[slot][i]) begin
+          written_back++;
+          if (slot != 0)
+            fail($sformatf("bank %0d set %0d: line %h of class %0d left during the factor broadcast, expected line %h of class 15",
+                           bank_of(line), set_of(line), line, class_of(line), set_lines[0][i]));
+        end
+      end
+      if (written_back != 1)
+        fail($sformatf("bank %0d set %0d: %0d lines left during the factor broadcast, expected line %h",
+                       bank_of(set_lines[0][i]), set_of(set_lines[0][i]), written_back, set_lines[0][i]));
+    end
+    check_feedback($sformatf("after the broadcast of round %0d", round));
+  endtask
+
   // Specification, Feedback and Interface, Registers: occupancy counters, epochs, the factor
   // step and its bounds, and the register file after rst_n
   task automatic test_feedback();
@@ -1586,6 +1941,14 @@ module llc_slice_tb;
       install_line(OP_WRITE, 6, line);
     check_feedback("with EPOCH_LENGTH 0");
 
+    // Victims under factors of 1, 255, 9 and 56, whose evictions the counters must follow
+    note($sformatf("victims with factors %0d, %0d, %0d and %0d", model_factor[0], model_factor[1], model_factor[2], model_factor[3]));
+    for (int bank = 0; bank < BANKS; bank++)
+      check_victims(bank, 40 + bank, 4, '{0, 1, 2, 3}, model_factor, 1'b1);
+    for (int bank = 0; bank < BANKS; bank++)
+      check_flush_ranks(bank, 52);
+    check_feedback("after the victim checks");
+
     // rst_n returns every register to its reset value
     core_reset(16);
     wait_ports_open("rst_n");
@@ -1596,6 +1959,10 @@ module llc_slice_tb;
     for (int c = 0; c < CLASSES; c++)
       reg_expect(REG_TARGET + 16'(4 * c), 32'(TARGET_RESET), $sformatf("TARGET[%0d] after rst_n", c));
     check_feedback("after rst_n");
+
+    // Victims during the factor broadcast, at two offsets from the epoch end
+    for (int round = 0; round < 2; round++)
+      check_factor_commit(round);
   endtask
 
   // Interface, Register port and Registers: reset values, read-back of every RW register,
@@ -1747,49 +2114,51 @@ module llc_slice_tb;
     parity_access(OP_READ, x, ERROR_NO, 1'b1);
     reg_expect(REG_PARITY_ERRORS, 32'h1, "PARITY_ERRORS after the clean line");
 
-    // Modified line: the write hit stores its entry with the parity bit inverted
-    note("injection on a write hit in bank 5");
-    x2 = fresh_line(5, 44);
-    w = fresh_line(5, 44);
-    z = fresh_line(5, 44);
-    y1 = fresh_line(5, 44);
-    y2 = fresh_line(5, 44);
-    v = fresh_line(5, 44);
-    parity_access(OP_READ, x2, ERROR_NO);
-    parity_install(x2);
-    parity_access(OP_READ, w, ERROR_NO);
-    parity_install(w);
-    arm_injection(5);
-    parity_access(OP_WRITE, x2, ERROR_NO);
-    shadow[x2] = memory_data(x2);
-    wait_cycles(20);
-    reg_expect(REG_PARITY_INJECT, 32'(5 << 1), "PARITY_INJECT after the injection");
+    // Modified line in every bank: the write hit stores its entry with the parity bit inverted
+    for (int bank = 0; bank < BANKS; bank++) begin
+      note($sformatf("injection on a write hit in bank %0d", bank));
+      x2 = fresh_line(bank, 44);
+      w = fresh_line(bank, 44);
+      z = fresh_line(bank, 44);
+      y1 = fresh_line(bank, 44);
+      y2 = fresh_line(bank, 44);
+      v = fresh_line(bank, 44);
+      parity_access(OP_READ, x2, ERROR_NO);
+      parity_install(x2);
+      parity_access(OP_READ, w, ERROR_NO);
+      parity_install(w);
+      arm_injection(bank);
+      parity_access(OP_WRITE, x2, ERROR_NO);
+      shadow[x2] = memory_data(x2);
+      wait_cycles(20);
+      reg_expect(REG_PARITY_INJECT, 32'(bank << 1), "PARITY_INJECT after the injection");
 
-    // A hit in the set is clean, a miss reports that Modified data may be lost
-    parity_access(OP_READ, w, ERROR_NO, 1'b1);
-    parity_access(OP_FLUSH, z, ERROR_YES);
-    parity_access(OP_FLUSH, x2, ERROR_YES);
-    if (writebacks_of.exists(x2))
-      fail($sformatf("line %h, whose entry has a parity error, was written back", x2));
+      // A hit in the set is clean, a miss reports that Modified data may be lost
+      parity_access(OP_READ, w, ERROR_NO, 1'b1);
+      parity_access(OP_FLUSH, z, ERROR_YES);
+      parity_access(OP_FLUSH, x2, ERROR_YES);
 
-    // Two reads of other lines on consecutive cycles both see the error, which is counted once
-    request = make_request(OP_READ, y1, 1'b0, 0);
-    request.expect_error = ERROR_YES;
-    send_request(request);
-    request = make_request(OP_READ, y2, 1'b1, 0);
-    request.expect_error = ERROR_YES;
-    send_request(request);
-    drain("two reads in the set");
-    parity_evict(x2);
-    parity_install(y1);
-    parity_install(y2);
-    reg_expect(REG_PARITY_ERRORS, 32'h2, "PARITY_ERRORS after two reads in the set");
+      // Two reads of other lines on consecutive cycles both see the error, which is counted once
+      request = make_request(OP_READ, y1, 1'b0, 0);
+      request.expect_error = ERROR_YES;
+      send_request(request);
+      request = make_request(OP_READ, y2, 1'b1, 0);
+      request.expect_error = ERROR_YES;
+      send_request(request);
+      drain("two reads in the set");
+      parity_evict(x2);
+      parity_install(y1);
+      parity_install(y2);
+      if (writebacks_of.exists(x2))
+        fail($sformatf("line %h, whose entry has a parity error, was written back", x2));
+      reg_expect(REG_PARITY_ERRORS, 32'(2 + bank), "PARITY_ERRORS after two reads in the set");
 
-    // The Modified data is lost, so the memory's copy comes back without an error
-    parity_access(OP_READ, x2, ERROR_NO);
-    parity_install(x2);
-    parity_access(OP_WRITE, v, ERROR_NO);
-    parity_install(v);
+      // The Modified data is lost, so the memory's copy comes back without an error
+      parity_access(OP_READ, x2, ERROR_NO);
+      parity_install(x2);
+      parity_access(OP_WRITE, v, ERROR_NO);
+      parity_install(v);
+    end
 
     // A write miss removes an injected install and reports the error
     note("injection on a write miss in bank 7");
@@ -1807,7 +2176,7 @@ module llc_slice_tb;
     if (writebacks_of.exists(x3))
       fail($sformatf("line %h, whose entry has a parity error, was written back", x3));
     drain("parity cases");
-    reg_expect(REG_PARITY_ERRORS, 32'h3, "PARITY_ERRORS after three injections");
+    reg_expect(REG_PARITY_ERRORS, 32'(BANKS + 2), "PARITY_ERRORS after every injection");
 
     // Occupancy follows every install and removal and never wraps below zero
     wait_cycles(20);
