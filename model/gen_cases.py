@@ -52,6 +52,23 @@ CASES = [
          new_class=2),
 ]
 
+# Leave way 0 at rank 17 and way 1 at 16, then send the write right behind the last hit, so that
+# its victim comes from a bypass row in which a set rank bit 2 of way 1 would turn the choice
+BYPASS_CASES = [
+    dict(bank=bank, set_index=10 + gap, classes=(bank, 15 - bank), reads=[(5, 4, 0), (6, 0, 1)],
+         new_class=bank, write_gap=gap, check_bypass=False)
+    for bank in range(8) for gap in ((0, 1, 2, 3) if bank == 5 else (1, 2))
+]
+
+# Hit every way but one, so that the oldest way moves through every position of the 4-way groups
+OLDEST_WAYS = [13, 6, 9, 10, 3, 14, 7, 11]
+GROUP_CASES = [
+    dict(bank=bank, set_index=50, classes=(3, 12),
+         reads=[(way, gap, way & 1) for way, gap in zip([w for w in range(16) if w != oldest], [4, 0, 1, 2, 3] * 3)],
+         new_class=12, check_bypass=False)
+    for bank, oldest in enumerate(OLDEST_WAYS)
+]
+
 
 def address(bank, set_index, tag, beat=0):
     return (tag << 15) | (set_index << 9) | (bank << 6) | (beat << 5)
@@ -130,12 +147,12 @@ def build_case(model, number, case):
     install = result.installs[0]
     writeback = result.writebacks[0]
     assert install.reason == "rank" and writeback.line == line_of(address(bank, set_index, base_tag + install.way))
-    steps.append(step(WRITE_STEP, case["new_class"], 0, target))
+    steps.append(step(WRITE_STEP, case["new_class"], case.get("write_gap", 0), target))
     steps.append(step(EXPECT_WRITEBACK, writeback.line_class, 0, writeback.line << 6))
     steps.append(step(WAIT, 0, 0, 0))
 
     control = case.get("control", False)
-    if control != (faulty_victim == install.way):
+    if case.get("check_bypass", True) and control != (faulty_victim == install.way):
         raise SystemExit("case %d: one-deep bypass picks way %d, model way %d" % (number, faulty_victim, install.way))
     note = "// case %d: bank %d set %d, %d reads, victim way %d" % (number, bank, set_index, len(case["reads"]),
                                                                     install.way)
@@ -163,7 +180,7 @@ def main():
         "// The cases expect a slice fresh from reset, so every set is empty and every factor is 64.",
     ]
     total = 0
-    for number, case in enumerate(CASES, start=1):
+    for number, case in enumerate(CASES + BYPASS_CASES + GROUP_CASES, start=1):
         note, steps = build_case(model, number, case)
         print(note[3:])
         lines.append(note)
@@ -176,7 +193,7 @@ def main():
     os.makedirs(os.path.dirname(output), exist_ok=True)
     with open(output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("wrote %d steps in %d cases to %s" % (total, len(CASES), output))
+    print("wrote %d steps in %d cases to %s" % (total, number, output))
 
 
 if __name__ == "__main__":
