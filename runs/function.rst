@@ -99,3 +99,30 @@ miss stands in the pending list. The survivors are:
 
 Most survivors concern factors, because no run checks victims after the
 factors have moved away from their reset value.
+
+Mutants after the factor checks
+-------------------------------
+
+The bench then gained victim checks in every bank under factors other than
+64 (1, 255, 9 and 56), victims read through the B4 rank bypass, a flush hit
+between same-set hits, parity-injected Modified victims, and victims during a
+factor broadcast. They pass in the bench check of the sign-off command (all
+twelve runs, 55 s with the build) and in Poppy for the runs that were run
+there (``feedback``, ``victims``).
+
+The next mutants run could not give a score. Before it applies any mutant it
+runs every bench run on the RTL as the mutation tool reads it, and there
+``test=feedback`` fails in every bank:
+
+.. code-block:: text
+
+   [cycle 24184] feedback: victims with factors 1, 255, 9 and 56
+   [cycle 24548] ERROR bank 0 set 40: way 0 (line 15fb57cd72740) left, expected way 5 (line 3a54c7c5d2940)
+
+Victim checks with every factor at 64 pass there, so the banks' factor copies
+disagree with the broadcast in that simulation only. The banks' pin registers
+sit behind the root clock gates and capture the factors from registers on the
+ungated clock. A zero-delay ordering in which the gated edge sees the new
+value, and so captures a broadcast beat one edge early, before the gate has
+opened, is suspected. It was not confirmed, and no design change was made.
+The check stays open with this cause in the pending list.
