@@ -22,9 +22,9 @@ module llc_top_memory_merge (
   output logic              mem_wb_last
 );
 
-  // Five beats of writeback queue cover the grant loop at one line every
-  // two cycles.
-  localparam int WB_DEPTH = 5;
+  // Seven beats of writeback queue cover the grant loop, with its column and
+  // half stages, at one line every two cycles.
+  localparam int WB_DEPTH = 7;
   localparam int WB_WIDTH = 311;
 
   logic [7:0]               wb_seen;
@@ -32,11 +32,13 @@ module llc_top_memory_merge (
   logic                     wb_first_beat;
   logic [7:0]               wb_request;
   logic [7:0]               wb_choice;
-  logic [2:0]               wb_committed;
+  logic [3:0]               wb_committed;
   logic                     wb_start;
-  logic [7:0]               wb_hold_valid;
-  logic [7:0][307:0]        wb_hold;
-  logic [7:0][WB_WIDTH-1:0] wb_word;
+  logic [3:0]               wb_column_valid;
+  logic [3:0][WB_WIDTH-1:0] wb_column;
+  logic [1:0]               wb_half_valid;
+  logic [1:0][WB_WIDTH-1:0] wb_half;
+  logic                     wb_column_last;
   logic [WB_WIDTH-1:0]      wb_beat;
   logic                     wb_push;
   logic [2:0]               wb_count;
@@ -87,9 +89,9 @@ module llc_top_memory_merge (
   // queue has room for every beat already granted and the two new ones.
   always_comb begin
     wb_request = wb_seen & ~bank_wb_grant & ~wb_granted;
-    wb_committed = 3'(bank_wb_grant != '0) + 3'(wb_hold_valid != '0);
+    wb_committed = 4'(bank_wb_grant != '0) + 4'(wb_column_valid != '0) + 4'(wb_half_valid != '0);
     wb_start = !wb_first_beat && wb_choice != '0
-            && wb_count + wb_committed <= 3'(WB_DEPTH - 2);
+            && 4'(wb_count) + wb_committed <= 4'(WB_DEPTH - 2);
   end
 
   llc_top_tree_arbiter u_wb_arbiter (
@@ -112,40 +114,49 @@ module llc_top_memory_merge (
     end
   end
 
-  // Capture the granted beats
+  // Capture the granted beat in its column's register between the facing
+  // banks, then in its half's register, so that each stretch of the spine
+  // carries one writeback bus. At most one bank holds a grant in any cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wb_hold_valid <= '0;
+      wb_column_valid <= '0;
+      wb_half_valid <= '0;
     end else begin
-      wb_hold_valid <= bank_wb_grant & bank_wb_valid;
-    end
-  end
-
-  for (genvar bank = 0; bank < 8; bank++) begin : gen_wb_hold
-    always_ff @(posedge clk) begin
-      if (bank_wb_grant[bank]) begin
-        wb_hold[bank] <= {bank_wb_last[bank], bank_wb_addr[bank], bank_wb_data[bank]};
+      for (int column = 0; column < 4; column++) begin
+        wb_column_valid[column] <= (bank_wb_grant[column] && bank_wb_valid[column])
+                                || (bank_wb_grant[column + 4] && bank_wb_valid[column + 4]);
+      end
+      for (int half = 0; half < 2; half++) begin
+        wb_half_valid[half] <= wb_column_valid[2 * half] || wb_column_valid[2 * half + 1];
       end
     end
+  end
 
-    // Add the bank number to the line address
-    always_comb begin
-      wb_word[bank] = {wb_hold[bank][307:256], 3'(bank), wb_hold[bank][255:0]};
+  // Add the bank number to the line address
+  for (genvar column = 0; column < 4; column++) begin : gen_wb_column
+    always_ff @(posedge clk) begin
+      if (bank_wb_grant[column + 4]) begin
+        wb_column[column] <= {bank_wb_last[column + 4], bank_wb_addr[column + 4], 3'(column + 4), bank_wb_data[column + 4]};
+      end else if (bank_wb_grant[column]) begin
+        wb_column[column] <= {bank_wb_last[column], bank_wb_addr[column], 3'(column), bank_wb_data[column]};
+      end
     end
   end
 
-  // At most one bank holds a beat in any cycle, so the merge needs no arbiter
-  always_comb begin
-    wb_push = wb_hold_valid != '0;
+  for (genvar half = 0; half < 2; half++) begin : gen_wb_half
+    always_ff @(posedge clk) begin
+      if (wb_column_valid[2 * half + 1]) begin
+        wb_half[half] <= wb_column[2 * half + 1];
+      end else if (wb_column_valid[2 * half]) begin
+        wb_half[half] <= wb_column[2 * half];
+      end
+    end
   end
 
-  llc_top_tree_select #(
-    .WIDTH(WB_WIDTH)
-  ) u_wb_select (
-    .word(wb_word),
-    .select(wb_hold_valid),
-    .merged(wb_beat)
-  );
+  always_comb begin
+    wb_push = wb_half_valid != '0;
+    wb_beat = wb_half_valid[1] ? wb_half[1] : wb_half[0];
+  end
 
   llc_top_output_queue #(
     .WIDTH(WB_WIDTH),
@@ -164,10 +175,15 @@ module llc_top_memory_merge (
   );
 
   // Count lines that have left their bank but not yet been taken by the
-  // memory. A miss request waits for every such line older than itself, so
-  // the memory never reads a line before its writeback.
+  // memory, from the column stage on. A miss request waits for every such
+  // line older than itself, so the memory never reads a line before its
+  // writeback.
   always_comb begin
-    lines_pending_next = lines_pending + 3'(wb_push && wb_beat[WB_WIDTH-1]) - 3'(wb_done);
+    wb_column_last = 1'b0;
+    for (int column = 0; column < 4; column++) begin
+      wb_column_last = wb_column_last || (wb_column_valid[column] && wb_column[column][WB_WIDTH-1]);
+    end
+    lines_pending_next = lines_pending + 3'(wb_column_last) - 3'(wb_done);
   end
 
   always_ff @(posedge clk) begin

@@ -21,49 +21,63 @@ module llc_top_response_merge (
   localparam int WIDTH = 290;
   localparam int LAST = 288;
 
-  logic [7:0][WIDTH-1:0] head;
-  logic [7:0]            head_valid;
-  logic [7:0]            pop;
+  logic [3:0][WIDTH-1:0] head;
+  logic [3:0]            head_valid;
+  logic [3:0]            pop;
   logic [7:0]            grant_next;
-  logic [7:0]            grant;
+  logic [3:0]            grant;
   logic [WIDTH-1:0]      beat;
   logic                  room;
   logic                  move;
   logic                  move_last;
   logic                  locked;
-  logic [7:0]            lock_grant;
+  logic [3:0]            lock_grant;
   logic [1:0]            unused_count;
+  logic [3:0]            unused_grant;
 
-  // Buffer four beats per bank
-  for (genvar bank = 0; bank < 8; bank++) begin : gen_buffer
+  // Merge the two facing banks of each column beside them, so that one
+  // response bus per column runs along the spine to the output register.
+  // Bank c of the north row faces bank c + 4 of the south row.
+  for (genvar column = 0; column < 4; column++) begin : gen_column
     llc_top_response_buffer #(
-      .WIDTH(WIDTH)
+      .WIDTH(WIDTH),
+      .LAST(LAST)
     ) u_buffer (
       .clk(clk),
       .rst_n(rst_n),
-      .push(bank_rsp_valid[bank]),
-      .push_data({bank_rsp_error[bank], bank_rsp_last[bank], bank_rsp_id[bank], bank_rsp_data[bank]}),
-      .credit(bank_rsp_credit[bank]),
-      .pop(pop[bank]),
-      .head_valid(head_valid[bank]),
-      .head_data(head[bank])
+      .push({bank_rsp_valid[column + 4], bank_rsp_valid[column]}),
+      .push_data({
+        {bank_rsp_error[column + 4], bank_rsp_last[column + 4], bank_rsp_id[column + 4], bank_rsp_data[column + 4]},
+        {bank_rsp_error[column], bank_rsp_last[column], bank_rsp_id[column], bank_rsp_data[column]}
+      }),
+      .credit({bank_rsp_credit[column + 4], bank_rsp_credit[column]}),
+      .pop(pop[column]),
+      .head_valid(head_valid[column]),
+      .head_data(head[column])
     );
   end
 
+  // Columns take the north inputs of the arbiter, which then alternates
+  // between the columns of each half and between halves
   llc_top_tree_arbiter u_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(head_valid),
+    .request({4'd0, head_valid}),
     .advance(move && move_last),
     .grant(grant_next)
   );
 
-  // Hold the grant on one bank until the last beat of its response has
+  // Hold the grant on one column until the last beat of its response has
   // moved. The bank sends a read's second beat in the cycle after the first.
   always_comb begin
-    grant = locked ? lock_grant : grant_next;
+    unused_grant = grant_next[7:4];
+    grant = locked ? lock_grant : grant_next[3:0];
     move = room && (grant & head_valid) != '0;
-    pop = grant & {8{move}};
+    pop = grant & {4{move}};
+    beat = '0;
+    for (int column = 0; column < 4; column++) begin
+      beat = beat | (head[column] & {WIDTH{grant[column]}});
+    end
     move_last = beat[LAST];
   end
 
@@ -76,14 +90,6 @@ module llc_top_response_merge (
       lock_grant <= grant;
     end
   end
-
-  llc_top_tree_select #(
-    .WIDTH(WIDTH)
-  ) u_select (
-    .word(head),
-    .select(grant),
-    .merged(beat)
-  );
 
   // Register the merged beat for the core
   llc_top_output_queue #(
