@@ -24,7 +24,7 @@ space := $(empty) $(empty)
 comma := ,
 BANK_VIEW_SLOW := build/llc_bank/views/llc_bank_SS.lib
 
-.PHONY: synth-llc_bank synth-llc_slice eqcheck-llc_bank
+.PHONY: synth-llc_bank synth-llc_slice equiv-llc_bank bench-four-state
 
 # Synthesis
 synth-llc_bank: build/llc_bank/synth/llc_bank.v
@@ -43,16 +43,16 @@ build/llc_slice/synth/llc_slice.v: tools/synth.tcl constraints/llc_slice.sdc $(R
 # folder, so it runs in the resolved folder with its inputs in in/. The scan
 # outputs are taken off both sides because the chains are stitched after
 # placement, and scan_en is held low.
-EQCHECK_NETLIST ?= build/llc_bank/synth/llc_bank.v
+EQUIV_NETLIST ?= build/llc_bank/synth/llc_bank.v
 EQCHECK_DIR := build/llc_bank/eqcheck
 EQCHECK_LIBS := $(ASAP7_CELL_LIBS) $(ASAP7_SRAM_LIBS)
 
-eqcheck-llc_bank: $(EQCHECK_NETLIST) build/llc_bank/synth/llc_bank.v
+equiv-llc_bank: $(EQUIV_NETLIST) build/llc_bank/synth/llc_bank.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top llc_bank $(addprefix --lib ,$(ASAP7_SRAM_LIBS)) --remove-port scan_out \
 	  --findings $(EQCHECK_DIR)/in/reference.findings -o $(EQCHECK_DIR)/in/reference.v $(BANK_RTL_FILES)
-	python3 tools/drop_ports.py llc_bank $(EQCHECK_NETLIST) $(EQCHECK_DIR)/in/netlist.v scan_out
+	python3 tools/drop_ports.py llc_bank $(EQUIV_NETLIST) $(EQCHECK_DIR)/in/netlist.v scan_out
 	cp -r build/llc_bank/synth/hints $(EQCHECK_DIR)/in/hints
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
@@ -73,3 +73,22 @@ eqcheck-llc_bank: $(EQCHECK_NETLIST) build/llc_bank/synth/llc_bank.v
 	  echo "log_file: 'eqcheck.log'"; \
 	} > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && $(EQCHECK) --config job.yaml
+
+# Bench runs in the four-state simulator
+# It compiles and runs in one call, keeping its work in a cache.
+bench-four-state: $(BENCH_FILES)
+	@mkdir -p $(BENCH_DIR)/four_state/logs
+	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/four_state/files.f
+	@failed=""; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/four_state/logs/$$run.log; \
+	  seed=$$(echo "$$run" | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
+	  run_start=$$(date +%s.%N); \
+	  timeout 1800 $(POPPY) sim -f $(BENCH_DIR)/four_state/files.f --top $(BENCH_TOP) --timescale 1ns/1ps \
+	    --seed $${seed:-1} --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/four_state/cache \
+	    $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  $(call bench_seconds,$$run_start); \
+	  $(call bench_judge,$$log,$$run); \
+	done; \
+	if [ -n "$$failed" ]; then echo "failing runs:$$failed"; exit 1; fi
