@@ -4,15 +4,15 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export NUM_CORES ?= 4
 
+include tb/bench.mk
 include tools/tools.mk
 include flow/flow.mk
-include tb/bench.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
 LEVELS := llc_bank llc_slice
 
-.PHONY: help ci signoff-function signoff-early model-selftest eqcheck-gplace-llc_bank
+.PHONY: help ci signoff-function signoff-early model-selftest equiv-gplace-llc_bank
 
 help:
 	@echo "make ci               checks that run on every landing"
@@ -32,11 +32,11 @@ signoff-early: gplace-llc_bank views-llc_bank synth-llc_slice
 	$(SIGNOFF) run signoff/llc_slice.toml --early build/llc_slice/synth/llc_slice.v
 
 # Prove the netlist of the bank's global placement equal to the RTL
-eqcheck-gplace-llc_bank: gplace-llc_bank
-	$(MAKE) --no-print-directory eqcheck-llc_bank EQCHECK_NETLIST=build/llc_bank/place/3_3_place_gp.v
+equiv-gplace-llc_bank: gplace-llc_bank
+	$(MAKE) --no-print-directory equiv-llc_bank EQUIV_NETLIST=build/llc_bank/place/3_3_place_gp.v
 
 # Check the reference model against its worked cases
 model-selftest:
 	python3 model/test_llc_model.py
 
-ci: model-selftest signoff-function gplace-llc_bank check-floorplan-llc_bank eqcheck-gplace-llc_bank signoff-early
+ci: model-selftest signoff-function gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early

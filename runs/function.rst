@@ -107,7 +107,7 @@ The bench then gained victim checks in every bank under factors other than
 64 (1, 255, 9 and 56), victims read through the B4 rank bypass, a flush hit
 between same-set hits, parity-injected Modified victims, and victims during a
 factor broadcast. They pass in the bench check of the sign-off command (all
-twelve runs, 55 s with the build) and in Poppy for the runs that were run
+twelve runs, 55 s with the build) and in the four-state simulator for the runs that were run
 there (``feedback``, ``victims``).
 
 The next mutants run could not give a score. Before it applies any mutant it

@@ -142,7 +142,7 @@ the memory merge (4,692 flip-flops).
 Equivalence
 -----------
 
-``make eqcheck-llc_bank`` proved the synthesized bank equal to the RTL in
+``make equiv-llc_bank`` proved the synthesized bank equal to the RTL in
 9.6 s on 4 threads, with ``scan_en`` held low and the scan outputs taken off
 both sides. To show that the check can fail, the same job was run on a copy
 of the netlist in which one ``NAND2xp33`` was changed to ``NOR2xp33``. It

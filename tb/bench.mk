@@ -24,9 +24,9 @@ endef
 
 bench_seconds = awk -v start=$(1) -v now=$$(date +%s.%N) 'BEGIN { printf "%7.2f s  ", now - start }'
 
-.PHONY: bench bench-verilator bench-poppy
+.PHONY: bench bench-verilator
 
-bench: bench-verilator bench-poppy
+bench: bench-verilator bench-four-state
 
 $(BENCH_DIR)/verilator/V$(BENCH_TOP): $(BENCH_FILES) tb/bench.mk
 	@mkdir -p $(@D)
@@ -46,22 +46,4 @@ bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	  $(call bench_judge,$$log,$$run); \
 	done; \
 	$(call bench_seconds,$$start); echo "all runs"; \
-	if [ -n "$$failed" ]; then echo "failing runs:$$failed"; exit 1; fi
-
-# The four-state simulator compiles and runs in one call, keeping its work in a cache
-bench-poppy: $(BENCH_FILES)
-	@mkdir -p $(BENCH_DIR)/poppy/logs
-	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
-	@failed=""; \
-	for run in $(BENCH_RUNS); do \
-	  log=$(BENCH_DIR)/poppy/logs/$$run.log; \
-	  seed=$$(echo "$$run" | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
-	  run_start=$$(date +%s.%N); \
-	  timeout 1800 $(POPPY) sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --timescale 1ns/1ps \
-	    --seed $${seed:-1} --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/poppy/cache \
-	    $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  status=$$?; \
-	  $(call bench_seconds,$$run_start); \
-	  $(call bench_judge,$$log,$$run); \
-	done; \
 	if [ -n "$$failed" ]; then echo "failing runs:$$failed"; exit 1; fi
