@@ -174,7 +174,10 @@ Data array
 The data array is 16 SRAMs of 256x128 in eight pairs. Pair p holds ways p and
 p + 8, and each SRAM holds half of a 256-bit beat. The SRAM address is
 {set, way [3], beat}. The array reads or writes one beat a cycle, so a bank
-moves one line every two cycles.
+moves one line every two cycles. Read responses also need response credits:
+a bank holds four, one per beat of the top's buffer, and their loop through
+the top takes five cycles, so one bank alone returns read lines at one every
+2.5 cycles, and the slice reaches one line every two cycles across banks.
 
 B4 queues data commands, one per beat, in a four-line command queue that
 runs one beat a cycle: read to response, read to writeback buffer, write from
