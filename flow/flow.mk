@@ -29,10 +29,10 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $($(1)_place))/1_2_yosys.sdc
 
 bank_scripts := $(wildcard flow/llc_bank/*.tcl flow/llc_bank/*.mk flow/common/*.tcl)
-slice_scripts := $(wildcard flow/llc_slice/*.tcl flow/llc_slice/*.mk flow/common/*.tcl)
+slice_scripts := $(filter-out flow/llc_slice/groute.tcl,$(wildcard flow/llc_slice/*.tcl flow/llc_slice/*.mk flow/common/*.tcl))
 
 .PHONY: gplace-llc_bank place-llc_bank views-llc_bank picture-llc_bank check-floorplan-llc_bank
-.PHONY: place-llc_slice picture-llc_slice check-floorplan-llc_slice clean-place-llc_bank clean-place-llc_slice
+.PHONY: place-llc_slice groute-llc_slice picture-llc_slice check-floorplan-llc_slice clean-place-llc_bank clean-place-llc_slice
 
 # Netlist and constraints
 # A new netlist or a change of the layout scripts starts the flow again
@@ -82,6 +82,16 @@ $(llc_slice_place)/reports/placed.rpt: $(llc_slice_place)/3_place.odb flow/commo
 	$(call orfs,llc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=placed_report PLACED_REPORT=$(abspath $@)
 
+# Global route of the placed slice, with overflow by layer, the congested
+# gcells, the timing on the routes and a picture of the congestion
+$(llc_slice_place)/reports/groute.rpt: $(llc_slice_place)/3_place.odb $(llc_slice_place)/3_place.def \
+  flow/llc_slice/groute.tcl flow/llc_slice/congestion_picture.py
+	$(call orfs,llc_slice) run RUN_SCRIPT=$(CURDIR)/flow/llc_slice/groute.tcl \
+	  RUN_LOG_NAME_STEM=groute GROUTE_REPORT=$(abspath $@)
+	sed -n '/Final congestion report/,/^Total /p' $(llc_slice_place)/logs/groute.log > $(@D)/groute_layers.rpt
+	python3 flow/llc_slice/congestion_picture.py --def $(llc_slice_place)/3_place.def \
+	  --lef $(llc_bank_views)/llc_bank.lef --congestion $(@D)/groute_congestion.rpt --output $(@D)/groute_congestion.png
+
 # Stop on constraints that match nothing, unconstrained endpoints, illegal
 # macros and supply pins off the grid
 $(llc_bank_place)/reports/placed_checks.log: $(llc_bank_place)/3_3_place_gp.odb flow/common/check_placed.tcl
@@ -96,6 +106,7 @@ $(llc_bank_place)/3_3_place_gp.v: $(llc_bank_place)/3_3_place_gp.odb flow/common
 gplace-llc_bank: $(llc_bank_place)/3_3_place_gp.def $(llc_bank_place)/3_3_place_gp.v $(llc_bank_place)/reports/placed_checks.log
 place-llc_bank: $(llc_bank_place)/3_place.def $(llc_bank_place)/reports/placed.rpt
 place-llc_slice: $(llc_slice_place)/3_place.def $(llc_slice_place)/reports/placed.rpt
+groute-llc_slice: $(llc_slice_place)/reports/groute.rpt
 
 # Timing views and abstract of the placed bank
 # Each corner is written in a session of its own, with the slow or fast

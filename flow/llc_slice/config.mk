@@ -26,6 +26,7 @@ export POST_FLOORPLAN_TCL = $(LLC_SLICE_FLOW)/scan_insert.tcl
 export MACRO_PLACEMENT_TCL = $(LLC_SLICE_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
 export PRE_TAPCELL_TCL = $(LLC_SLICE_FLOW)/keepouts.tcl
+export POST_TAPCELL_TCL = $(LLC_SLICE_FLOW)/channels.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(LLC_SLICE_FLOW)/pdn.tcl
@@ -34,10 +35,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# The spine is about a quarter full. A high target density keeps each top
-# unit compact between its pins and its bank taps instead of spread along
-# the spine, where its selects and handshakes would cross the slice.
-export PLACE_DENSITY = 0.85
+# The merges stand by column beside their banks, so what is left at the
+# middle of the spine is the port units. At 0.85 they packed into a global
+# route overflow there, and 0.6 spreads them over more tracks.
+export PLACE_DENSITY = 0.6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LLC_SLICE_FLOW)/scan_stitch.tcl
