@@ -50,11 +50,11 @@ is an estimate.
      -
    * - ``llc_slice``
      - Placed
-     - -15.8
-     - -0.018
-     - 103,407
-     - 12.3%
-     - 19.8% (no target)
+     - +30.0
+     - 0
+     - 93,821
+     - 17.0%
+     - 19.3% (no target)
 
 Utilization is the standard-cell area, taps and fill left out, over the core
 area that macros leave free. The slice's figure is the spine, strips and
@@ -86,6 +86,10 @@ layout scripts starts that level again from the floorplan.
        the constraints without port drivers
    * - ``make place-llc_slice``
      - Placed slice on those views, with its report
+   * - ``make groute-llc_slice``
+     - Global route of the placed slice: ``reports/groute.rpt`` (timing on
+       the routes), ``groute_layers.rpt`` (overflow by layer),
+       ``groute_congestion.rpt`` and ``groute_congestion.png``
    * - ``make check-floorplan-llc_bank``
      - Floorplan and scan check of the bank's global placement
    * - ``make check-floorplan-llc_slice``
@@ -299,32 +303,186 @@ them along the edges and failed by 1.2 ns, so it was dropped. Gathering the
 ports into the middle thirds keeps each input queue compact. Density moved the
 result by several hundred picoseconds without a trend, so the slice's raw
 placement is judged after setup repair. A high density was kept because it
-keeps each unit compact in a spine that is a quarter full.
+kept each unit compact in a spine that is a quarter full, until the merges
+were split by column and the global route runs below lowered it to 0.6.
+
+Global route of the slice
+-------------------------
+
+You run ``make groute-llc_slice`` on a placed slice. The router routes it
+globally with the platform's adjustment of 0.25 on M2 to M7, finishes with
+whatever overflow is left, and times the slice on the routes. The picture
+draws the banks grey, horizontal overflow red, vertical overflow blue, the
+response merge registers green and the writeback merge registers yellow. Its
+colour saturates at 120 tracks a pixel, so pictures of different runs compare.
+The router lists at most 20,000 congested gcells, so the first picture below
+shows only the worst of them.
+
+.. image:: llc_slice_congestion_before.png
+
+The committed slice overflowed by 381,752 tracks, 95% of it on the horizontal
+layers of the spine, between x = 300 and 500 um. Every bank's response buffer
+(1,168 registers) and writeback holding register (308) was placed in the
+middle third of the spine, banks 0, 3, 4 and 7 included, and nothing of the
+top was left beside the outer banks. Synthesis had flattened the eight-way
+tree select into AND-OR gates whose grouping ignores the RTL's order. In the
+cone of response bit 5 the first gates pair banks 0 and 5, 1 and 4, and 3, 6
+and 7. A per-bank register with 290 nets to its bank and 290 to the merge is
+pulled equally both ways, so the placer kept it near the middle, and each
+bank's whole response and writeback ran along the spine. The two central
+channels held about 6,300 cells (repair buffers, write data beats and output
+queue registers), which overflowed vertically there while M7 over the banks
+was 8% used.
+
+.. list-table:: Nets whose pins lie on both sides of a channel between
+   columns, from the placed DEF
+   :header-rows: 1
+
+   * - Channel at
+     - Committed
+     - Merges by column, channels cleared, density 0.6
+   * - x = 226.7 um (columns 0 and 1)
+     - 2,132
+     - 1,541
+   * - x = 446.0 um (middle)
+     - 4,106
+     - 2,480
+   * - x = 665.4 um (columns 2 and 3)
+     - 2,083
+     - 1,524
+
+Before the change, the 2,132 nets at x = 226.7 um held 512 response data,
+512 writeback data, 102 writeback address and 108 miss request nets of
+banks 0 and 4 alone. After it, the response and writeback buses there are
+each one column's bus, and the shared write data, fill, request and factor
+buses make up most of the rest, as the design review planned.
+
+Four changes were made, each judged at global route:
+
+#. Responses merge by column. The two facing banks of a column share one
+   head register in the spine beside them, and each bank keeps a four-beat
+   queue that a beat skips when it is empty. A credit returns when a beat
+   reaches the head. The head register is the merge register of the hit
+   path, so a hit still passes eight registers. A column passes one whole
+   response at a time and alternates between its banks. Only the four column
+   buses run to the output register.
+#. Writebacks are registered at the column, between the facing banks, and
+   at the half, before the output queue. The queue grows from five to seven
+   beats to cover the longer grant loop. Lines are counted for the miss
+   ordering rule from the column stage, which is where the holding register
+   counted them before.
+#. The rows, taps and end caps of the six channels between banks are
+   removed after the tap step, so no cell can stand there.
+#. The slice places at a target density of 0.6 instead of 0.85, to spread
+   the port units that remain in the middle of the spine.
+
+.. list-table:: Global route of the placed slice (overflow in tracks, slack
+   in ps at the slow corner)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Overflow
+     - Horizontal (M2, M4, M6)
+     - Vertical (M3, M5, M7)
+     - Placed WNS
+     - Routed WNS, TNS (ns)
+     - SLVT
+   * - 1
+     - Committed netlist and layout
+     - 381,752
+     - 362,359
+     - 19,393
+     - -15.8
+     - -334.9, -53.4
+     - 12.3%
+   * - 2
+     - Merges by column
+     - 105,837
+     - 57,592
+     - 48,245
+     - +30.3
+     - -241.5, -8.94
+     - 13.3%
+   * - 3
+     - Channels cleared
+     - 28,204
+     - 28,184
+     - 20
+     - +18.9
+     - -64.6, -1.08
+     - 12.6%
+   * - 4
+     - Density 0.6
+     - 20,006
+     - 19,986
+     - 20
+     - +30.0
+     - -89.0, -0.62
+     - 17.0%
+
+"Routed" is the timing on the global routes before any repair. In run 2
+the merge registers moved beside their banks, and the congestion moved into
+the central channels (the worst gcell at 261% in the south channel). Clearing
+the channels sent the port buses over the banks on M7 and left only
+horizontal overflow in the middle of the spine, where the port units stand.
+The router's closing lines for runs 1 and 4:
+
+.. code-block:: text
+
+   run 1  Total  16326042  5057339  30.98%  16 / 14 / 381752
+          Tightest area (440.0, 165.3) (442.3, 167.6) um: 340% of what detailed routing can fill; 8.2% of the die is above 100%.
+   run 4  Total  16386852  3800452  23.19%   7 /  3 / 20006
+          Tightest area (440.0, 215.5) (442.3, 217.7) um: 113% of what detailed routing can fill; 1.6% of the die is above 100%.
+
+.. image:: llc_slice_congestion.png
+
+.. list-table:: Bench figures in the simulator (Verilator), all twelve runs
+   :header-rows: 1
+
+   * - Figure
+     - Committed
+     - Merges by column
+   * - Hit latency, maximum (cycles)
+     - 8
+     - 8
+   * - Cycles per request
+     - 1.53
+     - 1.53
+   * - Cycles per line
+     - 1.82
+     - 1.85
+
+The committed figures come from the same testbench on the committed RTL, in
+which the victims run could not be run (its case file was not in that copy).
+With the change all twelve runs pass.
+
+Still open: 20,006 tracks of horizontal overflow between x = 370 and 510 um,
+where the writeback output queue (7 beats of 311 bits), the fill router, the
+write steering and the response select stand. On the global routes the worst
+paths are the factor broadcast to bank 7 (-89.0 ps) and the column select into
+the response output register (-65.2 ps), and no repair was run there. The
+miss requests still merge from eight per-bank registers (54 bits each). Not
+run: detailed routing, the bench in the four-state simulator, and an
+equivalence check of the slice's netlist, for which the flow has no target.
+These runs were made in copies of the slice's build folder, and
+``build/llc_slice/place`` was not rebuilt.
 
 Open items
 ----------
 
-The slice does not route as placed. A global route of the placed slice (run
-outside the flow) ended with 381,752 tracks of overflow, four fifths of it
-horizontal in the spine and most of the rest vertical in the channels between
-banks, while M7 over the banks was 8% used. The bank's global route ended with
-86 tracks of overflow, 68 of them on M6. The design review expected about
-1,400 wires across the spine if responses and writebacks merge in halves,
-facing banks first. The top's merges hold each bank's beat in a register and
-select among all eight in the same cycle, so every bank's 309-bit writeback
-and 290-bit response runs to one place. A run that fenced each bank's holding
-and queue registers into the spine beside its bank failed by 3.0 ns after
-repair for the same reason. The RTL must register each merge level (facing
-pair, half, whole) before the placement can take the spine's buses apart, and
-the channels may need routing blockages on M2 to M6 so that the router crosses
-the banks on M7.
+The slice still overflows its global route by 20,006 tracks, all of it
+horizontal in the middle of the spine (see the global route runs below). The
+bank's global route ended with 86 tracks of overflow, 68 of them on M6.
 
-The slice's worst endpoints before repair are the scan outputs of the bank
-chains (-447 ps), its core outputs (-442 ps), the fill router's beat slots
-(-270 ps) and its memory outputs (-186 ps). Setup repair closes all but the
-scan outputs of chains 3 (-15.8 ps) and 2 (-2.7 ps), within the -55 ps target,
-with 12.3% SLVT. Chains 2 and 3 run through their banks from west to east in
-the RTL, so each leaves its last bank about 700 um from its port on the west
+Before the column merges, the slice's worst endpoints before repair were the
+scan outputs of the bank chains (-447 ps), its core outputs (-442 ps), the
+fill router's beat slots (-270 ps) and its memory outputs (-186 ps), and
+setup repair closed all but the scan outputs of chains 3 (-15.8 ps) and 2
+(-2.7 ps), with 12.3% SLVT. The placed slice now meets setup, and the scan
+outputs of chains 2 (+30.0 ps) and 3 (+54.3 ps) are still its worst
+endpoints. Chains 2 and 3 run through their banks from west to east in the
+RTL, so each leaves its last bank about 700 um from its port on the west
 edge. Running each chain through its row east to west, or placing the chain's
 last bank at the west end, would shorten that wire.
 
