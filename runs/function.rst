@@ -120,9 +120,64 @@ runs every bench run on the RTL as the mutation tool reads it, and there
    [cycle 24548] ERROR bank 0 set 40: way 0 (line 15fb57cd72740) left, expected way 5 (line 3a54c7c5d2940)
 
 Victim checks with every factor at 64 pass there, so the banks' factor copies
-disagree with the broadcast in that simulation only. The banks' pin registers
-sit behind the root clock gates and capture the factors from registers on the
-ungated clock. A zero-delay ordering in which the gated edge sees the new
-value, and so captures a broadcast beat one edge early, before the gate has
-opened, is suspected. It was not confirmed, and no design change was made.
-The check stays open with this cause in the pending list.
+disagree with the broadcast in that simulation only.
+
+Cause of the feedback failure
+-----------------------------
+
+The fault is in that simulation, not in the design. The mutation tool reads
+the write of one class into the bank's shadow copy
+(``shadow[load_class*8 +: 8] <= load_value``) as a shift, and writes it back
+as an indexed part-select with a negative base and a width of 128 bits taken
+from the 8-bit value:
+
+.. code-block:: verilog
+
+   assign _06552_ = - { \u_bank0.u_lookup.u_factors.load_class , 3'h0 };
+   assign _06553_ = _31864_[$signed(_06552_) +: 128];
+
+By the standard this is the value moved up by eight bits per class, with
+unknown bits outside the source, and the four-state simulator and a second
+event-driven simulator both return that. Verilator warns (SELRANGE, once per
+bank) and ignores the base, so every write to a class other than 0 clears
+that class's byte in the shadow copy. The same select alone shows it:
+
+.. code-block:: text
+
+   value 8'h5a, base -8      Verilator  0000...005a
+                             standard   xxxx...5axx
+
+A trace of bank 0 through the first broadcast of ``test=feedback`` gives the
+same beats at the same edges in both simulations, with the bank's gate enable
+high throughout, so the root clock gates play no part. Only the shadow copy
+differs:
+
+.. list-table:: Bank 0 shadow copy, classes 0 to 3, first broadcast
+   :header-rows: 1
+
+   * - Beat written
+     - RTL
+     - RTL as the mutation tool reads it
+   * - class 0, factor 56
+     - 56, 64, 64, 64
+     - 56, 64, 64, 64
+   * - class 1, factor 72
+     - 56, 72, 64, 64
+     - 56, 0, 64, 64
+   * - class 2, factor 56
+     - 56, 72, 56, 64
+     - 56, 0, 0, 64
+   * - after the commit
+     - 56, 72, 56, 64
+     - 56, 0, 0, 0
+
+With classes 1 to 15 at factor 0, the class 0 way (rank 24, factor 1) is
+always the highest scaled rank, which is the failure above. No design change
+was made, and the row in the pending list now gives this cause.
+
+The write can be kept clear of that construct by decoding the class, with a
+loop over the 16 classes in which each writes its own byte. A mutants run on
+that change, which is not committed, passed all twelve runs with no mutant
+applied and caught 24 of 30 mutants over all modules (80%, at least 85%
+needed) and 20 of 20 in control logic, in 12 min 12 s. Six survivors remain,
+one of them an inverted bit of the factor value in the shadow write of bank 5.
