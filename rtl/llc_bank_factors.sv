@@ -37,11 +37,16 @@ module llc_bank_factors #(
   end
 
   // Load the shadow copy
+  // Decode the class into one enable per byte. An indexed part-select with a
+  // variable start comes back from synthesis as a shifted select that one
+  // simulator evaluates wrongly, so the write is kept to fixed slices.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shadow <= {CLASSES{RESET_FACTOR}};
-    end else if (load_valid) begin
-      shadow[load_class*8 +: 8] <= load_value;
+    for (int class_index = 0; class_index < CLASSES; class_index++) begin
+      if (!rst_n) begin
+        shadow[class_index*8 +: 8] <= RESET_FACTOR;
+      end else if (load_valid && load_class == class_index[3:0]) begin
+        shadow[class_index*8 +: 8] <= load_value;
+      end
     end
   end
 
