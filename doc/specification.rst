@@ -266,8 +266,8 @@ From the rising edge at which ``core_req`` transfers to the one at which the
 first response beat is valid at ``core_rsp``, a hit passes eight registers:
 the input register in the north strip, the bank queue in the spine, the bank
 input buffer (B0), the tag SRAM (B1), the data SRAM (D0, addressed from the
-B2 compare), D1, the bank's response buffer in the spine and the output
-register in the north strip. The first captures at the transfer edge, so the
+B2 compare), D1, the column's response head register in the spine and the
+output register in the north strip. The first captures at the transfer edge, so the
 hit latency is 7 cycles, against the limit of 8.
 
 Top
@@ -283,12 +283,16 @@ Top
        request credits per bank, and steers write beats to the bank of the
        oldest write still owed beats.
    * - Response merge
-     - Four beats of buffer for each bank, returned as credits. Round robin
-       over the banks, one whole response at a time, first between the two
-       facing banks of a column, then within each half, then between halves.
+     - A four-beat queue for each bank, returned as credits, which a beat
+       skips when it is empty. The two facing banks of a column share one
+       head register beside them, and the four column heads go to the output
+       register, round robin, one whole response at a time. Only four column
+       buses then run along the spine.
    * - Memory merge
      - Round robin grants over the banks' miss requests and, separately,
-       their writebacks, by halves as for responses.
+       their writebacks. Writebacks are registered between the facing banks
+       of each column and again in each half, before a seven-beat output
+       queue.
    * - Fill router
      - Sends each fill beat to the bank that its tag names, when that bank
        has a fill credit.
