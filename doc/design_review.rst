@@ -86,7 +86,9 @@ configuration of ``llc_slice``.
      - high
      - Responses and writebacks merge by halves, facing banks first, and the
        request, write data, fill and factor buses are shared along the spine.
-     - Top global route overflow in the placement record.
+     - Top global route overflow in the placement record: 381,752 tracks
+       with every bank's bus running to one merge point, 20,006 with column
+       merges and cleared channels. Still open.
    * - R11
      - Four miss entries per bank cap the fill rate below one line every two
        cycles beyond a 53-cycle round trip.

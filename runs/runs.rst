@@ -70,6 +70,16 @@ tracks. Area is the standard-cell area without taps and fill.
      - not run
      - 103,407
      - see placement record
+   * - ``llc_slice``
+     - Placement, column merges, cleared channels, density 0.6
+     - 0c34677
+     - +30.0
+     - n/a
+     - not run
+     - 20,006 (global route, WNS -89 ps there)
+     - not run
+     - n/a
+     - see placement record
 
 Synthesis counts are before scan and repair. The slice's synthesis at the
 commit of its placement, with four response credits per bank, gave 46,564
