@@ -172,12 +172,22 @@ differs:
      - 56, 0, 0, 0
 
 With classes 1 to 15 at factor 0, the class 0 way (rank 24, factor 1) is
-always the highest scaled rank, which is the failure above. No design change
-was made, and the row in the pending list now gives this cause.
+always the highest scaled rank, which is the failure above. The class write was then rewritten as described below.
 
 The write can be kept clear of that construct by decoding the class, with a
 loop over the 16 classes in which each writes its own byte. A mutants run on
 that change, which is not committed, passed all twelve runs with no mutant
 applied and caught 24 of 30 mutants over all modules (80%, at least 85%
-needed) and 20 of 20 in control logic, in 12 min 12 s. Six survivors remain,
+needed) and 20 of 20 in control logic, in 12 min 12 s. That change is now
+in the RTL (commit after c0d8b10). Six survivors remain,
 one of them an inverted bit of the factor value in the shadow write of bank 5.
+
+The decoded write is committed, together with the column merges of the top.
+On that RTL the mutants check ran every bench run with no mutant applied and
+caught 24 of 30 mutants over all modules (80%, at least 85% needed) and all
+of the control draw, in 419 s on eight threads. The survivors were the input
+buffer's busy stuck at 1 (only the clock gate sees it), one term of a 4-way
+group maximum in bank 5, the address kept for a writeback line in bank 7,
+the half priority of the miss arbiter, a reset bit of the shadow factors in
+bank 1, and one select of the group maximum in bank 2. The check stays open
+in the pending list with this score.
