@@ -176,10 +176,10 @@ always the highest scaled rank, which is the failure above. The class write was 
 
 The write can be kept clear of that construct by decoding the class, with a
 loop over the 16 classes in which each writes its own byte. A mutants run on
-that change, which is not committed, passed all twelve runs with no mutant
+that change, then not committed, passed all twelve runs with no mutant
 applied and caught 24 of 30 mutants over all modules (80%, at least 85%
 needed) and 20 of 20 in control logic, in 12 min 12 s. That change is now
-in the RTL (commit after c0d8b10). Six survivors remain,
+in the RTL. Six survivors remain,
 one of them an inverted bit of the factor value in the shadow write of bank 5.
 
 The decoded write is committed, together with the column merges of the top.
