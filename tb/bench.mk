@@ -10,7 +10,7 @@ BENCH_FILES = tb/llc_tb_pkg.sv $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_p
 
 # One entry per run, with commas between plusargs; the sign-off configuration lists the same runs
 BENCH_RUNS := test=basic test=collide test=victims test=stress,seed=1 test=stress,seed=2 test=feedback \
-  test=regs test=parity test=reset,seed=3 test=regreset test=latency test=workload
+  test=regs test=parity test=reset,seed=3 test=regreset test=latency test=workload test=idle
 
 # A run passes when it exits with 0, its last line of its own is BENCH PASS and nothing failed before it
 define bench_judge

@@ -2544,6 +2544,44 @@ module llc_slice_tb;
     $display("FIGURE hit_latency_max %0d", hit_latency_max);
   endtask
 
+  // Idle power: after reset the clock runs with no request on any port and no register access
+  task automatic test_idle();
+    int idle_cycles;
+    int rises;
+
+    idle_cycles = 3000;
+    void'($value$plusargs("idle_cycles=%d", idle_cycles));
+    if (idle_cycles < 2000)
+      fail($sformatf("idle window of %0d cycles is shorter than 2000", idle_cycles));
+
+    // Let the post-reset sweep settle before the window
+    wait_cycles(200);
+    note($sformatf("clk running with every port idle for %0d cycles", idle_cycles));
+    $display("FIGURE idle_start_ns %0.0f", $realtime);
+    rises = 0;
+    for (int i = 0; i < idle_cycles; i++) begin
+      @(posedge clk);
+      if (core_rsp_valid !== 1'b0 || mem_req_valid !== 1'b0 || mem_wb_valid !== 1'b0 || reg_ack !== 1'b0) begin
+        rises++;
+        fail($sformatf("idle slice raised an output (core_rsp_valid %b, mem_req_valid %b, mem_wb_valid %b, reg_ack %b)",
+                       core_rsp_valid, mem_req_valid, mem_wb_valid, reg_ack));
+      end
+    end
+    $display("FIGURE idle_end_ns %0.0f", $realtime);
+    note($sformatf("%0d idle cycles, %0d with an output raised", idle_cycles, rises));
+
+    // Check afterwards that the registers still hold their reset values
+    reg_expect(REG_EPOCH_LENGTH, 32'(EPOCH_LENGTH_RESET), "EPOCH_LENGTH after the idle window");
+    reg_expect(REG_PARITY_ERRORS, 32'h0, "PARITY_ERRORS after the idle window");
+    reg_expect(REG_PARITY_INJECT, 32'h0, "PARITY_INJECT after the idle window");
+    for (int c = 0; c < CLASSES; c++) begin
+      reg_expect(REG_TARGET + 16'(4 * c), 32'(TARGET_RESET), $sformatf("TARGET[%0d] after the idle window", c));
+      reg_expect(REG_FACTOR + 16'(4 * c), 32'(FACTOR_RESET), $sformatf("FACTOR[%0d] after the idle window", c));
+      reg_expect(REG_OCCUPANCY + 16'(4 * c), 32'h0, $sformatf("OCCUPANCY[%0d] after the idle window", c));
+    end
+    flush_and_check();
+  endtask
+
   // Test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2579,6 +2617,7 @@ module llc_slice_tb;
       "regreset": test_regreset();
       "latency": test_latency();
       "workload": test_workload();
+      "idle": test_idle();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
