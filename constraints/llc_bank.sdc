@@ -7,8 +7,10 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 }
-if {$sdc_mode ni {func shift}} {
-  error "SIGNOFF_MODE is $sdc_mode, expected func or shift"
+# The layout flow reads a third mode, flow: the functional clock with
+# scan_en left free, so that hold repair also sees the shift paths.
+if {$sdc_mode ni {func shift flow}} {
+  error "SIGNOFF_MODE is $sdc_mode, expected func, shift or flow"
 }
 
 # Leave out the port drivers for timing views
@@ -27,7 +29,9 @@ set_clock_uncertainty -hold 5 [get_clocks clk]
 set_max_transition -clock_path 70 [get_clocks clk]
 
 # Scan enable is low in functional mode and high while the chains shift.
-set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$sdc_mode ne "flow"} {
+  set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # Slew limit on data
 set_max_transition 120 [current_design]
@@ -70,3 +74,9 @@ set_input_delay {*}$outside -max 400 $link_inputs
 set_input_delay {*}$outside -min 0 $link_inputs
 set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# In the flow mode only: scan_en switches at the shift clock's period, so
+# its setup at the functional period is no target of repair there.
+if {$sdc_mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}

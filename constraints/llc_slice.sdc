@@ -7,8 +7,10 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 }
-if {$sdc_mode ni {func shift}} {
-  error "SIGNOFF_MODE is $sdc_mode, expected func or shift"
+# The layout flow reads a third mode, flow: the functional clocks with
+# scan_en left free, so that hold repair also sees the shift paths.
+if {$sdc_mode ni {func shift flow}} {
+  error "SIGNOFF_MODE is $sdc_mode, expected func, shift or flow"
 }
 
 # Core clock
@@ -26,7 +28,9 @@ set_clock_uncertainty -hold 5 [get_clocks reg_clk]
 set_max_transition -clock_path 70 [get_clocks reg_clk]
 
 # Scan enable is low in functional mode and high while the chains shift.
-set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+if {$sdc_mode ne "flow"} {
+  set_case_analysis [expr {$sdc_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # Slew limit on data
 set_max_transition 120 [current_design]
@@ -127,3 +131,9 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # high, so hold is not checked. One core cycle bounds their spread.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $core_cycle
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+
+# In the flow mode only: scan_en switches at the shift clock's period, so
+# its setup at the functional period is no target of repair there.
+if {$sdc_mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}

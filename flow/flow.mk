@@ -8,7 +8,9 @@ FLOW_THREADS ?= 4
 llc_bank_netlist ?= build/llc_bank/synth/llc_bank.v
 llc_bank_place ?= build/llc_bank/place
 llc_bank_views ?= build/llc_bank/views
+llc_bank_final ?= build/llc_bank/final
 llc_slice_netlist ?= build/llc_slice/synth/llc_slice.v
+llc_slice_final ?= build/llc_slice/final
 llc_slice_place ?= build/llc_slice/place
 
 # Run the stock flow on one level with its own settings: $(call orfs,LEVEL)
@@ -28,8 +30,11 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(abspath $($(1)_place))/1_2_yosys.v \
   -o $(abspath $($(1)_place))/1_2_yosys.sdc
 
-bank_scripts := $(wildcard flow/llc_bank/*.tcl flow/llc_bank/*.mk flow/common/*.tcl)
-slice_scripts := $(filter-out flow/llc_slice/groute.tcl,$(wildcard flow/llc_slice/*.tcl flow/llc_slice/*.mk flow/common/*.tcl))
+# Scripts of the clock tree and routing restart the flow at the clock tree,
+# the others at the floorplan.
+route_scripts := $(wildcard flow/common/cts_*.tcl flow/common/clock_tree.tcl flow/common/route_*.tcl)
+bank_scripts := $(filter-out $(route_scripts),$(wildcard flow/llc_bank/*.tcl flow/llc_bank/*.mk flow/common/*.tcl))
+slice_scripts := $(filter-out flow/llc_slice/groute.tcl $(route_scripts),$(wildcard flow/llc_slice/*.tcl flow/llc_slice/*.mk flow/common/*.tcl))
 
 .PHONY: gplace-llc_bank place-llc_bank views-llc_bank picture-llc_bank check-floorplan-llc_bank
 .PHONY: place-llc_slice groute-llc_slice picture-llc_slice check-floorplan-llc_slice clean-place-llc_bank clean-place-llc_slice
@@ -108,18 +113,19 @@ place-llc_bank: $(llc_bank_place)/3_place.def $(llc_bank_place)/reports/placed.r
 place-llc_slice: $(llc_slice_place)/3_place.def $(llc_slice_place)/reports/placed.rpt
 groute-llc_slice: $(llc_slice_place)/reports/groute.rpt
 
-# Timing views and abstract of the placed bank
+# Timing views and abstract of the routed bank
+bank_view_inputs = VIEWS_ODB=$(abspath $(llc_bank_final))/llc_bank.odb VIEWS_SPEF=$(abspath $(llc_bank_final))/llc_bank.spef
 # Each corner is written in a session of its own, with the slow or fast
 # cells alone, so that no view takes another corner's delays.
-$(llc_bank_views)/llc_bank_SS.lib: $(llc_bank_place)/3_place.odb flow/llc_bank/views.tcl
+$(llc_bank_views)/llc_bank_SS.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
 	$(call orfs,llc_bank) CORNER=WC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
-	  RUN_LOG_NAME_STEM=views_SS VIEW_NAME=SS VIEWS_DIR=$(abspath $(@D))
-$(llc_bank_views)/llc_bank_FF.lib: $(llc_bank_place)/3_place.odb flow/llc_bank/views.tcl
+	  RUN_LOG_NAME_STEM=views_SS VIEW_NAME=SS VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
+$(llc_bank_views)/llc_bank_FF.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
 	$(call orfs,llc_bank) CORNER=BC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
-	  RUN_LOG_NAME_STEM=views_FF VIEW_NAME=FF VIEWS_DIR=$(abspath $(@D))
-$(llc_bank_views)/llc_bank_TT.lib: $(llc_bank_place)/3_place.odb flow/llc_bank/views.tcl
+	  RUN_LOG_NAME_STEM=views_FF VIEW_NAME=FF VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
+$(llc_bank_views)/llc_bank_TT.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
 	$(call orfs,llc_bank) CORNER=TC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
-	  RUN_LOG_NAME_STEM=views_TT VIEW_NAME=TT VIEWS_DIR=$(abspath $(@D))
+	  RUN_LOG_NAME_STEM=views_TT VIEW_NAME=TT VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
 $(llc_bank_views)/llc_bank.lef: $(llc_bank_views)/llc_bank_SS.lib
 
 views-llc_bank: $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_TT.lib $(llc_bank_views)/llc_bank_FF.lib \
@@ -151,3 +157,29 @@ clean-place-llc_bank:
 	rm -rf $(llc_bank_place) $(llc_bank_views)
 clean-place-llc_slice:
 	rm -rf $(llc_slice_place)
+
+# Clock tree, routing, fill and GDS
+# The flow runs from the placed database to the merged GDS and its final
+# report; the hand-off files are then copied under the level's name into
+# build/LEVEL/final/ (layout as DEF and GDS, netlist, parasitics,
+# database and the functional constraints).
+.PHONY: final-llc_bank final-llc_slice
+final_files = 6_final.def 6_final.gds 6_final.v 6_final.spef 6_final.odb
+
+$(llc_bank_final)/llc_bank.def: $(llc_bank_place)/3_place.odb $(route_scripts)
+	rm -f $(llc_bank_place)/4_1_cts.odb
+	$(call orfs,llc_bank) finish
+	mkdir -p $(@D)
+	$(foreach f,$(final_files),cp $(llc_bank_place)/$(f) $(@D)/llc_bank$(suffix $(f));)
+	cp $(llc_bank_place)/clock_arrival.txt $(@D)/llc_bank_clock_arrival.txt
+	cp constraints/llc_bank.sdc $(@D)/llc_bank.sdc
+
+$(llc_slice_final)/llc_slice.def: $(llc_slice_place)/3_place.odb $(route_scripts)
+	rm -f $(llc_slice_place)/4_1_cts.odb
+	$(call orfs,llc_slice) finish
+	mkdir -p $(@D)
+	$(foreach f,$(final_files),cp $(llc_slice_place)/$(f) $(@D)/llc_slice$(suffix $(f));)
+	cp constraints/llc_slice.sdc $(@D)/llc_slice.sdc
+
+final-llc_bank: $(llc_bank_final)/llc_bank.def
+final-llc_slice: $(llc_slice_final)/llc_slice.def

@@ -1,4 +1,4 @@
-include = "signoff/llc_bank.limits.toml"
+include = ["signoff/llc_bank.limits.toml", "signoff/llc_bank.power.toml"]
 name = "llc_bank-$variant"
 design = "designs/llc_bank.json"
 

@@ -44,3 +44,25 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LLC_BANK_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LLC_ROOT)/flow/common/repair_placed.tcl
 export SKIP_REPORT_METRICS ?= 0
+
+# Timing in the layout flow: the functional clock with scan_en free, at
+# the slow and the fast corner, so that repair sees hold at FF and the
+# shift paths too. The SRAM views are typical only and serve both corners.
+export SIGNOFF_MODE = flow
+export LLC_SDC_FILE = $(SDC_FILE)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree: SRAM clock pins on the register tree, and repair on the
+# built tree with the constraints read again (see cts_post.tcl)
+export PRE_CTS_TCL = $(LLC_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(LLC_ROOT)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export SKIP_INCREMENTAL_REPAIR = 0

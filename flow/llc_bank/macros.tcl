@@ -66,8 +66,10 @@ proc snap_down {value pitch} {
 # so that the address and enable pins of both rows meet along the middle
 # of the bank, where the hit decode that drives them stands. A flipped
 # SRAM snaps 24 nm lower onto its pin tracks, so the south row is placed
-# under the north row as it landed.
+# under the north row as it landed, four M4 pitches lower, because the
+# SRAMs' M4 shapes reach their edges and abutting rows break M4 spacing.
 set channel 6.5
+set row_gap 0.192
 set unit [expr {2 * $data_width + $channel}]
 set orients {north {R180 MX} south {MY R0}}
 set y [expr {$top - $data_height}]
@@ -90,20 +92,21 @@ foreach row {north south} {
     }
   }
   set landed [expr {[[$inst getBBox] yMin] / double($dbu)}]
-  set y [snap_down [expr {$landed - $data_height}] $pitch]
+  set y [snap_down [expr {$landed - $data_height - $row_gap}] $pitch]
 }
 set south $landed
 
 # Tag SRAMs
 # The tags stand in one column against the back of the high half, with
-# their pins facing west into the lookup channel.
+# their pins facing west into the lookup channel, apart by the same gap as
+# the data rows.
 set tag_x [expr {$right - 2 * $unit - $tag_width}]
 set lookup_channel [expr {$tag_x - ($left + 2 * $unit)}]
 if {$lookup_channel < 6.0} {
   error "macros: lookup channel is [format %.2f $lookup_channel] um wide"
 }
 for {set index 0} {$index < 3} {incr index} {
-  set y [expr {$top - ($index + 1) * $tag_height}]
+  set y [expr {$top - ($index + 1) * $tag_height - $index * $row_gap}]
   place_macro -macro_name [[dict get $tags $index] getName] -location [list $tag_x $y] -orientation R0
 }
 
@@ -111,7 +114,7 @@ for {set index 0} {$index < 3} {incr index} {
 # Both sit under the tags next to the port strip, pins west, the second
 # one far enough from the first to reach its own pins.
 set rank_gap 6.0
-set rank_y [snap_down [expr {$top - 3 * $tag_height - $rank_height}] $pitch]
+set rank_y [snap_down [expr {$top - 3 * $tag_height - 2 * $row_gap - $rank_height}] $pitch]
 for {set index 0} {$index < 2} {incr index} {
   set x [expr {$tag_x + $index * ($rank_width + $rank_gap)}]
   place_macro -macro_name [[dict get $ranks $index] getName] -location [list $x $rank_y] -orientation R0

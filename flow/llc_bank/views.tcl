@@ -4,18 +4,18 @@ set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_NAME)
 file mkdir $views
 
-# Read one corner's cells and the placed bank
+# Read one corner's cells and the routed bank
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(VIEWS_ODB)
 
 # Leave the port drivers out of the constraints, because a timing model
 # counts the clock port's driver into every arc.
 set ::env(SDC_FOR_VIEWS) 1
 read_sdc $::env(SDC_FILE)
-source $::env(SET_RC_TCL)
-estimate_parasitics -placement
+read_spef $::env(VIEWS_SPEF)
+set_propagated_clock [all_clocks]
 
 # Write the views
 set_clock_latency -source 0 [all_clocks]

@@ -18,8 +18,8 @@ export ADDITIONAL_LEFS = $(LLC_BANK_VIEWS)/llc_bank.lef
 export ADDITIONAL_LIBS = $(LLC_BANK_VIEWS)/llc_bank_SS.lib
 
 # Floorplan
-export DIE_AREA = 0 0 892.08 449.28
-export CORE_AREA = 0 0 892.08 449.28
+export DIE_AREA = 0 0 892.08 475.20
+export CORE_AREA = 0 0 892.08 475.20
 export FOOTPRINT_TCL = $(LLC_SLICE_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LLC_SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LLC_SLICE_FLOW)/scan_insert.tcl
@@ -43,3 +43,24 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LLC_SLICE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(LLC_ROOT)/flow/common/repair_placed.tcl
+
+# Timing in the layout flow: the functional clocks with scan_en free, at
+# the slow and the fast corner, each with the bank's view of that corner
+export SIGNOFF_MODE = flow
+export LLC_SDC_FILE = $(SDC_FILE)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LLC_BANK_VIEWS)/llc_bank_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LLC_BANK_VIEWS)/llc_bank_FF.lib
+
+# Clock tree: the banks stay on the tree, which balances each bank's clock
+# pin by the clock tree path of its view; repair on the built tree with
+# the constraints read again
+export PRE_CTS_TCL = $(LLC_ROOT)/flow/common/cts_pre.tcl
+export POST_CTS_TCL = $(LLC_ROOT)/flow/common/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
