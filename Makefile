@@ -40,3 +40,4 @@ model-selftest:
 	python3 model/test_llc_model.py
 
 ci: model-selftest signoff-function gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
+include flow/measure.mk

@@ -1,0 +1,134 @@
+# Measurements on the final layouts
+
+MEASURE_DIR := build/measure
+MEASURE_SCRIPTS := scripts/measure
+SKEW_LIMIT_PS ?= 100
+CLOCK_SLEW_LIMIT_PS ?= 70
+SLVT_LIMIT_PCT ?= 28
+HOLD_BUFFER_LIMIT_PCT ?= 10
+IDLE_POWER_LIMIT_PCT ?= 15
+UTILIZATION_TARGET_PCT ?= 53
+UTILIZATION_TOLERANCE_PCT ?= 2
+
+measure_bank := build/llc_bank/final/llc_bank
+measure_slice := build/llc_slice/final/llc_slice
+measure_bank_lef := build/llc_bank/views/llc_bank.lef
+measure_banks := 0 1 2 3 4 5 6 7
+measure_bank_spefs := $(foreach bank,$(measure_banks),u_bank$(bank) $(measure_bank).spef)
+
+# Inputs of one timing session for each view: level alone or flat slice
+measure_llc_bank_env = MEASURE_TOP=llc_bank MEASURE_NETLISTS="$(measure_bank).v" \
+  MEASURE_SPEF=$(measure_bank).spef MEASURE_SDC=constraints/llc_bank.sdc
+measure_llc_slice_env = MEASURE_TOP=llc_slice MEASURE_NETLISTS="$(measure_slice).v" \
+  MEASURE_SPEF=$(measure_slice).spef MEASURE_SDC=constraints/llc_slice.sdc
+measure_flat_env = MEASURE_TOP=llc_slice MEASURE_NETLISTS="$(measure_slice).v $(measure_bank).v" \
+  MEASURE_SPEF=$(measure_slice).spef MEASURE_BLOCK_SPEFS="$(measure_bank_spefs)" MEASURE_SDC=constraints/llc_slice.sdc
+
+.PHONY: measure-skew-llc_bank measure-skew-llc_slice measure-slvt-llc_bank measure-slvt-llc_slice
+.PHONY: measure-hold-buffers-llc_bank measure-hold-buffers-llc_slice measure-utilization-llc_bank
+.PHONY: measure-clock-transition measure-idle-power flat-timing measure
+
+measure: measure-skew-llc_bank measure-skew-llc_slice measure-slvt-llc_bank measure-slvt-llc_slice \
+  measure-hold-buffers-llc_bank measure-hold-buffers-llc_slice measure-utilization-llc_bank \
+  measure-clock-transition measure-idle-power flat-timing
+
+# The layouts and views belong to the layout flow, whose make rules would
+# rebuild them, so no target here names them as a prerequisite. Every
+# target runs afresh, and a missing input fails it.
+
+# Clock arrivals at every register and SRAM clock pin: $(call measure_arrivals,VIEW,CORNER)
+measure_arrivals = mkdir -p $(MEASURE_DIR)/$(1) && set -o pipefail && \
+  MEASURE_CORNER=$(2) $(measure_$(1)_env) $(measure_$(1)_$(2)_env) MEASURE_OUTPUT=$(MEASURE_DIR)/$(1)/arrivals_$(2).tsv \
+  $(PNR_EXE) -exit $(MEASURE_SCRIPTS)/clock_arrivals.tcl 2>&1 | tee $(MEASURE_DIR)/$(1)/arrivals_$(2).log
+
+measure_llc_slice_SS_env = MEASURE_EXTRA_LIBS=build/llc_bank/views/llc_bank_SS.lib
+measure_llc_slice_FF_env = MEASURE_EXTRA_LIBS=build/llc_bank/views/llc_bank_FF.lib
+
+# Core skew at the slow and fast corners
+measure-skew-llc_bank:
+	rm -f $(MEASURE_DIR)/llc_bank/arrivals_*.tsv
+	$(call measure_arrivals,llc_bank,SS)
+	$(call measure_arrivals,llc_bank,FF)
+	python3 $(MEASURE_SCRIPTS)/skew.py --name llc_bank --limit-ps $(SKEW_LIMIT_PS) --report $(MEASURE_DIR)/llc_bank/skew.rpt \
+	  --arrivals SS=$(MEASURE_DIR)/llc_bank/arrivals_SS.tsv FF=$(MEASURE_DIR)/llc_bank/arrivals_FF.tsv
+
+# The slice alone, with each bank as its timing view of the corner, and flat
+# with the banks' own netlists and parasitics
+measure-skew-llc_slice:
+	rm -f $(MEASURE_DIR)/llc_slice/arrivals_*.tsv $(MEASURE_DIR)/flat/arrivals_*.tsv
+	status=0; \
+	$(call measure_arrivals,llc_slice,SS) || status=1; \
+	$(call measure_arrivals,llc_slice,FF) || status=1; \
+	$(call measure_arrivals,flat,SS) || status=1; \
+	$(call measure_arrivals,flat,FF) || status=1; \
+	python3 $(MEASURE_SCRIPTS)/skew.py --name llc_slice --limit-ps $(SKEW_LIMIT_PS) --report $(MEASURE_DIR)/llc_slice/skew.rpt \
+	  --arrivals SS=$(MEASURE_DIR)/llc_slice/arrivals_SS.tsv FF=$(MEASURE_DIR)/llc_slice/arrivals_FF.tsv || status=1; \
+	python3 $(MEASURE_SCRIPTS)/skew.py --name llc_slice_flat --limit-ps $(SKEW_LIMIT_PS) --report $(MEASURE_DIR)/flat/skew.rpt \
+	  --arrivals SS=$(MEASURE_DIR)/flat/arrivals_SS.tsv FF=$(MEASURE_DIR)/flat/arrivals_FF.tsv || status=1; \
+	exit $$status
+
+# Largest clock pin transition at the slow corner, and the constraint that binds it
+measure-clock-transition:
+	rm -f $(MEASURE_DIR)/llc_bank/arrivals_SS.tsv $(MEASURE_DIR)/flat/arrivals_SS.tsv
+	-$(call measure_arrivals,llc_bank,SS)
+	-$(call measure_arrivals,flat,SS)
+	python3 $(MEASURE_SCRIPTS)/clock_transition.py --limit-ps $(CLOCK_SLEW_LIMIT_PS) \
+	  --sdc constraints/llc_bank.sdc constraints/llc_slice.sdc --report $(MEASURE_DIR)/clock_transition.rpt \
+	  --arrivals llc_bank=$(MEASURE_DIR)/llc_bank/arrivals_SS.tsv llc_slice_flat=$(MEASURE_DIR)/flat/arrivals_SS.tsv
+
+# Threshold mix and hold buffers of each level; the slice counts its banks' cells too
+measure-slvt-llc_bank:
+	@mkdir -p $(MEASURE_DIR)/llc_bank
+	python3 $(MEASURE_SCRIPTS)/cell_mix.py slvt --name llc_bank --def $(measure_bank).def --limit $(SLVT_LIMIT_PCT) \
+	  --report $(MEASURE_DIR)/llc_bank/slvt.rpt
+
+measure-slvt-llc_slice:
+	@mkdir -p $(MEASURE_DIR)/llc_slice
+	python3 $(MEASURE_SCRIPTS)/cell_mix.py slvt --name llc_slice --def $(measure_slice).def --lef $(measure_bank_lef) \
+	  --block llc_bank=$(measure_bank).def --limit $(SLVT_LIMIT_PCT) --report $(MEASURE_DIR)/llc_slice/slvt.rpt
+
+measure-hold-buffers-llc_bank:
+	@mkdir -p $(MEASURE_DIR)/llc_bank
+	python3 $(MEASURE_SCRIPTS)/cell_mix.py hold-buffers --name llc_bank --def $(measure_bank).def \
+	  --limit $(HOLD_BUFFER_LIMIT_PCT) --report $(MEASURE_DIR)/llc_bank/hold_buffers.rpt \
+	  --flow-logs $(wildcard build/llc_bank/place/logs/[45]_*.log)
+
+measure-hold-buffers-llc_slice:
+	@mkdir -p $(MEASURE_DIR)/llc_slice
+	python3 $(MEASURE_SCRIPTS)/cell_mix.py hold-buffers --name llc_slice --def $(measure_slice).def --lef $(measure_bank_lef) \
+	  --block llc_bank=$(measure_bank).def --limit $(HOLD_BUFFER_LIMIT_PCT) --report $(MEASURE_DIR)/llc_slice/hold_buffers.rpt \
+	  --flow-logs $(wildcard build/llc_slice/place/logs/[45]_*.log)
+
+# Bank utilization as the floorplan check counts it, with its tolerance
+measure-utilization-llc_bank:
+	@mkdir -p $(MEASURE_DIR)/llc_bank
+	python3 $(MEASURE_SCRIPTS)/cell_mix.py utilization --name llc_bank --def $(measure_bank).def \
+	  --limit $(UTILIZATION_TARGET_PCT) --tolerance $(UTILIZATION_TOLERANCE_PCT) --report $(MEASURE_DIR)/llc_bank/utilization.rpt
+
+# Flat timing in every mode at the slow and fast corners, one session each
+measure_flat_runs := func_SS func_FF shift_SS shift_FF
+
+flat-timing:
+	mkdir -p $(MEASURE_DIR)/flat
+	rm -f $(MEASURE_DIR)/flat/timing_*.rpt
+	status=0; \
+	for run in $(measure_flat_runs); do \
+	  MEASURE_MODE=$${run%_*} MEASURE_CORNER=$${run#*_} $(measure_flat_env) MEASURE_OUTPUT=$(MEASURE_DIR)/flat/timing_$$run.rpt \
+	    $(PNR_EXE) -exit $(MEASURE_SCRIPTS)/flat_timing.tcl > $(MEASURE_DIR)/flat/timing_$$run.log 2>&1 || \
+	    { status=1; tail -n 5 $(MEASURE_DIR)/flat/timing_$$run.log; }; \
+	  echo "flat timing $$run: $$(tail -n 1 $(MEASURE_DIR)/flat/timing_$$run.log)"; \
+	done; \
+	python3 $(MEASURE_SCRIPTS)/flat_timing.py --report $(MEASURE_DIR)/flat/timing_summary.rpt \
+	  --reports $(foreach run,$(measure_flat_runs),$(MEASURE_DIR)/flat/timing_$(run).rpt) || status=1; \
+	exit $$status
+
+# Bench with an activity trace of the slice
+# The trace is SAIF, whose toggle counts and high times are all that power
+# needs; underscored names are kept because the RTL's own names carry them.
+MEASURE_BENCH := $(MEASURE_DIR)/bench/Vpower_trace
+
+$(MEASURE_BENCH): $(BENCH_FILES) $(MEASURE_SCRIPTS)/power_trace.sv
+	@mkdir -p $(@D)
+	verilator --binary --timing --trace-saif --trace-underscore -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  -j $(BENCH_THREADS) --Mdir $(@D) --top-module power_trace -o $(@F) $(BENCH_FILES) \
+	  $(MEASURE_SCRIPTS)/power_trace.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }

@@ -1,0 +1,167 @@
+#!/usr/bin/env python3
+# Threshold mix, hold buffers and utilization of a final layout
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from check_floorplan import read_def, read_lefs  # noqa: E402
+
+# Physical-only cells, counted neither as cells nor as cell area
+PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+CELL_NAME = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+HOLD_MASTER = re.compile(r"^(BUF|HB)")
+HOLD_LOG = re.compile(r"Inserted (\d+) hold buffers")
+
+
+class Tally:
+    def __init__(self):
+        self.cells = 0
+        self.slvt = 0
+        self.cell_area = 0.0
+        self.hold_cells = 0
+        self.hold_area = 0.0
+        self.hold_other = 0
+        self.macro_area = 0.0
+        self.die_area = 0.0
+        self.excluded = 0
+
+    def add(self, other, copies=1):
+        for name in ("cells", "slvt", "cell_area", "hold_cells", "hold_area", "hold_other", "macro_area", "excluded"):
+            setattr(self, name, getattr(self, name) + copies * getattr(other, name))
+
+
+def tally_layout(def_path, masters, hold_prefix, blocks):
+    print(f"reading {def_path}", flush=True)
+    design = read_def(def_path)
+    if design.die is None or not design.components:
+        raise ValueError(f"{def_path}: no die area or no components")
+    tally = Tally()
+    tally.die_area = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
+    unknown = set()
+    for name, component in design.components.items():
+        master_name = component["master"]
+        if master_name in blocks:
+            tally.add(blocks[master_name])
+            tally.macro_area += masters[master_name].width * masters[master_name].height
+            continue
+        master = masters.get(master_name)
+        if master is None:
+            unknown.add(master_name)
+            continue
+        area = master.width * master.height
+        if master.kind.startswith("BLOCK"):
+            tally.macro_area += area
+            continue
+        if master.kind in ("CORE WELLTAP", "CORE SPACER") or PHYSICAL_ONLY.match(master_name):
+            tally.excluded += 1
+            continue
+        vt = CELL_NAME.search(master_name)
+        if vt is None:
+            raise ValueError(f"{def_path}: {name} has a master of no known threshold, {master_name}")
+        tally.cells += 1
+        tally.cell_area += area
+        if vt.group(1) == "SL":
+            tally.slvt += 1
+        if name.startswith(hold_prefix):
+            if HOLD_MASTER.match(master_name):
+                tally.hold_cells += 1
+                tally.hold_area += area
+            else:
+                tally.hold_other += 1
+    if unknown:
+        raise ValueError(f"{def_path}: no LEF for {', '.join(sorted(unknown)[:5])}")
+    print(f"{len(design.components)} instances: {tally.cells} standard cells, "
+          f"{tally.excluded} taps, fill and decap left out", flush=True)
+    return tally
+
+
+def hold_buffers_in_logs(paths):
+    total = 0
+    for path in paths:
+        with open(path) as log:
+            total += sum(int(match.group(1)) for match in HOLD_LOG.finditer(log.read()))
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Measure the threshold mix, hold buffers or utilization of a layout.")
+    parser.add_argument("measure", choices=["slvt", "hold-buffers", "utilization"])
+    parser.add_argument("--name", required=True, help="level, such as llc_bank")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
+    parser.add_argument("--lef", action="append", default=[], help="LEF beyond the platform's")
+    parser.add_argument("--block", action="append", default=[], metavar="MASTER=DEF",
+                        help="hardened block whose own cells count once for each instance")
+    parser.add_argument("--hold-prefix", default="hold", help="instance name prefix of hold repair")
+    parser.add_argument("--flow-logs", nargs="*", default=[], help="logs whose hold buffer counts are printed beside")
+    parser.add_argument("--limit", type=float, required=True, help="percent: the most for slvt and hold-buffers, "
+                        "the target for utilization")
+    parser.add_argument("--tolerance", type=float, default=0.0, help="percentage points either side of the target")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = sorted(glob.glob(os.path.join(platform, "*.lef")))
+    tech = [lef for lef in lefs if "tech" in os.path.basename(lef)]
+    lefs = tech + [lef for lef in lefs if lef not in tech] + args.lef
+    inputs = [args.def_file] + lefs + [item.partition("=")[2] for item in args.block] + args.flow_logs
+    missing = [path for path in inputs if not os.path.exists(path)]
+    if missing or len(lefs) == len(args.lef):
+        print(f"FAIL {args.name} {args.measure}: missing {missing or 'platform LEFs'}")
+        return 1
+
+    try:
+        print(f"reading {len(lefs)} LEF files", flush=True)
+        masters, _ = read_lefs(lefs)
+        blocks = {}
+        for item in args.block:
+            master, _, path = item.partition("=")
+            blocks[master] = tally_layout(path, masters, args.hold_prefix, {})
+        tally = tally_layout(args.def_file, masters, args.hold_prefix, blocks)
+        logged = hold_buffers_in_logs(args.flow_logs) if args.flow_logs else None
+    except (OSError, ValueError, KeyError) as error:
+        print(f"FAIL {args.name} {args.measure}: {error}")
+        return 1
+    if tally.cells == 0 or tally.cell_area <= 0.0:
+        print(f"FAIL {args.name} {args.measure}: no standard cells")
+        return 1
+
+    lines = [f"name {args.name}", f"measure {args.measure}", f"cells {tally.cells}",
+             f"cell_area_um2 {tally.cell_area:.1f}", f"excluded_physical_cells {tally.excluded}"]
+    if args.measure == "slvt":
+        figure = 100.0 * tally.slvt / tally.cells
+        ok = figure <= args.limit
+        detail = f"{tally.slvt} of {tally.cells} standard cells end in _SL"
+        lines += [f"slvt_cells {tally.slvt}", f"slvt_pct {figure:.2f}"]
+    elif args.measure == "hold-buffers":
+        figure = 100.0 * tally.hold_area / tally.cell_area
+        ok = figure <= args.limit and tally.hold_other == 0
+        detail = f"{tally.hold_cells} cells named {args.hold_prefix}*, {tally.hold_area:.1f} of {tally.cell_area:.1f} um2"
+        if tally.hold_other:
+            detail += f", and {tally.hold_other} named so that are no buffer or delay cell"
+        lines += [f"hold_cells {tally.hold_cells}", f"hold_area_um2 {tally.hold_area:.1f}", f"hold_area_pct {figure:.2f}"]
+        if logged is not None:
+            print(f"  the flow logs report {logged} hold buffers inserted, {tally.hold_cells} remain")
+            lines.append(f"hold_buffers_logged {logged}")
+    else:
+        free = tally.die_area - tally.macro_area
+        figure = 100.0 * tally.cell_area / free
+        ok = abs(figure - args.limit) <= args.tolerance
+        detail = f"{tally.cell_area:.1f} um2 of cells in {free:.1f} um2 of core outside macros"
+        lines += [f"core_area_um2 {tally.die_area:.1f}", f"macro_area_um2 {tally.macro_area:.1f}",
+                  f"utilization_pct {figure:.2f}", f"tolerance_pct {args.tolerance:.1f}"]
+    bound = f"target {args.limit:.0f}% +/- {args.tolerance:.0f}" if args.measure == "utilization" \
+        else f"limit {args.limit:.0f}%"
+    verdict = "PASS" if ok else "FAIL"
+    lines.append(f"verdict {verdict}")
+    with open(args.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print(f"{verdict} {args.name} {args.measure}: {figure:.2f}% ({detail}), {bound}")
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
