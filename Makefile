@@ -41,3 +41,4 @@ model-selftest:
 
 ci: model-selftest signoff-function gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
 include flow/measure.mk
+include tools/sim.mk
