@@ -10,9 +10,13 @@ IDLE_POWER_LIMIT_PCT ?= 15
 UTILIZATION_TARGET_PCT ?= 53
 UTILIZATION_TOLERANCE_PCT ?= 2
 
-measure_bank := build/llc_bank/final/llc_bank
-measure_slice := build/llc_slice/final/llc_slice
-measure_bank_lef := build/llc_bank/views/llc_bank.lef
+# Final layouts, each named without its extension, and the bank's views
+MEASURE_BANK ?= build/llc_bank/final/llc_bank
+MEASURE_SLICE ?= build/llc_slice/final/llc_slice
+MEASURE_BANK_VIEWS ?= build/llc_bank/views
+measure_bank := $(MEASURE_BANK)
+measure_slice := $(MEASURE_SLICE)
+measure_bank_lef := $(MEASURE_BANK_VIEWS)/llc_bank.lef
 measure_banks := 0 1 2 3 4 5 6 7
 measure_bank_spefs := $(foreach bank,$(measure_banks),u_bank$(bank) $(measure_bank).spef)
 
@@ -41,8 +45,8 @@ measure_arrivals = mkdir -p $(MEASURE_DIR)/$(1) && set -o pipefail && \
   MEASURE_CORNER=$(2) $(measure_$(1)_env) $(measure_$(1)_$(2)_env) MEASURE_OUTPUT=$(MEASURE_DIR)/$(1)/arrivals_$(2).tsv \
   $(PNR_EXE) -exit $(MEASURE_SCRIPTS)/clock_arrivals.tcl 2>&1 | tee $(MEASURE_DIR)/$(1)/arrivals_$(2).log
 
-measure_llc_slice_SS_env = MEASURE_EXTRA_LIBS=build/llc_bank/views/llc_bank_SS.lib
-measure_llc_slice_FF_env = MEASURE_EXTRA_LIBS=build/llc_bank/views/llc_bank_FF.lib
+measure_llc_slice_SS_env = MEASURE_EXTRA_LIBS=$(MEASURE_BANK_VIEWS)/llc_bank_SS.lib
+measure_llc_slice_FF_env = MEASURE_EXTRA_LIBS=$(MEASURE_BANK_VIEWS)/llc_bank_FF.lib
 
 # Core skew at the slow and fast corners
 measure-skew-llc_bank:

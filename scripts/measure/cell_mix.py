@@ -29,24 +29,26 @@ class Tally:
         self.die_area = 0.0
         self.excluded = 0
 
-    def add(self, other, copies=1):
+    def add(self, other):
         for name in ("cells", "slvt", "cell_area", "hold_cells", "hold_area", "hold_other", "macro_area", "excluded"):
-            setattr(self, name, getattr(self, name) + copies * getattr(other, name))
+            setattr(self, name, getattr(self, name) + getattr(other, name))
 
 
 def tally_layout(def_path, masters, hold_prefix, blocks):
+    """Return the tally of the layout with its blocks' cells and that of its own cells alone."""
     print(f"reading {def_path}", flush=True)
     design = read_def(def_path)
     if design.die is None or not design.components:
         raise ValueError(f"{def_path}: no die area or no components")
-    tally = Tally()
-    tally.die_area = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
+    own = Tally()
+    own.die_area = (design.die[2] - design.die[0]) * (design.die[3] - design.die[1])
+    inside = Tally()
     unknown = set()
     for name, component in design.components.items():
         master_name = component["master"]
         if master_name in blocks:
-            tally.add(blocks[master_name])
-            tally.macro_area += masters[master_name].width * masters[master_name].height
+            inside.add(blocks[master_name])
+            own.macro_area += masters[master_name].width * masters[master_name].height
             continue
         master = masters.get(master_name)
         if master is None:
@@ -54,29 +56,34 @@ def tally_layout(def_path, masters, hold_prefix, blocks):
             continue
         area = master.width * master.height
         if master.kind.startswith("BLOCK"):
-            tally.macro_area += area
+            own.macro_area += area
             continue
         if master.kind in ("CORE WELLTAP", "CORE SPACER") or PHYSICAL_ONLY.match(master_name):
-            tally.excluded += 1
+            own.excluded += 1
             continue
         vt = CELL_NAME.search(master_name)
         if vt is None:
             raise ValueError(f"{def_path}: {name} has a master of no known threshold, {master_name}")
-        tally.cells += 1
-        tally.cell_area += area
+        own.cells += 1
+        own.cell_area += area
         if vt.group(1) == "SL":
-            tally.slvt += 1
+            own.slvt += 1
         if name.startswith(hold_prefix):
             if HOLD_MASTER.match(master_name):
-                tally.hold_cells += 1
-                tally.hold_area += area
+                own.hold_cells += 1
+                own.hold_area += area
             else:
-                tally.hold_other += 1
+                own.hold_other += 1
     if unknown:
         raise ValueError(f"{def_path}: no LEF for {', '.join(sorted(unknown)[:5])}")
-    print(f"{len(design.components)} instances: {tally.cells} standard cells, "
-          f"{tally.excluded} taps, fill and decap left out", flush=True)
-    return tally
+    total = Tally()
+    total.add(own)
+    total.add(inside)
+    total.die_area = own.die_area
+    total.macro_area = own.macro_area
+    print(f"{len(design.components)} instances: {own.cells} standard cells of its own, "
+          f"{own.excluded} taps, fill and decap left out", flush=True)
+    return total, own
 
 
 def hold_buffers_in_logs(paths):
@@ -119,8 +126,8 @@ def main():
         blocks = {}
         for item in args.block:
             master, _, path = item.partition("=")
-            blocks[master] = tally_layout(path, masters, args.hold_prefix, {})
-        tally = tally_layout(args.def_file, masters, args.hold_prefix, blocks)
+            blocks[master] = tally_layout(path, masters, args.hold_prefix, {})[0]
+        tally, own = tally_layout(args.def_file, masters, args.hold_prefix, blocks)
         logged = hold_buffers_in_logs(args.flow_logs) if args.flow_logs else None
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL {args.name} {args.measure}: {error}")
@@ -136,6 +143,10 @@ def main():
         ok = figure <= args.limit
         detail = f"{tally.slvt} of {tally.cells} standard cells end in _SL"
         lines += [f"slvt_cells {tally.slvt}", f"slvt_pct {figure:.2f}"]
+        if blocks:
+            own_figure = 100.0 * own.slvt / own.cells if own.cells else 0.0
+            print(f"  {own.slvt} of {own.cells} cells of the level alone, {own_figure:.2f}%")
+            lines.append(f"own_slvt_pct {own_figure:.2f} of {own.cells} cells")
     elif args.measure == "hold-buffers":
         figure = 100.0 * tally.hold_area / tally.cell_area
         ok = figure <= args.limit and tally.hold_other == 0
@@ -143,8 +154,13 @@ def main():
         if tally.hold_other:
             detail += f", and {tally.hold_other} named so that are no buffer or delay cell"
         lines += [f"hold_cells {tally.hold_cells}", f"hold_area_um2 {tally.hold_area:.1f}", f"hold_area_pct {figure:.2f}"]
+        if blocks:
+            own_figure = 100.0 * own.hold_area / own.cell_area if own.cell_area else 0.0
+            print(f"  {own.hold_cells} of them in the level alone, {own.hold_area:.1f} of {own.cell_area:.1f} um2, "
+                  f"{own_figure:.2f}%")
+            lines.append(f"own_hold_area_pct {own_figure:.2f} {own.hold_cells} cells")
         if logged is not None:
-            print(f"  the flow logs report {logged} hold buffers inserted, {tally.hold_cells} remain")
+            print(f"  the level's flow logs report {logged} hold buffers inserted, {own.hold_cells} remain")
             lines.append(f"hold_buffers_logged {logged}")
     else:
         free = tally.die_area - tally.macro_area

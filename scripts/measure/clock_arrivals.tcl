@@ -6,6 +6,7 @@ set clock_name [measure_env MEASURE_CLOCK clk]
 set output [measure_env MEASURE_OUTPUT]
 file mkdir [file dirname $output]
 set sram_masters {fakeram* fakeregfile*}
+set block_masters {llc_bank}
 
 # Show how much of the design the parasitics cover
 report_parasitic_annotation
@@ -15,7 +16,7 @@ report_parasitic_annotation
 set pins [all_registers -rise_clock [get_clocks $clock_name] -edge_triggered -clock_pins]
 set file [open $output.partial w]
 puts $file "pin\tkind\tmaster\tearly_ps\tlate_ps\tslew_ps"
-set counts [dict create register 0 sram 0 unclocked 0]
+set counts [dict create register 0 sram 0 block 0 unclocked 0]
 foreach pin $pins {
   set cell [get_cells -of_objects $pin]
   set master [get_property $cell ref_name]
@@ -24,6 +25,9 @@ foreach pin $pins {
     if {[string match $pattern $master]} {
       set kind sram
     }
+  }
+  if {$master in $block_masters} {
+    set kind block
   }
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
@@ -38,5 +42,5 @@ foreach pin $pins {
 }
 close $file
 file rename -force $output.partial $output
-puts [format "measure: %d register and %d SRAM clock pins, %d without an arrival, in %s" \
-  [dict get $counts register] [dict get $counts sram] [dict get $counts unclocked] $output]
+puts [format "measure: %d register, %d SRAM and %d block clock pins, %d without an arrival, in %s" \
+  [dict get $counts register] [dict get $counts sram] [dict get $counts block] [dict get $counts unclocked] $output]

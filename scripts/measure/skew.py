@@ -11,6 +11,7 @@ SRAM_PLANNED_EARLY_PS = 30.0
 def read_arrivals(path):
     registers = []
     srams = []
+    blocks = []
     slews = []
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
@@ -29,12 +30,15 @@ def read_arrivals(path):
                 registers.append((arrival, pin))
             elif kind == "sram":
                 srams.append((arrival, pin))
+            elif kind == "block":
+                blocks.append((arrival, pin))
+                continue
             else:
                 raise ValueError(f"{path}:{number}: unknown kind {kind}")
             slews.append((float(slew), pin))
     if not registers:
         raise ValueError(f"{path}: no register clock pins")
-    return registers, srams, slews
+    return registers, srams, blocks, slews
 
 
 def main():
@@ -51,7 +55,7 @@ def main():
         corner, _, path = item.partition("=")
         print(f"reading {corner} arrivals from {path}", flush=True)
         try:
-            registers, srams, slews = read_arrivals(path)
+            registers, srams, blocks, slews = read_arrivals(path)
         except (OSError, ValueError) as error:
             print(f"FAIL {args.name} {corner}: {error}")
             return 1
@@ -84,6 +88,11 @@ def main():
                 f"{corner}_sram_offset_ps mean {statistics.fmean(offsets):+.1f} least {min(offsets):+.1f} "
                 f"largest {max(offsets):+.1f} planned {-SRAM_PLANNED_EARLY_PS:+.0f}",
             ]
+        if blocks:
+            # A block's clock pin lies ahead of its own tree, so it is shown, not counted
+            print(f"  {len(blocks)} block clock pins from {min(blocks)[0]:.1f} to {max(blocks)[0]:.1f} ps, "
+                  f"ahead of each block's own tree")
+            lines.append(f"{corner}_block_clock_pins_ps least {min(blocks)[0]:.1f} largest {max(blocks)[0]:.1f}")
         print(f"  largest clock pin slew {slew[0]:.1f} ps at {slew[1]}")
 
     verdict = "FAIL" if failed else "PASS"
