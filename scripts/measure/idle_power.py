@@ -42,16 +42,19 @@ def standard_cell_power(sections, test):
     annotated = 0
     pins = 0
     count = 0
+    by_group = {}
     for activity, groups, origins in sections:
         if not os.path.basename(activity).startswith(f"{test}_"):
             continue
         power += groups["Total"] - groups["Macro"]
+        for group in ("Sequential", "Combinational", "Clock"):
+            by_group[group] = by_group.get(group, 0.0) + groups.get(group, 0.0)
         annotated += sum(value for key, value in origins.items() if key != "unannotated")
         pins += sum(origins.values())
         count += 1
     if count == 0:
         raise ValueError(f"no {test} section")
-    return power, count, annotated, pins
+    return power, count, annotated, pins, by_group
 
 
 def main():
@@ -68,8 +71,8 @@ def main():
         name, _, path = item.partition("=")
         try:
             sections = read_power(path)
-            idle, idle_count, annotated, pins = standard_cell_power(sections, "idle")
-            full, full_count, _, _ = standard_cell_power(sections, "workload")
+            idle, idle_count, annotated, pins, idle_groups = standard_cell_power(sections, "idle")
+            full, full_count, _, _, full_groups = standard_cell_power(sections, "workload")
         except (OSError, ValueError) as error:
             print(f"FAIL {name}: {error}")
             failed.append(name)
@@ -88,6 +91,10 @@ def main():
         print(f"{verdict} {name} idle standard-cell power: {1e3 * idle:.3f} mW against {1e3 * full:.3f} mW "
               f"at full load, {share:.1f}% (limit {args.limit_pct:.0f}%), over {idle_count} and {full_count} sessions; "
               f"{annotated} of {pins} pins annotated directly")
+        for group in idle_groups:
+            print(f"  {group:13s} {1e3 * idle_groups[group]:9.3f} mW idle {1e3 * full_groups[group]:9.3f} mW full load")
+            lines.append(f"{name}_{group.lower()}_mw idle {1e3 * idle_groups[group]:.3f} "
+                         f"workload {1e3 * full_groups[group]:.3f}")
         lines += [f"{name}_idle_mw {1e3 * idle:.3f}", f"{name}_workload_mw {1e3 * full:.3f}",
                   f"{name}_idle_pct {share:.2f} {verdict}", f"{name}_annotated_pins {annotated} of {pins}"]
 
