@@ -6,6 +6,7 @@ import re
 import sys
 
 BANKS_PER_CHAIN = 4
+SNAPSHOTS = 4
 PORT_LINE = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?([^;\s]+)\s*;")
 
 
@@ -85,7 +86,7 @@ def main():
             chains.append(stages)
     lengths = [len(stages) for stages in chains]
     windows = [min(length, args.window) if args.window > 0 else length for length in lengths]
-    cycles = max(length + window for length, window in zip(lengths, windows))
+    cycles = max(length + max(window, SNAPSHOTS) for length, window in zip(lengths, windows))
 
     ports = read_ports(args.netlist, args.level)
     names = {name for _, name, _, _, _ in ports}
@@ -106,6 +107,7 @@ def main():
     emit(f"  localparam int CYCLES = {cycles};")
     emit(f"  localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};")
     emit(f"  localparam int WINDOW [CHAINS] = '{{{', '.join(map(str, windows))}}};")
+    emit(f"  localparam int SNAPSHOTS = {SNAPSHOTS};")
     emit("  localparam real PERIOD_NS = 10.0;")
     emit("")
 
@@ -152,13 +154,16 @@ def main():
   int checked [CHAINS];
   int failures;
 
-  // Build each chain's pattern: alternating runs of 1 to 8, a marker, then an LFSR
+  // Build each chain's pattern: alternating runs of 2 to 9, a marker, then an LFSR
+  // Every bit comes at least twice in a row. With the stage inversions, two
+  // neighbouring stages then hold equal values in one of two cycles in a row,
+  // so no swap of neighbours escapes the stage checks.
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       int t;
       logic [15:0] lfsr;
       t = 0;
-      for (int run = 1; run <= 8; run++) begin
+      for (int run = 2; run <= 9; run++) begin
         for (int level = 1; level >= 0; level--) begin
           for (int k = 0; k < run; k++) begin
             if (t < CYCLES) pattern[chain][t] = bit'(level);
@@ -167,43 +172,46 @@ def main():
         end
       end
       for (int k = 0; k < 64; k++) begin
-        if (t < CYCLES) pattern[chain][t] = (k == 5 + 7 * chain);
+        if (t < CYCLES) pattern[chain][t] = (k == 5 + 7 * chain || k == 6 + 7 * chain);
         t++;
       end
       lfsr = 16'hace1 ^ 16'(chain);
       for (; t < CYCLES; t++) begin
         pattern[chain][t] = lfsr[0];
-        lfsr = {lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]};
+        if (t % 2)
+          lfsr = {lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]};
       end
     end
   end
 
-  // Compare one stage with the bit that entered the chain LENGTH - 1 - position cycles ago
+  // Compare one stage in cycle t with the bit that entered the chain t - 1 - position cycles ago
   // Stage QN holds that bit inverted on even stages, because every stage inverts.
-  task automatic stage(input int chain, input int position, input bit inverted, input logic qn, input string name);
+  task automatic stage(input int chain, input int t, input int position, input bit inverted, input logic qn,
+                       input string name);
     logic expected;
-    expected = pattern[chain][LENGTH[chain] - 1 - position] ^ !inverted;
+    expected = pattern[chain][t - 1 - position] ^ !inverted;
     if (qn !== expected) begin
       stage_errors[chain]++;
       if (stage_errors[chain] <= 10)
-        $display("SCAN ERROR chain %0d stage %0d (%s): QN is %b, expected %b", chain, position, name, qn, expected);
+        $display("SCAN ERROR chain %0d cycle %0d stage %0d (%s): QN is %b, expected %b", chain, t, position, name,
+                 qn, expected);
     end
   endtask
 """)
 
     for c, stages in enumerate(chains):
-        emit(f"  task automatic check_stages_{c};")
+        emit(f"  task automatic check_stages_{c}(input int t);")
         for scope, position, inverted, register in stages:
             label = register if scope == "dut" else f"{scope[4:]}.{register}"
             label = label.replace('"', '')
-            emit(f"    stage({c}, {position}, 1'b{inverted}, {flop_path(scope, register)}, \"{label}\");")
+            emit(f"    stage({c}, t, {position}, 1'b{inverted}, {flop_path(scope, register)}, \"{label}\");")
         emit("  endtask")
         emit("")
 
-    emit("  task automatic check_all_stages(input int chain);")
+    emit("  task automatic check_all_stages(input int chain, input int t);")
     emit("    case (chain)")
     for c in range(len(chains)):
-        emit(f"      {c}: check_stages_{c}();")
+        emit(f"      {c}: check_stages_{c}(t);")
     emit("    endcase")
     emit("  endtask")
     emit("")
@@ -215,9 +223,9 @@ def main():
     @(negedge clk);
     for (int t = 0; t < CYCLES; t++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (t == LENGTH[chain]) begin
-          check_all_stages(chain);
-          $display("chain %0d: full after %0d cycles, %0d of %0d stages hold the wrong bit",
+        if (t >= LENGTH[chain] && t < LENGTH[chain] + SNAPSHOTS) begin
+          check_all_stages(chain, t);
+          $display("chain %0d: cycle %0d, %0d stage mismatches so far in %0d stages",
                    chain, t, stage_errors[chain], LENGTH[chain]);
         end
         if (t >= LENGTH[chain] && t < LENGTH[chain] + WINDOW[chain]) begin
@@ -241,11 +249,11 @@ def main():
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (errors[chain] || stage_errors[chain] || checked[chain] != WINDOW[chain]) begin
         failures++;
-        $display("chain %0d: FAIL, length %0d, %0d stages wrong, %0d of %0d output bits wrong",
+        $display("chain %0d: FAIL, length %0d, %0d stage mismatches, %0d of %0d output bits wrong",
                  chain, LENGTH[chain], stage_errors[chain], errors[chain], checked[chain]);
       end else begin
-        $display("chain %0d: pass, length %0d, every stage in order, %0d output bits after %0d cycles",
-                 chain, LENGTH[chain], checked[chain], LENGTH[chain]);
+        $display("chain %0d: pass, length %0d, every stage in order in %0d cycles, %0d output bits after %0d cycles",
+                 chain, LENGTH[chain], SNAPSHOTS, checked[chain], LENGTH[chain]);
       end
     end
     if (failures) begin
