@@ -160,7 +160,9 @@ module llc_slice_tb;
   int wb_stall_percent = 0;
   int fill_gap_percent = 0;
   bit mem_req_hold = 1'b0;
+  int mem_req_period = 0;
   bit wb_hold = 1'b0;
+  int wb_beat_budget = -1;
   bit fill_hold = 1'b0;
   int round_trip_min = 20;
   int round_trip_max = 40;
@@ -509,6 +511,9 @@ module llc_slice_tb;
   logic [310:0] wb_payload = '0;
   int wb_burst = 0;
 
+  // Bank of every miss request, in transfer order
+  int miss_banks[$];
+
   function automatic void accept_miss(logic [63:0] data);
     miss_t miss;
     line_t line;
@@ -531,6 +536,7 @@ module llc_slice_tb;
     if (data[53:50] !== class_of(line))
       fail($sformatf("miss request for line %h with class %0d, expected %0d", line, data[53:50], class_of(line)));
     miss_requests_of[line] = miss_requests_of.exists(line) ? miss_requests_of[line] + 1 : 1;
+    miss_banks.push_back(int'(line[2:0]));
     miss.line = line;
     miss.line_class = data[53:50];
     miss.data = memory_data(line);
@@ -583,6 +589,8 @@ module llc_slice_tb;
     if (wb_first_prev && mem_wb_valid !== 1'b1)
       fail($sformatf("gap between the beats of the writeback of line %h", wb_first_addr[49:0]));
     if (mem_wb_valid === 1'b1 && mem_wb_ready) begin
+      if (wb_beat_budget > 0)
+        wb_beat_budget--;
       if (trace)
         note($sformatf("mem_wb address %h last %b data %h", mem_wb_addr, mem_wb_last, mem_wb_data));
       count_wb_beats++;
@@ -669,8 +677,11 @@ module llc_slice_tb;
       mem_fill_tag <= 6'(fill_tag);
       mem_fill_data <= !fill_busy ? '0 : fill_beat ? fill_data[511:256] : fill_data[255:0];
     end
-    mem_req_ready <= !mem_req_hold && ready_draw(mem_req_stall_percent, mem_req_burst);
-    mem_wb_ready <= !wb_hold && ready_draw(wb_stall_percent, wb_burst);
+    if (mem_req_period > 0)
+      mem_req_ready <= !mem_req_hold && cycle % mem_req_period == 0;
+    else
+      mem_req_ready <= !mem_req_hold && ready_draw(mem_req_stall_percent, mem_req_burst);
+    mem_wb_ready <= !wb_hold && wb_beat_budget != 0 && ready_draw(wb_stall_percent, wb_burst);
   end
 
   // Drop everything in flight when rst_n falls
@@ -1086,6 +1097,94 @@ module llc_slice_tb;
     end
   endtask
 
+  // Specification, Victim choice: every ordered pair of ways of one 4-way group, and every
+  // ordered pair of groups, as the oldest and the second oldest way of a full set. The
+  // second is hit first and the oldest not at all, and the write miss after them must
+  // evict the oldest.
+  task automatic check_victim_pairs(int bank, int set_index);
+    line_t way_line[WAYS];
+    int rank[WAYS];
+    int same_class[WAYS];
+    int factors[CLASSES];
+    int oldest[$];
+    int second[$];
+    int order[$];
+    int writebacks_before[WAYS];
+    int victim;
+    int written_back;
+    bit tie;
+    line_t line;
+    request_t request;
+
+    for (int c = 0; c < CLASSES; c++)
+      factors[c] = FACTOR_RESET;
+    foreach (same_class[way])
+      same_class[way] = 0;
+
+    // Pairs within each group, then pairs of groups
+    for (int group = 0; group < 4; group++)
+      for (int first = 0; first < 4; first++)
+        for (int next = 0; next < 4; next++)
+          if (first != next) begin
+            oldest.push_back(4 * group + first);
+            second.push_back(4 * group + next);
+          end
+    for (int group = 0; group < 4; group++)
+      for (int other = 0; other < 4; other++)
+        if (group != other) begin
+          oldest.push_back(4 * group + int'(random_below(4)));
+          second.push_back(4 * other + int'(random_below(4)));
+        end
+
+    // Fill the empty set
+    for (int way = 0; way < WAYS; way++) begin
+      rank[way] = 0;
+      way_line[way] = fresh_line(bank, set_index);
+      class_choice[way_line[way]] = 4'(random_below(CLASSES));
+      void'(send(OP_WRITE, way_line[way], 1'b0, 0));
+      touch_rank(rank, way);
+    end
+    drain("set fill for the victim pairs");
+
+    foreach (oldest[i]) begin
+      // Hit the second oldest, then the other ways in random order
+      order.delete();
+      for (int way = 0; way < WAYS; way++)
+        if (way != oldest[i] && way != second[i])
+          order.insert(random_below(order.size() + 1), way);
+      order.push_front(second[i]);
+      foreach (order[k]) begin
+        request = make_request(OP_READ, way_line[order[k]], 1'(random32()), int'(random_below(3)));
+        request.must_hit = 1'b1;
+        send_request(request);
+        touch_rank(rank, order[k]);
+      end
+
+      // Write a new line and expect the oldest way to leave
+      victim = scaled_victim(rank, same_class, factors, tie);
+      if (victim != oldest[i] || tie)
+        fail($sformatf("bench sequence error: pair case %0d leaves way %0d oldest, not way %0d", i, victim, oldest[i]));
+      for (int way = 0; way < WAYS; way++)
+        writebacks_before[way] = writebacks_of.exists(way_line[way]) ? writebacks_of[way_line[way]] : 0;
+      line = fresh_line(bank, set_index);
+      class_choice[line] = 4'(random_below(CLASSES));
+      void'(send(OP_WRITE, line, 1'b0, int'(random_below(3))));
+      drain("victim pair");
+      written_back = 0;
+      for (int way = 0; way < WAYS; way++)
+        if (writebacks_of.exists(way_line[way]) && writebacks_of[way_line[way]] != writebacks_before[way]) begin
+          written_back++;
+          if (way != victim)
+            fail($sformatf("bank %0d set %0d: way %0d (line %h) left, expected way %0d with way %0d second oldest",
+                           bank, set_index, way, way_line[way], victim, second[i]));
+        end
+      if (written_back != 1)
+        fail($sformatf("bank %0d set %0d: %0d lines left the set, expected way %0d", bank, set_index, written_back, victim));
+      way_line[victim] = line;
+      touch_rank(rank, victim);
+    end
+  endtask
+
   // Interface, Requests and Responses: every opcode on a hit and on a miss, beat order,
   // completions, reserved opcodes and dirty victims
   task automatic test_basic();
@@ -1304,6 +1403,7 @@ module llc_slice_tb;
       end
     end
     collide_directed();
+    collide_writeback_lines();
     flush_and_check();
   endtask
 
@@ -1413,6 +1513,100 @@ module llc_slice_tb;
     end
   endtask
 
+  // Interface, Ordering and collisions: reads of lines that wait in their bank's writeback
+  // buffer. Two writebacks of another bank and the first flushed line fill the top's
+  // writeback queue, so that the next two flushed lines stay in the bank, the later one in
+  // the buffer line that the first left. Then mem_wb takes exactly the three lines ahead of
+  // them and stops, and the reads of the two lines must still wait. The first line is not
+  // read, because its miss would hold the bank's place at the top's miss merge. A line and
+  // its complement (every tag and set bit inverted) take turns in each buffer line, so that
+  // every address bit of both lines is compared at 0 and at 1.
+  task automatic collide_writeback_lines();
+    line_t pair[2];
+    line_t third[2];
+    line_t first;
+    line_t held[2];
+    line_t filler[$];
+    logic [31:0] ids[$];
+    int other;
+    int waited;
+
+    round_trip_min = 15;
+    round_trip_max = 30;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      other = (bank + 3) % BANKS;
+      pair[0] = fresh_line(bank, random_below(SETS));
+      pair[1] = make_line(~pair[0][49:9], ~set_of(pair[0]), 3'(bank));
+      third[0] = fresh_line(bank, random_below(SETS));
+      third[1] = make_line(~third[0][49:9], ~set_of(third[0]), 3'(bank));
+      fresh_used[pair[1]] = 1'b1;
+      fresh_used[third[1]] = 1'b1;
+      note($sformatf("bank %0d: reads of lines held in the writeback buffer behind a full writeback queue", bank));
+      for (int round = 0; round < 2; round++) begin
+        first = pair[round];
+        held[0] = pair[1 - round];
+        held[1] = third[round];
+
+        // Make the lines and two lines of the other bank Modified
+        filler.delete();
+        for (int i = 0; i < 2; i++)
+          filler.push_back(fresh_line(other, random_below(SETS)));
+        foreach (filler[i])
+          void'(send(OP_WRITE, filler[i], 1'b0, 0));
+        void'(send(OP_WRITE, first, 1'b0, 0));
+        void'(send(OP_WRITE, held[0], 1'b0, 0));
+        void'(send(OP_WRITE, held[1], 1'b0, 0));
+        drain("writes before the held writebacks");
+
+        // Hold mem_wb, queue the other bank's lines, then flush the first two lines together
+        wb_hold = 1'b1;
+        ids.delete();
+        foreach (filler[i])
+          ids.push_back(send(OP_FLUSH, filler[i], 1'b0, 0));
+        foreach (ids[i])
+          wait_request(ids[i]);
+        wait_cycles(40);
+        ids.delete();
+        ids.push_back(send(OP_FLUSH, first, 1'b0, 0));
+        ids.push_back(send(OP_FLUSH, held[0], 1'b0, 0));
+        foreach (ids[i])
+          wait_request(ids[i]);
+        wait_cycles(40);
+
+        // The third flush takes the buffer line that the first left for the top's queue
+        wait_request(send(OP_FLUSH, held[1], 1'b0, 0));
+        wait_cycles(10);
+        void'(send(OP_READ, held[0], 1'(random32()), 0));
+        void'(send(OP_READ, held[1], 1'(random32()), 1));
+        wait_cycles(100);
+
+        // Let exactly the three lines ahead of the held ones out on mem_wb
+        wb_beat_budget = 6;
+        wb_hold = 1'b0;
+        waited = 0;
+        while (wb_beat_budget != 0) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 500) begin
+            fail("the three lines ahead of the held ones did not leave on mem_wb");
+            break;
+          end
+        end
+        wait_cycles(150);
+        foreach (held[i])
+          if (miss_requests_of.exists(held[i]))
+            fail($sformatf("miss request for line %h while its writeback waits (bank %0d)", held[i], bank));
+        wb_beat_budget = -1;
+        drain("reads behind the writeback buffer");
+        foreach (held[i])
+          if (!writebacks_of.exists(held[i]) || writebacks_of[held[i]] != (held[i] == third[round] ? 1 : round + 1))
+            fail($sformatf("line %h: %0d writebacks, expected one for each flush", held[i], writebacks_of.exists(held[i]) ? writebacks_of[held[i]] : 0));
+        foreach (pair[i])
+          miss_requests_of.delete(pair[i]);
+      end
+    end
+  endtask
+
   // Design review R5 and Specification, Rank bypass: the victims that same-set hits at
   // spacings 1 to 4 leave, seen through the writeback address of each eviction
   localparam int VICTIM_STEPS = 2048;
@@ -1483,7 +1677,63 @@ module llc_slice_tb;
       note($sformatf("random hits and victims in bank %0d", bank));
       check_victims(bank, 24 + bank, 4, '{0, 5, 10, 15}, factors, 1'b0);
     end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      note($sformatf("every pair of ways and of groups as the two oldest in bank %0d", bank));
+      check_victim_pairs(bank, 36);
+    end
     flush_and_check();
+  endtask
+
+  // Specification, Top (memory merge): miss requests of all eight banks are granted round
+  // robin. Four read misses wait in every bank while mem_req_ready is low, then mem_req_ready
+  // rises once every eight cycles, so that every bank has its next request held again before
+  // each grant. The first two requests were queued before all banks asked, and from then on
+  // each group of eight requests must name all eight banks.
+  task automatic stress_miss_round_robin();
+    int first;
+    int waited;
+    bit seen[BANKS];
+    string order;
+
+    note("read misses of all eight banks granted round robin on mem_req");
+    mem_req_hold = 1'b1;
+    for (int i = 0; i < 4; i++)
+      for (int bank = 0; bank < BANKS; bank++)
+        void'(send(OP_READ, fresh_line(bank, random_below(SETS)), 1'(random32()), 0));
+    waited = 0;
+    while (req_queue.size() > 0 || req_busy) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000)
+        fail("the round robin reads were not accepted with mem_req_ready low");
+    end
+    wait_cycles(150);
+    first = miss_banks.size();
+    mem_req_period = 8;
+    mem_req_hold = 1'b0;
+    waited = 0;
+    while (miss_banks.size() < first + 4 * BANKS) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("only %0d of %0d miss requests in 2000 cycles", miss_banks.size() - first, 4 * BANKS));
+    end
+    mem_req_period = 0;
+    order = "";
+    for (int i = 0; i < 4 * BANKS; i++)
+      order = {order, $sformatf(" %0d", miss_banks[first + i])};
+    note($sformatf("banks in request order:%s", order));
+    for (int group = 0; group < 2; group++) begin
+      foreach (seen[bank])
+        seen[bank] = 1'b0;
+      for (int i = 0; i < BANKS; i++)
+        seen[miss_banks[first + 2 + BANKS * group + i]] = 1'b1;
+      foreach (seen[bank])
+        if (!seen[bank])
+          fail($sformatf("miss requests %0d to %0d passed over bank %0d, which had misses waiting", 3 + BANKS * group,
+                         2 + BANKS * (group + 1), bank));
+    end
+    drain("round robin misses");
   endtask
 
   // Interface, Memory side and Write data: random traffic with stalls on every channel,
@@ -1504,6 +1754,7 @@ module llc_slice_tb;
     wb_stall_percent = 30;
     fill_gap_percent = 30;
     note($sformatf("memory round trip %0d to %0d cycles", round_trip_min, round_trip_max));
+    stress_miss_round_robin();
 
     // Random traffic over a few hot sets per bank
     traffic_sets = 3;
@@ -1867,6 +2118,101 @@ module llc_slice_tb;
     check_feedback($sformatf("after the broadcast of round %0d", round));
   endtask
 
+  // Specification, Victim choice and Feedback: with every factor stepped down to 1 the scaled
+  // rank is the rank itself, so each bit of it decides a victim. Every way of a set holds its
+  // own class, and each way in turn is left oldest at rank 63 with a way of another group one
+  // younger, so that a way whose scaled rank loses any bit, or whose class loses its factor,
+  // is passed over.
+  task automatic check_factor_one_victims(int set_index);
+    line_t way_line[WAYS];
+    int way_class[WAYS];
+    int rank[WAYS];
+    int others[$];
+    int writebacks_before[WAYS];
+    int next;
+    int victim;
+    int written_back;
+    int installs;
+    bit all_one;
+    bit tie;
+    line_t line;
+    request_t request;
+
+    // Step every factor down to 1, one epoch per install
+    for (int c = 0; c < CLASSES; c++)
+      write_target(c, 32'd16383);
+    write_epoch_length(1);
+    installs = 0;
+    do begin
+      install_line(OP_WRITE, int'(random_below(CLASSES)), line);
+      installs++;
+      all_one = 1'b1;
+      for (int c = 0; c < CLASSES; c++)
+        all_one = all_one && model_factor[c] == FACTOR_MIN;
+    end while (!all_one && installs < 40);
+    write_epoch_length(0);
+    check_feedback("with every factor at 1");
+
+    for (int bank = 0; bank < BANKS; bank++) begin
+      note($sformatf("bank %0d: each way oldest at rank 63 with every factor at 1", bank));
+      for (int way = 0; way < WAYS; way++) begin
+        rank[way] = 0;
+        way_class[way] = way;
+        way_line[way] = fresh_line(bank, set_index);
+        class_choice[way_line[way]] = 4'(way);
+        void'(send(OP_WRITE, way_line[way], 1'b0, 0));
+        touch_rank(rank, way);
+        model_install(way);
+      end
+      drain("set fill for the factor 1 victims");
+
+      for (int step = 0; step < WAYS; step++) begin
+        int oldest;
+        int second;
+        oldest = (step * 7 + bank) % WAYS;
+        second = oldest < 4 ? 4 + int'(random_below(4)) : 4 * (oldest / 4 - 1) + int'(random_below(4));
+        others.delete();
+        for (int way = 0; way < WAYS; way++)
+          if (way != oldest && way != second)
+            others.insert(random_below(others.size() + 1), way);
+
+        // Hit the oldest, the second and then the others 62 times
+        for (int k = 0; k < 64; k++) begin
+          next = k == 0 ? oldest : k == 1 ? second : others[(k - 2) % others.size()];
+          request = make_request(OP_READ, way_line[next], 1'(random32()), int'(random_below(3)));
+          request.must_hit = 1'b1;
+          send_request(request);
+          touch_rank(rank, next);
+        end
+        victim = scaled_victim(rank, way_class, model_factor, tie);
+        if (victim != oldest || tie || rank[oldest] != 63)
+          fail($sformatf("bench sequence error: way %0d at rank %0d is not alone oldest", oldest, rank[oldest]));
+
+        // Write a line of the same class and expect the oldest to leave
+        for (int way = 0; way < WAYS; way++)
+          writebacks_before[way] = writebacks_of.exists(way_line[way]) ? writebacks_of[way_line[way]] : 0;
+        line = fresh_line(bank, set_index);
+        class_choice[line] = 4'(oldest);
+        void'(send(OP_WRITE, line, 1'b0, int'(random_below(3))));
+        drain("factor 1 victim");
+        model_install(oldest, oldest);
+        written_back = 0;
+        for (int way = 0; way < WAYS; way++)
+          if (writebacks_of.exists(way_line[way]) && writebacks_of[way_line[way]] != writebacks_before[way]) begin
+            written_back++;
+            if (way != victim)
+              fail($sformatf("bank %0d set %0d: way %0d (line %h) left, expected way %0d at rank 63 (way %0d at 62)",
+                             bank, set_index, way, way_line[way], victim, second));
+          end
+        if (written_back != 1)
+          fail($sformatf("bank %0d set %0d: %0d lines left the set, expected way %0d", bank, set_index, written_back, victim));
+        way_line[victim] = line;
+        touch_rank(rank, victim);
+      end
+    end
+    check_feedback("after the factor 1 victims");
+  endtask
+
   // Specification, Feedback and Interface, Registers: occupancy counters, epochs, the factor
   // step and its bounds, and the register file after rst_n
   task automatic test_feedback();
@@ -1963,6 +2309,7 @@ module llc_slice_tb;
     // Victims during the factor broadcast, at two offsets from the epoch end
     for (int round = 0; round < 2; round++)
       check_factor_commit(round);
+    check_factor_one_victims(48);
   endtask
 
   // Interface, Register port and Registers: reset values, read-back of every RW register,
