@@ -63,7 +63,8 @@
       "rtl/llc_top_tree_select.sv",
       "rtl/llc_top_write_steering.sv",
       "tb/llc_tb_pkg.sv",
-      "tb/llc_slice_tb.sv"
+      "tb/llc_slice_tb.sv",
+      "tb/llc_assert_control.sv"
     ],
     "inc": [],
     "data": [

@@ -75,7 +75,8 @@
     "top": "llc_slice_tb",
     "files": [
       "tb/llc_tb_pkg.sv",
-      "tb/llc_slice_tb.sv"
+      "tb/llc_slice_tb.sv",
+      "tb/llc_assert_control.sv"
     ],
     "inc": [],
     "data": [
