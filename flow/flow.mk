@@ -25,6 +25,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OBJECTS_DIR=$(abspath $($(1)_place))/objects \
   SYNTH_NETLIST_FILES=$(abspath $($(1)_netlist)) \
   LLC_BANK_VIEWS=$(abspath $(llc_bank_views)) \
+  LLC_BANK_FINAL=$(abspath $(llc_bank_final)) \
   OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
   NUM_CORES=$(FLOW_THREADS) \
   -o $(abspath $($(1)_place))/1_2_yosys.v \
@@ -127,6 +128,7 @@ $(llc_bank_views)/llc_bank_TT.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/
 	$(call orfs,llc_bank) CORNER=TC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
 	  RUN_LOG_NAME_STEM=views_TT VIEW_NAME=TT VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
 $(llc_bank_views)/llc_bank.lef: $(llc_bank_views)/llc_bank_SS.lib
+$(llc_bank_final)/llc_bank.gds: $(llc_bank_final)/llc_bank.def
 
 views-llc_bank: $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_TT.lib $(llc_bank_views)/llc_bank_FF.lib \
   $(llc_bank_views)/llc_bank.lef
@@ -174,7 +176,7 @@ $(llc_bank_final)/llc_bank.def: $(llc_bank_place)/3_place.odb $(route_scripts)
 	cp $(llc_bank_place)/clock_arrival.txt $(@D)/llc_bank_clock_arrival.txt
 	cp constraints/llc_bank.sdc $(@D)/llc_bank.sdc
 
-$(llc_slice_final)/llc_slice.def: $(llc_slice_place)/3_place.odb $(route_scripts)
+$(llc_slice_final)/llc_slice.def: $(llc_slice_place)/3_place.odb $(route_scripts) $(llc_bank_final)/llc_bank.gds
 	rm -f $(llc_slice_place)/4_1_cts.odb
 	$(call orfs,llc_slice) finish
 	mkdir -p $(@D)

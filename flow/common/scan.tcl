@@ -329,7 +329,14 @@ proc scan_stitch {domains port_domains report} {
     set old [$out getNet]
     if {$old ne "NULL"} {
       $out disconnect
+      set old_name [$old getName]
       scan_remove_dead_ties [list $old]
+      # A net that keeps other loads must not keep the port's name, or the
+      # written netlist drives the port from both.
+      set kept [$block findNet $old_name]
+      if {$kept ne "NULL"} {
+        $kept rename "scan_out_${chain}_tied"
+      }
     }
     set kind [expr {[llength $order] % 2 ? "INVx2" : "BUFx2"}]
     set cell [odb::dbInst_create $block [$db findMaster ${kind}_ASAP7_75t_R] "scan_out_${chain}_driver"]
@@ -363,7 +370,7 @@ proc scan_buffer_groups {loads cell tile limit name} {
     for {set first 0} {$first < [llength $members]} {incr first $limit} {
       set group [lrange $members $first [expr {$first + $limit - 1}]]
       set buffer [odb::dbInst_create $block $master ${name}_$index]
-      set net [odb::dbNet_create $block ${name}_$index]
+      set net [odb::dbNet_create $block ${name}_net_$index]
       [$buffer findITerm Y] connect $net
       set x 0
       set y 0
@@ -435,11 +442,6 @@ proc scan_enable_tree {} {
     $root connect $net
   }
   global_connect
-  $net setDoNotTouch 1
-  foreach input [concat $leaves $branches $roots] {
-    [$input getInst] setDoNotTouch 1
-    [[[$input getInst] findITerm Y] getNet] setDoNotTouch 1
-  }
   puts "scan: scan_en reaches [llength $loads] pins through [llength $roots] root,\
     [llength $branches] branch and [llength $leaves] leaf buffers, replacing [llength $buffers]"
 }

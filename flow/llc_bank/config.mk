@@ -23,7 +23,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 export DIE_AREA = 0 0 211.68 190.08
-export CORE_AREA = 0 0 211.68 190.08
+export CORE_AREA = 0 0.54 211.68 190.08
 export FOOTPRINT_TCL = $(LLC_BANK_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LLC_BANK_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LLC_BANK_FLOW)/scan_insert.tcl

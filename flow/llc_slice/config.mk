@@ -3,6 +3,7 @@
 LLC_SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LLC_ROOT := $(abspath $(LLC_SLICE_FLOW)/../..)
 LLC_BANK_VIEWS ?= $(LLC_ROOT)/build/llc_bank/views
+LLC_BANK_FINAL ?= $(LLC_ROOT)/build/llc_bank/final
 
 # Design
 export DESIGN_NAME = llc_slice
@@ -16,10 +17,12 @@ export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(LLC_BANK_VIEWS)/llc_bank.lef
 export ADDITIONAL_LIBS = $(LLC_BANK_VIEWS)/llc_bank_SS.lib
+export ADDITIONAL_GDS = $(LLC_BANK_FINAL)/llc_bank.gds
+export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
 export DIE_AREA = 0 0 892.08 475.20
-export CORE_AREA = 0 0 892.08 475.20
+export CORE_AREA = 0 0.54 892.08 474.66
 export FOOTPRINT_TCL = $(LLC_SLICE_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS = $(LLC_SLICE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LLC_SLICE_FLOW)/scan_insert.tcl

@@ -5,10 +5,13 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# Banks and strips reach the die edges, so the core must fill it
-if {[$core xMin] != [$die xMin] || [$core yMin] != [$die yMin] ||
-    [$core xMax] != [$die xMax] || [$core yMax] != [$die yMax]} {
-  error "floorplan: the core must equal the die"
+# Banks and strips reach the die edges, so the core must fill it, except
+# two rows along the north and south edges. The M5 straps stop short of the
+# pins there, so a rail on the die edge would get no via to them.
+set edge_rows [expr {round(0.54 * $dbu)}]
+if {[$core xMin] != [$die xMin] || [$core yMin] != [$die yMin] + $edge_rows ||
+    [$core xMax] != [$die xMax] || [$core yMax] != [$die yMax] - $edge_rows} {
+  error "floorplan: the core must equal the die less 0.54 um along the north and south edges"
 }
 
 # Width on the site and M5 pin grid, height on row pairs and the M4 grid,

@@ -2,10 +2,10 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set left [expr {[$core xMin] / double($dbu)}]
-set top [expr {[$core yMax] / double($dbu)}]
-set bottom [expr {[$core yMin] / double($dbu)}]
+set die [$block getDieArea]
+set left [expr {[$die xMin] / double($dbu)}]
+set top [expr {[$die yMax] / double($dbu)}]
+set bottom [expr {[$die yMin] / double($dbu)}]
 
 # Find the banks by master and name
 set banks {}
@@ -48,7 +48,7 @@ for {set index 0} {$index < 8} {incr index} {
 }
 
 set east [expr {$left + $margin + 4 * $width + 3 * $channel}]
-if {$east > [$core xMax] / double($dbu)} {
+if {$east > [$die xMax] / double($dbu)} {
   error [format "macros: the banks reach %.3f um, past the die" $east]
 }
 set spine [expr {$top - $bottom - 2 * ($strip + $height)}]
