@@ -89,7 +89,7 @@ def main():
         if judged and not ok:
             failed.append(name)
         print(f"{verdict} {name} idle standard-cell power: {1e3 * idle:.3f} mW against {1e3 * full:.3f} mW "
-              f"at full load, {share:.1f}% (limit {args.limit_pct:.0f}%), over {idle_count} and {full_count} sessions; "
+              f"at full load, {share:.2f}% (limit {args.limit_pct:.0f}%), over {idle_count} and {full_count} sessions; "
               f"{annotated} of {pins} pins annotated directly")
         for group in idle_groups:
             print(f"  {group:13s} {1e3 * idle_groups[group]:9.3f} mW idle {1e3 * full_groups[group]:9.3f} mW full load")
