@@ -6,7 +6,10 @@ controller on its south edge, and to the register host, clocks, resets and scan
 on its west edge. Every data channel is a valid/ready pair: a transfer happens
 on a rising edge of ``clk`` at which both ``valid`` and ``ready`` are high. Once
 you raise ``valid`` you must hold it and the payload until the transfer, and
-the slice does the same on its outputs.
+the slice does the same on its outputs. While a channel's ``valid`` is low,
+its payload is undefined, and that includes ``core_rsp_last``,
+``core_rsp_error`` and ``mem_wb_last``, which can be unknown after a reset until
+the first beat.
 
 Ports
 -----
