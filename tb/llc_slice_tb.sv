@@ -1097,6 +1097,80 @@ module llc_slice_tb;
     end
   endtask
 
+  // Write a new line into a full set and expect exactly the given way to leave
+  task automatic write_expecting_victim(int bank, int set_index, ref line_t way_line[WAYS], input int victim, string what);
+    int writebacks_before[WAYS];
+    int written_back;
+    line_t line;
+
+    for (int way = 0; way < WAYS; way++)
+      writebacks_before[way] = writebacks_of.exists(way_line[way]) ? writebacks_of[way_line[way]] : 0;
+    line = fresh_line(bank, set_index);
+    void'(send(OP_WRITE, line, 1'b0, 0));
+    drain(what);
+    written_back = 0;
+    for (int way = 0; way < WAYS; way++)
+      if (writebacks_of.exists(way_line[way]) && writebacks_of[way_line[way]] != writebacks_before[way]) begin
+        written_back++;
+        if (way != victim)
+          fail($sformatf("bank %0d set %0d, %s: way %0d (line %h) left, expected way %0d", bank, set_index, what, way, way_line[way], victim));
+      end
+    if (written_back != 1)
+      fail($sformatf("bank %0d set %0d, %s: %0d lines left the set, expected way %0d", bank, set_index, what, written_back, victim));
+    way_line[victim] = line;
+  endtask
+
+  // Specification, Ranks and Victim choice: ranks saturate at 255, and a tie goes to the lowest
+  // way. Two ways of a full set are left alone while the other 14 are hit 260 times, so both
+  // reach 255. The first write miss must take the lower of the two, and the next one the other.
+  task automatic check_rank_saturation(int bank, int set_index);
+    line_t way_line[WAYS];
+    int rank[WAYS];
+    int same_class[WAYS];
+    int factors[CLASSES];
+    int low;
+    int high;
+    int next;
+    int victim;
+    bit tie;
+    request_t request;
+
+    for (int c = 0; c < CLASSES; c++)
+      factors[c] = FACTOR_RESET;
+    for (int way = 0; way < WAYS; way++) begin
+      rank[way] = 0;
+      same_class[way] = 0;
+      way_line[way] = fresh_line(bank, set_index);
+      void'(send(OP_WRITE, way_line[way], 1'b0, 0));
+      touch_rank(rank, way);
+    end
+    drain("set fill for the rank saturation");
+
+    // Leave two ways in different groups alone, then hit the others in turn
+    low = int'(random_below(12));
+    high = 4 * (low / 4 + 1) + int'(random_below(WAYS - 4 * (low / 4 + 1)));
+    note($sformatf("bank %0d set %0d: ways %0d and %0d left alone until their ranks saturate", bank, set_index, low, high));
+    next = 0;
+    for (int k = 0; k < 260; k++) begin
+      while (next == low || next == high)
+        next = (next + 1) % WAYS;
+      request = make_request(OP_READ, way_line[next], 1'(random32()), 0);
+      request.must_hit = 1'b1;
+      send_request(request);
+      touch_rank(rank, next);
+      next = (next + 1) % WAYS;
+    end
+    victim = scaled_victim(rank, same_class, factors, tie);
+    if (victim != low || !tie || rank[low] != 255 || rank[high] != 255)
+      fail($sformatf("bench sequence error: ways %0d and %0d are not tied at 255", low, high));
+
+    // The tie goes to the lower way, then the other saturated way is alone oldest
+    write_expecting_victim(bank, set_index, way_line, low, "tie at rank 255");
+    touch_rank(rank, low);
+    write_expecting_victim(bank, set_index, way_line, high, "saturated way after the tie");
+    touch_rank(rank, high);
+  endtask
+
   // Specification, Victim choice: every ordered pair of ways of one 4-way group, and every
   // ordered pair of groups, as the oldest and the second oldest way of a full set. The
   // second is hit first and the oldest not at all, and the write miss after them must
@@ -1681,6 +1755,8 @@ module llc_slice_tb;
       note($sformatf("every pair of ways and of groups as the two oldest in bank %0d", bank));
       check_victim_pairs(bank, 36);
     end
+    for (int bank = 0; bank < BANKS; bank++)
+      check_rank_saturation(bank, 37);
     flush_and_check();
   endtask
 
@@ -2213,6 +2289,30 @@ module llc_slice_tb;
     check_feedback("after the factor 1 victims");
   endtask
 
+  // Specification, Feedback: the occupancy counters saturate at 8,191. After rst_n every line of
+  // the slice is written in class 7, which makes 8,192 lines of one class, and then one leaves.
+  task automatic check_occupancy_limit();
+    line_t line;
+
+    core_reset(16);
+    wait_ports_open("rst_n");
+    model_feedback_reset();
+    note("every line of the slice written in class 7");
+    for (int set_index = 0; set_index < SETS; set_index++)
+      for (int way = 0; way < WAYS; way++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          line = fresh_line(bank, set_index);
+          class_choice[line] = 4'd7;
+          void'(send(OP_WRITE, line, 1'b0, 0));
+          model_install(7);
+        end
+    drain("writes of every line");
+    check_feedback("with every line in class 7");
+    wait_request(send(OP_FLUSH, line, 1'b0, 0));
+    model_evict(7);
+    check_feedback("after one line of class 7 left");
+  endtask
+
   // Specification, Feedback and Interface, Registers: occupancy counters, epochs, the factor
   // step and its bounds, and the register file after rst_n
   task automatic test_feedback();
@@ -2310,6 +2410,7 @@ module llc_slice_tb;
     for (int round = 0; round < 2; round++)
       check_factor_commit(round);
     check_factor_one_victims(48);
+    check_occupancy_limit();
   endtask
 
   // Interface, Register port and Registers: reset values, read-back of every RW register,
