@@ -189,5 +189,142 @@ of the control draw, in 419 s on eight threads. The survivors were the input
 buffer's busy stuck at 1 (only the clock gate sees it), one term of a 4-way
 group maximum in bank 5, the address kept for a writeback line in bank 7,
 the half priority of the miss arbiter, a reset bit of the shadow factors in
-bank 1, and one select of the group maximum in bank 2. The check stays open
-in the pending list with this score.
+bank 1, and one select of the group maximum in bank 2. The check then stayed
+open in the pending list with this score.
+
+Tests for the last survivors
+----------------------------
+
+``signoff run signoff/llc_slice.toml --only mutants --out
+build/bench_mutants/run1`` on commit b65d5e3 drew the same 30 mutants and
+left the same six survivors, in 757 s on four cores:
+
+.. code-block:: text
+
+   fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   survivor 7 (all): rtl/llc_bank_inbuf.sv:47: u_bank0.u_lookup.u_inbuf.busy stuck at 1
+   survivor 9 (all): rtl/llc_bank_max4.sv:39: '!at_least[j][i]' stuck at 0 in 'winner[i] & at_least[i][j]', in the logic of u_bank5.u_lookup.u_victim.g_group[0].u_max.winner
+   survivor 12 (all): rtl/llc_bank_wbtags.sv:55: u_bank7.u_lookup.u_wbtags.line stuck at 1 in 'hold && line == 1'(i)', in the logic of u_bank7.u_lookup.u_wbtags.address
+   survivor 18 (all): rtl/llc_top_tree_arbiter.sv:56: the value after 'half_priority[half] <= grant[2 * half] || grant[2 * half + 4];' stuck at 1, in the logic of u_memory_merge.u_miss_arbiter.half_priority
+   survivor 25 (all): rtl/llc_bank_factors.sv:46: bit 0 of the value after 'shadow[class_index*8 +: 8] <= RESET_FACTOR;' stuck at 0, in the logic of u_bank1.u_lookup.u_factors.shadow
+   survivor 27 (all): rtl/llc_bank_victim.sv:28: u_bank2.u_lookup.u_victim.g_group[2].u_max.winner[1] inverted in 'scaled[(g*4+i)*16 +: 16] & {16{group_winner[g][i]}}', in the logic of u_bank2.u_lookup.u_victim.group_maximum
+
+Each of the five that a port can show got a test from the specification and
+the interface document. The RTL was not changed.
+
+* Survivor 9 keeps ways 1 to 3 of group 0 in bank 5 from ever winning their
+  group. No earlier test left one of those ways oldest when bank 5 chose a
+  victim by rank.
+  The victims run now makes every ordered pair of ways of one group, and of
+  two groups, the oldest and second oldest ways of a set in every bank, and
+  expects the oldest to leave (caught in ``test=victims``).
+* Survivor 12 writes every held writeback line's address into buffer line 1,
+  so a line held in line 1 loses its address when line 0 takes the next one.
+  The old tests never kept two lines in a bank's buffer, because the top's
+  writeback queue took them first, and the top's own check on lines already
+  in its queue hid the rest. The collide run now fills that queue, holds two
+  flushed lines in the bank with the later in the line that the first left,
+  lets ``mem_wb`` take exactly the three lines ahead of them, and expects no
+  miss request for the held lines (caught in ``test=collide``).
+* Survivor 18 makes the west half of the miss merge favour one column for
+  good. The stress runs now hold four read misses in every bank, raise
+  ``mem_req_ready`` once every eight cycles, and expect each group of eight
+  miss requests after the two already queued to name all eight banks
+  (caught in ``test=stress,seed=2``).
+* Survivor 25 clears bit 0 of one shadow factor in bank 1. Only factors of
+  1, 9, 255 and the like have that bit, and the factor victims drew too few
+  cases to meet it. Survivor 27 ORs bit 5 of way 9's scaled rank into a group
+  maximum of bank 2, a bit that is always 0 while the factor is 64. The
+  feedback run now steps every factor down to 1, gives every way of a set its
+  own class and leaves each way in turn oldest at rank 63, with a way of
+  another group at 62, in every bank (both caught in ``test=feedback``).
+
+Survivor 7 changes no port. The input buffer's ``busy`` only feeds the
+bank's ``busy``, which only keeps the bank's root clock gate open. With the
+gate open for good the bank clocks on idle cycles and every transfer is the
+same, so it costs power and nothing else. No test can catch it, and the
+testbench guide lists it among the mutants that no port shows.
+
+``signoff run signoff/llc_slice.toml --only mutants --out
+build/bench_mutants/run2`` on commit f01d975 passed every bench run with no
+mutant applied and then caught all five, in 458 s on four cores:
+
+.. code-block:: text
+
+   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+   fail pending/*: nothing fails under the pending row llc_slice:mutants: remove the row
+
+.. list-table:: Mutants before and after the new tests
+   :header-rows: 1
+
+   * - Figure
+     - Commit b65d5e3
+     - Commit f01d975
+   * - Caught over all modules (at least 26 of 30)
+     - 24 of 30
+     - 29 of 30
+   * - Caught in control logic (at least 14 of 20)
+     - 20 of 20
+     - 20 of 20
+   * - Runs that catch a new survivor
+     - none
+     - ``collide``, ``victims``, ``stress,seed=2``, ``feedback``
+
+The check fails in that run only because the pending list still carries its
+row, which has to go. The same check on commit 86f0644, which adds the
+saturation tests of the next section (``--out build/bench_mutants/run3``),
+gave the same score and the same single survivor in 493 s. The idle run is not among the sign-off runs, which hold
+twelve at most, so the mutants check does not run it.
+
+Coverage
+--------
+
+``signoff run signoff/llc_slice.toml --only coverage --out
+build/bench_coverage/run1`` on commit 303668a, with the survivor tests in,
+passed at 99.629% of lines (1,613 of 1,619) and 99.269% of branches (543 of
+547), in 102 s. Four branches were not reached:
+
+.. code-block:: text
+
+   rtl/llc_bank_rank.sv:35          llc_bank_rank          if         end else if (ranks[w*8 +: 8] == 8'd255) begin
+   rtl/llc_top_feedback.sv:109      llc_top_feedback       elsif      if (occupancy_sum[class_index][14]) begin
+   rtl/llc_top_feedback.sv:111      llc_top_feedback       if         end else if (occupancy_sum[class_index][13]) begin
+   rtl/llc_top_register_file.sv:109 llc_top_register_file  cond_then  parity_errors <= parity_sum[16] ? '1 : parity_sum[15:0];
+
+Two of them got tests. The victims run now leaves two ways of a full set
+alone while the other 14 are hit 260 times, so both ranks saturate at 255,
+and expects the lower way to leave on the tie and the other next. The
+feedback run now writes every line of the slice in one class after
+``rst_n`` and expects ``OCCUPANCY`` to read 8,191, then 8,190 after one line
+leaves. Each was seen to fail on a copy of the RTL with its saturation
+removed: the victims run evicted way 9 instead of way 15 in bank 0, and
+``OCCUPANCY[7]`` read 0.
+
+``signoff run signoff/llc_slice.toml --only coverage --out
+build/bench_coverage/run2`` on commit 86f0644 then passed at 99.876% of lines
+(1,617 of 1,619) and 99.634% of branches (545 of 547), in 157 s.
+
+.. list-table:: Coverage before and after the saturation tests
+   :header-rows: 1
+
+   * - Figure
+     - Commit 303668a
+     - Commit 86f0644
+   * - Lines (at least 90%)
+     - 99.629%
+     - 99.876%
+   * - Branches (at least 90%)
+     - 99.269%
+     - 99.634%
+
+Two branches stay open. The floor of the occupancy counters at 0 is reached
+by no input, because a counter falls only on the eviction of a line that its
+fill already counted, ``rst_n`` clears the counters and the tags together,
+and parity injection inverts only the parity bit, never the class. It needs
+an exclusion in the sign-off configuration with that reason. The saturation
+of ``PARITY_ERRORS`` at 65,535 can be reached, but only by 65,536 injected
+errors, each needing its own register write of about eight ``reg_clk``
+cycles. That is about 5 million ``clk`` cycles, more than all runs together
+may take in the sign-off bench, so it is left uncovered. Both bars are met
+without either branch.
