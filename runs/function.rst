@@ -328,3 +328,18 @@ errors, each needing its own register write of about eight ``reg_clk``
 cycles. That is about 5 million ``clk`` cycles, more than all runs together
 may take in the sign-off bench, so it is left uncovered. Both bars are met
 without either branch.
+
+A copy of the slice's sign-off configuration with that exclusion added
+(``--out build/bench_coverage/run3_exclusion``, commit 86f0644) reached 100%
+of lines (1,617 of 1,617) and 99.817% of branches (545 of 546), and the
+check confirmed that the exclusion matches one point.
+
+The bank's own check (``signoff run signoff/llc_bank.toml --only coverage
+--out build/bench_coverage/bank1``, commit 86f0644) passed at 98.56% of
+lines (958 of 972) and 95.793% of branches (296 of 309). Its bench runs only
+``test=workload`` on ``u_bank0``, which sends no flush, no reserved opcode
+and no parity injection and never saturates a rank, and those are its 13
+open branches. With ``test=basic``, ``test=parity`` and ``test=victims``
+added to the bank's bench in a copy of its design description
+(``--out build/bench_coverage/bank2_more_runs``), every line and every
+branch of the bank was reached.
