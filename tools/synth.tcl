@@ -24,9 +24,16 @@ read_liberty $cell_libs
 # Read the SRAM views after the cells, which set the units
 read_liberty [list $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_64x64.lib]
 
-# Read the placed bank's view at the top once it exists
-set bank_view build/llc_bank/views/llc_bank_SS.lib
-if {$level eq "llc_slice" && [file exists $bank_view]} {
+# Read the routed bank's view at the top, with the bank clock ideal as the
+# slice's clock is here
+set bank_view build/llc_bank/views/llc_bank_SS_ideal.lib
+if {[info exists ::env(LLC_BANK_VIEW)]} {
+  set bank_view $::env(LLC_BANK_VIEW)
+}
+if {$level eq "llc_slice"} {
+  if {![file exists $bank_view]} {
+    error "synthesis: the bank view $bank_view is missing"
+  }
   puts "synthesis: bank timing from $bank_view"
   read_liberty $bank_view
 }
@@ -47,8 +54,10 @@ if {$level eq "llc_bank"} {
   set_reset_inputs {rst_n reg_rst_n}
 }
 
-# Gate register enables with the kit's clock gate
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Gate register enables with the kit's clock gate, up to 64 registers a
+# gate. Left to drive alone, the slice got 3,520 gates of about six
+# registers each and went over its cell limit, with a buffer behind each.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 64
 
 # Read the RTL, for the bank without the top's own units
 set rtl_files [lsort [glob rtl/*.sv]]

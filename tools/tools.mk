@@ -22,7 +22,8 @@ BANK_RTL_FILES := $(filter-out rtl/llc_slice.sv rtl/llc_top_%,$(RTL_FILES))
 empty :=
 space := $(empty) $(empty)
 comma := ,
-BANK_VIEW_SLOW := build/llc_bank/views/llc_bank_SS.lib
+llc_bank_views ?= build/llc_bank/views
+BANK_VIEW_SLOW := $(llc_bank_views)/llc_bank_SS_ideal.lib
 
 .PHONY: synth-llc_bank synth-llc_slice equiv-llc_bank bench-four-state
 
@@ -34,9 +35,9 @@ build/llc_bank/synth/llc_bank.v: tools/synth.tcl constraints/llc_bank.sdc $(BANK
 	@mkdir -p $(@D)
 	set -o pipefail; $(GATESYN) tools/synth.tcl llc_bank $(@D) $(SYNTH_THREADS) 2>&1 | tee $(@D)/llc_bank.log
 
-build/llc_slice/synth/llc_slice.v: tools/synth.tcl constraints/llc_slice.sdc $(RTL_FILES) $(wildcard $(BANK_VIEW_SLOW))
+build/llc_slice/synth/llc_slice.v: tools/synth.tcl constraints/llc_slice.sdc $(RTL_FILES) $(BANK_VIEW_SLOW)
 	@mkdir -p $(@D)
-	set -o pipefail; $(GATESYN) tools/synth.tcl llc_slice $(@D) $(SYNTH_THREADS) 2>&1 | tee $(@D)/llc_slice.log
+	set -o pipefail; LLC_BANK_VIEW=$(BANK_VIEW_SLOW) $(GATESYN) tools/synth.tcl llc_slice $(@D) $(SYNTH_THREADS) 2>&1 | tee $(@D)/llc_slice.log
 
 # Equivalence of a bank netlist with the RTL
 # The checker refuses inputs reached through a link or lying in its own
