@@ -12,7 +12,7 @@ include model/model.mk
 SIGNOFF ?= signoff
 LEVELS := llc_bank llc_slice
 
-.PHONY: help ci signoff-function signoff-early model-selftest equiv-gplace-llc_bank
+.PHONY: help ci signoff-function signoff-early model-selftest equiv-gplace-llc_bank signoff signoff-own handoff
 
 help:
 	@echo "make ci               checks that run on every landing"
@@ -20,6 +20,12 @@ help:
 	@echo "make model            protocol and pipeline models"
 	@echo "make synth-LEVEL      synthesis of llc_bank or llc_slice"
 	@echo "make place-LEVEL      floorplan and placement"
+	@echo "make final-LEVEL      clock tree, routing, fill and GDS"
+	@echo "make signoff          both levels to GDS, the whole sign-off of each, and the own checks"
+	@echo "make handoff          hand-off views of both levels in build/handoff/"
+	@echo "make measure          own measurements of skew, threshold mix, hold buffers, utilization and power"
+	@echo "make scan-sim-LEVEL   scan shift of a final netlist"
+	@echo "make reset-sim-LEVEL  four-state reset of a final netlist"
 
 # Run the function checks of both levels
 signoff-function:
@@ -40,5 +46,32 @@ model-selftest:
 	python3 model/test_llc_model.py
 
 ci: model-selftest signoff-function gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
+
+# Build both levels to GDS and sign each off whole, the bank first, since the
+# slice's run reads the bank's; then the checks that the command does not make
+signoff: final-llc_bank views-llc_bank final-llc_slice power-sources-llc_bank
+	$(SIGNOFF) run signoff/llc_bank.toml --record
+	$(SIGNOFF) run signoff/llc_slice.toml --record
+	$(MAKE) --no-print-directory signoff-own
+
+# Own checks of the final layouts; each one runs, and the first failure
+# ends the target after all have run
+signoff-own:
+	@failed=""; \
+	for target in measure flat-timing scan-sim-llc_bank scan-sim-llc_slice reset-sim-llc_bank reset-sim-llc_slice; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failing:$$failed"; exit 1; fi
+
+# Hand-off views: GDS, abstract, timing views, netlist, parasitics and
+# constraints of the bank, and GDS, netlist, parasitics and constraints of
+# the slice
+handoff_dir := build/handoff
+handoff: final-llc_bank views-llc_bank final-llc_slice
+	mkdir -p $(handoff_dir)
+	cp $(llc_bank_final)/llc_bank.{gds,v,spef,sdc,def} $(handoff_dir)/
+	cp $(llc_bank_views)/llc_bank.lef $(llc_bank_views)/llc_bank_{SS,TT,FF}.lib $(handoff_dir)/
+	cp $(llc_slice_final)/llc_slice.{gds,v,spef,sdc,def} $(handoff_dir)/
+	ls -l $(handoff_dir)
 include flow/measure.mk
 include tools/sim.mk

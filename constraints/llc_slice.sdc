@@ -58,8 +58,8 @@ set outside [at_mean_arrival clk]
 set reg_outside [at_mean_arrival reg_clk]
 
 # Core side
-set core_in [expr {$sdc_mode eq "func" ? 500 : 0.2 * $clk_period}]
-set core_out [expr {$sdc_mode eq "func" ? 550 : 0.2 * $clk_period}]
+set core_in [expr {$sdc_mode ne "shift" ? 500 : 0.2 * $clk_period}]
+set core_out [expr {$sdc_mode ne "shift" ? 550 : 0.2 * $clk_period}]
 set core_inputs [get_ports -filter "direction == input" core_*]
 set core_outputs [get_ports -filter "direction == output" core_*]
 set_input_delay {*}$outside -max $core_in $core_inputs
@@ -68,8 +68,8 @@ set_output_delay {*}$outside -max $core_out $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
 # Memory side
-set mem_in [expr {$sdc_mode eq "func" ? 450 : 0.2 * $clk_period}]
-set mem_out [expr {$sdc_mode eq "func" ? 450 : 0.2 * $clk_period}]
+set mem_in [expr {$sdc_mode ne "shift" ? 450 : 0.2 * $clk_period}]
+set mem_out [expr {$sdc_mode ne "shift" ? 450 : 0.2 * $clk_period}]
 set mem_inputs [get_ports -filter "direction == input" mem_*]
 set mem_outputs [get_ports -filter "direction == output" mem_*]
 set_input_delay {*}$outside -max $mem_in $mem_inputs

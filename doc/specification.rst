@@ -363,7 +363,19 @@ entries waiting for fills is idle, since the fill's launch opens the gate.
 
 ``reg_clk`` clocks only the ``reg_clk`` side of the register handshake.
 Registers in units are gated by synthesis with the ICG cell, whose test enable
-is ``scan_en``.
+is ``scan_en``, with up to 64 registers behind one gate.
+
+Each level's clock tree is built by the router's tree builder with buffers on
+M5 wires. In the bank, the SRAM clock pins are taken off the tree before it is
+built, and afterwards each SRAM gets a buffer beside its clock pin, fed from
+the ungated tree about 30 ps ahead of the registers' mean arrival. The SRAMs
+therefore launch their read data early and meet their 50 ps input hold with
+fewer buffers, and no separate macro tree runs unbalanced against the
+registers. At the top, each bank's clock pin stays on the tree behind its root
+gate, and the tree builder balances it by the clock tree path of the bank's
+timing view, so that the bank's registers and the top's registers see the
+clock together. Core skew is held to 100 ps within each level and flat across
+the slice.
 
 Resets
 ~~~~~~
@@ -384,9 +396,10 @@ twice or change its data while ``reg_clk`` samples it.
 Floorplan
 ---------
 
-The slice is about 890 um wide and 450 um tall. The banks stand in two rows of
-four with at most 12 um between them, and a horizontal spine of about 60 um
-between the rows holds the top logic. North-row banks are placed R0 with their
+The slice is about 890 um wide and 475 um tall. The banks stand in two rows of
+four with at most 12 um between them, and a horizontal spine of about 86 um
+between the rows holds the top logic. A spine of 60 um left the global route
+overflowing in its middle, where the port units meet the column merges. North-row banks are placed R0 with their
 port edge facing south, and south-row banks are mirrored (MX) so that their
 port edge faces north. Strips along the north and south edges hold the port
 registers. Core buses run from the north strip through the channels of the

@@ -52,7 +52,8 @@ $(llc_bank_place)/1_2_yosys.sdc: constraints/llc_bank.sdc
 	cp $< $@
 	rm -f $(@D)/1_synth.odb
 
-$(llc_slice_place)/1_2_yosys.v: $(llc_slice_netlist) $(slice_scripts) $(llc_bank_views)/llc_bank.lef $(llc_bank_views)/llc_bank_SS.lib
+$(llc_slice_place)/1_2_yosys.v: $(llc_slice_netlist) $(slice_scripts) $(llc_bank_views)/llc_bank.lef $(llc_bank_views)/llc_bank_SS_ideal.lib \
+  $(llc_bank_views)/llc_bank_FF_ideal.lib
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(@D)/1_synth.odb
@@ -70,7 +71,7 @@ $(llc_bank_place)/3_place.odb: $(llc_bank_place)/3_3_place_gp.odb
 	$(call orfs,llc_bank) $(abspath $@) $(abspath $(@D))/3_place.sdc
 
 $(llc_slice_place)/3_place.odb: $(llc_slice_place)/1_2_yosys.v $(llc_slice_place)/1_2_yosys.sdc
-	$(call orfs,llc_slice) $(abspath $@) $(abspath $(@D))/3_place.sdc
+	$(call orfs,llc_slice) LLC_BANK_VIEW_CLOCKS=_ideal $(abspath $@) $(abspath $(@D))/3_place.sdc
 
 # Layouts as DEF, which the checks and pictures read
 $(llc_bank_place)/%.def: $(llc_bank_place)/%.odb
@@ -127,10 +128,18 @@ $(llc_bank_views)/llc_bank_FF.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/
 $(llc_bank_views)/llc_bank_TT.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
 	$(call orfs,llc_bank) CORNER=TC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
 	  RUN_LOG_NAME_STEM=views_TT VIEW_NAME=TT VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
-$(llc_bank_views)/llc_bank.lef: $(llc_bank_views)/llc_bank_SS.lib
+$(llc_bank_views)/llc_bank_SS_ideal.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
+	$(call orfs,llc_bank) CORNER=WC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
+	  RUN_LOG_NAME_STEM=views_SS_ideal VIEW_NAME=SS VIEW_CLOCKS=ideal VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
+$(llc_bank_views)/llc_bank_FF_ideal.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
+	$(call orfs,llc_bank) CORNER=BC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
+	  RUN_LOG_NAME_STEM=views_FF_ideal VIEW_NAME=FF VIEW_CLOCKS=ideal VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
+$(llc_bank_views)/llc_bank.lef: $(llc_bank_views)/llc_bank_SS.lib scripts/abstract_pins.py
+	python3 scripts/abstract_pins.py --input $(@D)/llc_bank.abstract.lef --output $@
 $(llc_bank_final)/llc_bank.gds: $(llc_bank_final)/llc_bank.def
 
 views-llc_bank: $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_TT.lib $(llc_bank_views)/llc_bank_FF.lib \
+  $(llc_bank_views)/llc_bank_SS_ideal.lib $(llc_bank_views)/llc_bank_FF_ideal.lib \
   $(llc_bank_views)/llc_bank.lef
 
 # Layout pictures
@@ -176,7 +185,8 @@ $(llc_bank_final)/llc_bank.def: $(llc_bank_place)/3_place.odb $(route_scripts)
 	cp $(llc_bank_place)/clock_arrival.txt $(@D)/llc_bank_clock_arrival.txt
 	cp constraints/llc_bank.sdc $(@D)/llc_bank.sdc
 
-$(llc_slice_final)/llc_slice.def: $(llc_slice_place)/3_place.odb $(route_scripts) $(llc_bank_final)/llc_bank.gds
+$(llc_slice_final)/llc_slice.def: $(llc_slice_place)/3_place.odb $(route_scripts) $(llc_bank_final)/llc_bank.gds \
+  $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_FF.lib
 	rm -f $(llc_slice_place)/4_1_cts.odb
 	$(call orfs,llc_slice) finish
 	mkdir -p $(@D)
@@ -185,3 +195,23 @@ $(llc_slice_final)/llc_slice.def: $(llc_slice_place)/3_place.odb $(route_scripts
 
 final-llc_bank: $(llc_bank_final)/llc_bank.def
 final-llc_slice: $(llc_slice_final)/llc_slice.def
+
+# Pictures of the routed levels
+picture-final: runs/llc_bank_final.png runs/llc_slice_final.png
+.PHONY: picture-final
+runs/llc_bank_final.png: $(llc_bank_final)/llc_bank.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,llc_bank) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_final \
+	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
+runs/llc_slice_final.png: $(llc_slice_final)/llc_slice.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,llc_slice) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_final \
+	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
+
+# Bank supply feed points for its IR run, where the slice's M7 straps cross
+# the bank's M6 straps (a generated file, committed with its generator)
+power-sources-llc_bank: signoff/llc_bank.power.toml
+.PHONY: power-sources-llc_bank
+signoff/llc_bank.power.toml: $(llc_bank_final)/llc_bank.def $(llc_slice_final)/llc_slice.def scripts/bank_power_sources.py
+	python3 scripts/bank_power_sources.py --bank-def $(llc_bank_final)/llc_bank.def \
+	  --slice-def $(llc_slice_final)/llc_slice.def --output $@

@@ -15,15 +15,27 @@ read_db $::env(VIEWS_ODB)
 set ::env(SDC_FOR_VIEWS) 1
 read_sdc $::env(SDC_FILE)
 read_spef $::env(VIEWS_SPEF)
-set_propagated_clock [all_clocks]
+
+# The views for the slice's clock tree and sign-off time the bank's own tree.
+# Those for synthesis and placement take its clock as ideal, because the
+# slice's clocks are ideal there too, and the bank's insertion would
+# otherwise add to every arc against the slice's registers.
+set suffix ""
+if {[info exists ::env(VIEW_CLOCKS)] && $::env(VIEW_CLOCKS) eq "ideal"} {
+  set suffix _ideal
+} else {
+  set_propagated_clock [all_clocks]
+}
 
 # Write the views
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name llc_bank_$corner -cell_name llc_bank $views/llc_bank_$corner.lib
-# Shapes grow by one step only, and stay exact within 2 um of the edge,
-# so that the slice's router still reaches the pins between the bank's own
-# wires. Closing every layer in use shut the pins in (DRT-0073).
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_factor 1 -edge_detail 2.0 $views/llc_bank.lef
+write_timing_model -library_name llc_bank_$corner$suffix -cell_name llc_bank $views/llc_bank_$corner$suffix.lib
+# Shapes stay exact within 2 um of the edge and the inside is closed, so
+# that the slice's router reaches the pins between the bank's own wires.
+# Closing every layer in use shut the pins in (DRT-0073), and grown shapes
+# joined neighbouring pins. scripts/abstract_pins.py then takes the pins'
+# own shapes out of the obstructions.
+if {$corner eq "SS" && $suffix eq ""} {
+  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $views/llc_bank.abstract.lef
 }
-puts "views: wrote the $corner view into $views"
+puts "views: wrote the $corner$suffix view into $views"

@@ -16,7 +16,11 @@ export SYNTH_NETLIST_FILES ?= $(LLC_ROOT)/build/llc_slice/synth/llc_slice.v
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 export ADDITIONAL_LEFS = $(LLC_BANK_VIEWS)/llc_bank.lef
-export ADDITIONAL_LIBS = $(LLC_BANK_VIEWS)/llc_bank_SS.lib
+# The floorplan and placement take the bank views with an ideal bank clock
+# (LLC_BANK_VIEW_CLOCKS=_ideal, as the slice's clocks are ideal there), the
+# clock tree and later stages those that time the bank's own tree.
+LLC_BANK_VIEW_CLOCKS ?=
+export ADDITIONAL_LIBS = $(LLC_BANK_VIEWS)/llc_bank_SS$(LLC_BANK_VIEW_CLOCKS).lib
 export ADDITIONAL_GDS = $(LLC_BANK_FINAL)/llc_bank.gds
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -45,6 +49,7 @@ export PLACE_DENSITY = 0.6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LLC_SLICE_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(LLC_ROOT)/flow/common/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(LLC_ROOT)/flow/common/repair_placed.tcl
 
 # Timing in the layout flow: the functional clocks with scan_en free, at
@@ -52,8 +57,8 @@ export POST_DETAIL_PLACE_TCL = $(LLC_ROOT)/flow/common/repair_placed.tcl
 export SIGNOFF_MODE = flow
 export LLC_SDC_FILE = $(SDC_FILE)
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LLC_BANK_VIEWS)/llc_bank_SS.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LLC_BANK_VIEWS)/llc_bank_FF.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LLC_BANK_VIEWS)/llc_bank_SS$(LLC_BANK_VIEW_CLOCKS).lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LLC_BANK_VIEWS)/llc_bank_FF$(LLC_BANK_VIEW_CLOCKS).lib
 
 # Clock tree: the banks stay on the tree, which balances each bank's clock
 # pin by the clock tree path of its view; repair on the built tree with
@@ -67,3 +72,8 @@ export SETUP_SLACK_MARGIN = 5
 
 # Routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Repair slew and capacitance with margin, since the sign-off extraction
+# read up to 0.21 ns on long spine nets that the flow's own met 0.12 ns
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
