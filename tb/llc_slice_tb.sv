@@ -1146,7 +1146,7 @@ module llc_slice_tb;
     end
     drain("set fill for the rank saturation");
 
-    // Leave two ways in different groups alone, then hit the others in turn
+    // Leave two ways in different groups alone and hit the others in turn
     low = int'(random_below(12));
     high = 4 * (low / 4 + 1) + int'(random_below(WAYS - 4 * (low / 4 + 1)));
     note($sformatf("bank %0d set %0d: ways %0d and %0d left alone until their ranks saturate", bank, set_index, low, high));
@@ -1164,7 +1164,7 @@ module llc_slice_tb;
     if (victim != low || !tie || rank[low] != 255 || rank[high] != 255)
       fail($sformatf("bench sequence error: ways %0d and %0d are not tied at 255", low, high));
 
-    // The tie goes to the lower way, then the other saturated way is alone oldest
+    // Expect the lower way on the tie, then the other saturated way
     write_expecting_victim(bank, set_index, way_line, low, "tie at rank 255");
     touch_rank(rank, low);
     write_expecting_victim(bank, set_index, way_line, high, "saturated way after the tie");
@@ -1195,7 +1195,7 @@ module llc_slice_tb;
     foreach (same_class[way])
       same_class[way] = 0;
 
-    // Pairs within each group, then pairs of groups
+    // List the pairs within each group, then the pairs of groups
     for (int group = 0; group < 4; group++)
       for (int first = 0; first < 4; first++)
         for (int next = 0; next < 4; next++)
@@ -1647,7 +1647,7 @@ module llc_slice_tb;
           wait_request(ids[i]);
         wait_cycles(40);
 
-        // The third flush takes the buffer line that the first left for the top's queue
+        // Flush the third line into the buffer line that the first left for the top's queue
         wait_request(send(OP_FLUSH, held[1], 1'b0, 0));
         wait_cycles(10);
         void'(send(OP_READ, held[0], 1'(random32()), 0));
