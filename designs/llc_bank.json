@@ -63,8 +63,7 @@
       "rtl/llc_top_tree_select.sv",
       "rtl/llc_top_write_steering.sv",
       "tb/llc_tb_pkg.sv",
-      "tb/llc_slice_tb.sv",
-      "tb/llc_assert_control.sv"
+      "tb/llc_slice_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -73,7 +72,13 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=basic",
+      "+test=collide",
+      "+test=victims",
+      "+test=feedback",
+      "+test=parity",
+      "+test=stress +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,8 +75,7 @@
     "top": "llc_slice_tb",
     "files": [
       "tb/llc_tb_pkg.sv",
-      "tb/llc_slice_tb.sv",
-      "tb/llc_assert_control.sv"
+      "tb/llc_slice_tb.sv"
     ],
     "inc": [],
     "data": [

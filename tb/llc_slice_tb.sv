@@ -108,6 +108,15 @@ module llc_slice_tb;
     end
   end
 
+  // Hold the design's assertions off until the first reset ends. Before
+  // the first clock edge a registered reset can start high over any state,
+  // as a gate-level run from all ones shows.
+  initial begin
+    $assertoff;
+    @(posedge rst_n);
+    $asserton;
+  end
+
   // Start reg_clk off an odd phase, since it is asynchronous to clk
   initial begin
     #3.7;
