@@ -107,16 +107,28 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # Both resets assert asynchronously at the pin, so hold is not checked from
 # them. Each must reach its two-flop synchronizers within one core cycle
 # after its own outside delay.
+# An outside delay counts from its reference register's clock arrival,
+# which -ignore_clock_latency leaves in, so each bound adds that arrival.
+proc reference_arrival {outside} {
+  set at [lsearch -exact $outside -reference_pin]
+  if {$at < 0} {
+    return 0.0
+  }
+  set arrival [get_property [lindex $outside [expr {$at + 1}]] arrival_max_rise]
+  return [expr {$arrival eq "" ? 0.0 : $arrival}]
+}
 set core_cycle 1111
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {$rst_in + $core_cycle}]
+set rst_reference [reference_arrival $outside]
+set reg_rst_reference [reference_arrival $reg_outside]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] [expr {$rst_reference + $rst_in + $core_cycle}]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] [expr {4000 + $core_cycle}]
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] [expr {$reg_rst_reference + 4000 + $core_cycle}]
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # The rst_n pin also forces the valid and ready outputs low without waiting
 # for its synchronizer. Those paths get one core cycle between the outside
 # delays at both ends.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs] [expr {$rst_in + $core_out + $core_cycle}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs] [expr {$rst_reference + $rst_in + $core_out + $core_cycle}]
 
 # Register port crossings
 # The request, address and write data cross into clk behind a two-flop

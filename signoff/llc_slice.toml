@@ -73,3 +73,27 @@ scheme = "qualified"
 from = ["u_register_port.read_data"]
 to = ["u_register_port.reg_rdata"]
 reason = "the read data are held in clk while the acknowledge is high, and reg_clk takes them only after the synchronized acknowledge"
+
+# Ports that the interface leaves unused (LLC slice interface, Ports,
+# Requests and Registers)
+[[allow]]
+what = "unread_input"
+names = ["core_req_data[0]", "core_req_data[1]", "core_req_data[2]", "core_req_data[3]", "core_req_data[4]",
+         "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]",
+         "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+         "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "address bits [4:0] of a request are not read, since the slice moves whole beats, and no register is wider than 16 bits"
+
+[[allow]]
+what = "constant_output"
+names = ["mem_req_data[60]", "mem_req_data[61]", "mem_req_data[62]", "mem_req_data[63]",
+         "reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]",
+         "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]",
+         "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "bits [63:60] of a miss request are reserved zero, and unused register bits read 0"
+
+# Coverage (runs/function.rst)
+[[coverage.exclude]]
+module = "llc_top_feedback"
+text = ["if (occupancy_sum[class_index][14]) begin"]
+reason = "an occupancy counter falls only on the eviction of a line whose fill it counted; rst_n clears the counters and the tags together, and parity injection inverts only the parity bit, never the class, so no input takes a counter below 0"
