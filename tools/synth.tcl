@@ -54,10 +54,15 @@ if {$level eq "llc_bank"} {
   set_reset_inputs {rst_n reg_rst_n}
 }
 
-# Gate register enables with the kit's clock gate, up to 64 registers a
-# gate. Left to drive alone, the slice got 3,520 gates of about six
-# registers each and went over its cell limit, with a buffer behind each.
-set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 64
+# Gate register enables with the kit's clock gate. The slice takes up to
+# 64 registers a gate: left to drive alone, it got 3,520 gates of about six
+# registers each and went over its cell limit. The bank keeps its gates of
+# six, whose cells its floorplan was sized for.
+if {$level eq "llc_slice"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -max_bits 64
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 # Read the RTL, for the bank without the top's own units
 set rtl_files [lsort [glob rtl/*.sv]]
