@@ -27,10 +27,10 @@ help:
 	@echo "make scan-sim-LEVEL   scan shift of a final netlist"
 	@echo "make reset-sim-LEVEL  four-state reset of a final netlist"
 
-# Run the function checks of both levels
+# Run the function checks of both levels; coverage joined them at RTL freeze
 signoff-function:
-	$(SIGNOFF) run signoff/llc_bank.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/llc_bank.toml --only lock,design,bench,coverage
+	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench,mutants,coverage
 
 # Hold both levels' constraints to their limits before routing
 signoff-early: gplace-llc_bank views-llc_bank synth-llc_slice

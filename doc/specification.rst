@@ -11,6 +11,10 @@ The ports, opcodes, registers and ordering rules that you see from outside are
 in the LLC slice interface document. This document gives the design behind
 them.
 
+The RTL is frozen at commit a8a5467. A later change of the RTL needs a reason
+from a sign-off report, a row of the design review table or a failing test,
+and coverage is part of every landing's checks.
+
 Addresses and way entries
 -------------------------
 

@@ -81,8 +81,32 @@ tracks. Area is the standard-cell area without taps and fill.
      - n/a
      - see placement record
 
-Synthesis counts are before scan and repair. The slice's synthesis at the
+   * - ``llc_bank``
+     - Routed, GDS, whole sign-off (run 4)
+     - ac8b3ec
+     - +53.4
+     - 0
+     - +9.5 (FF)
+     - 295 (global route)
+     - 0
+     - 56,441
+     - 7,381
+   * - ``llc_slice``
+     - Routed, GDS, sign-off but the deck (run 2)
+     - ac8b3ec
+     - met
+     - 0
+     - -2.6 (SS, 2 inputs)
+     - 804 (global route)
+     - 0 (router)
+     - see signoff.rst
+     - see signoff.rst
+
+Synthesis counts are before scan and repair. Slack on routed rows is the
+sign-off command's, over both modes and SS, TT and FF, with extracted
+parasitics and propagated clocks. The slice's synthesis at the
 commit of its placement, with four response credits per bank, gave 46,564
 cells. The records that decided something are ``synthesis.rst`` (first cell
 counts and the way count), ``placement.rst`` (floorplans, placed timing and
-the spine's congestion) and ``function.rst`` (bench, models and mutants).
+the spine's congestion), ``function.rst`` (bench, models and mutants) and
+``signoff.rst`` (the sign-off runs of the routed levels).
