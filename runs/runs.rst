@@ -109,4 +109,6 @@ commit of its placement, with four response credits per bank, gave 46,564
 cells. The records that decided something are ``synthesis.rst`` (first cell
 counts and the way count), ``placement.rst`` (floorplans, placed timing and
 the spine's congestion), ``function.rst`` (bench, models and mutants) and
-``signoff.rst`` (the sign-off runs of the routed levels).
+``signoff.rst`` (the sign-off runs of the routed levels) and
+``own_checks.rst`` (skew, threshold mix, hold buffers, utilization, idle
+power, flat timing, scan and reset simulation of the routed levels).
