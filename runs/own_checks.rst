@@ -40,7 +40,7 @@ seen to fail once on a bad input or a limit set below its figure.
      - 10%
      - pass
    * - ``measure-utilization-llc_bank``
-     - 58.45% routed (7,381 um2 of cells outside the SRAMs); 50.8% at global
+     - 58.45% routed (7,381 um2 of cells outside the SRAMs); 52.8% at global
        placement by the floorplan check
      - 53% +/- 2
      - fail

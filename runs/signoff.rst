@@ -157,5 +157,7 @@ Run 2 on the final layouts::
 
 Setup is met in both modes at every corner. The slew misses lie on long
 spine nets whose extracted load is higher than the flow's estimate, even with
-a 25% slew margin in repair.
+a 25% slew margin in repair. A run of structure and levels alone on the same
+layouts passes structure and leaves levels open, since the bank's own run
+fails.
 
