@@ -128,8 +128,8 @@ Slice
      - size, structure, design, crossings, electrical, slack, mutants, routing
    * - 2
      - ac8b3ec, with the bank of ac8b3ec
-     - every check but drc, structure and levels
-     - electrical, slack
+     - every check but drc, structure and levels, which ran apart
+     - electrical, slack; levels open
 
 Run 1 showed the slice's own faults. Its synthesis had 48,665 cells against
 its limit of 48,000, with 3,520 clock gates of about six registers; with at
@@ -147,11 +147,14 @@ them, at two to four windows a minute on this machine, which is about three
 and a half hours. Run 1 was stopped after 217 windows, before the deck's
 verdict, and run 2 leaves the deck out.
 
-Run 2 on the final layouts::
+Run 2 on the final layouts took 1 h 54 min on 5 threads, most of it in the
+routing check, and passed 24 checks (``signoff_llc_slice_run2.txt``)::
 
   PASS  size         2 of 2 items passed           (45,297 cells)
   PASS  crossings    7 of 7 items passed
   PASS  coverage     4 of 4 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  routing      6 of 6 items passed
   FAIL  electrical   fail slew/func/SS: 193 pins over; worst rebuffer31240/A 0.287 ns (at most 0.12)
   FAIL  slack        fail hold/func/SS: -0.00263 ns (at least 0), core_req_data[41] to u_request_router.u_input.entry[33]$_DFFE_PP_/D; 2 of 48857 endpoints miss
 
