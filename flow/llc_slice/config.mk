@@ -70,8 +70,10 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 5
 
-# Routing
+# Routing: nets across a bank row keep wide M7 spacing and stay off the
+# rows' M3 and M5 (route_rules.tcl)
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export PRE_GLOBAL_ROUTE_TCL = $(LLC_SLICE_FLOW)/route_rules.tcl
 
 # Repair slew and capacitance with margin, since the sign-off extraction
 # read up to 0.21 ns on long spine nets that the flow's own met 0.12 ns
