@@ -3,6 +3,7 @@
 # The router and the picture tool; the first is set in the tools include
 PNR_EXE ?= openroad
 PICTURE_EXE ?= openroad
+EXTRACT_EXE ?= openroad
 FLOW_THREADS ?= 4
 
 llc_bank_netlist ?= build/llc_bank/synth/llc_bank.v
@@ -12,6 +13,8 @@ llc_bank_final ?= build/llc_bank/final
 llc_slice_netlist ?= build/llc_slice/synth/llc_slice.v
 llc_slice_final ?= build/llc_slice/final
 llc_slice_place ?= build/llc_slice/place
+llc_bank_eco ?= build/llc_bank/eco
+llc_slice_eco ?= build/llc_slice/eco
 
 # Run the stock flow on one level with its own settings: $(call orfs,LEVEL)
 # The flow starts from the copied netlist and constraints, which make must
@@ -33,9 +36,13 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Scripts of the clock tree and routing restart the flow at the clock tree,
 # the others at the floorplan.
+# The routed repair's scripts restart it alone.
 route_scripts := $(wildcard flow/common/cts_*.tcl flow/common/clock_tree.tcl flow/common/route_*.tcl)
-bank_scripts := $(filter-out $(route_scripts),$(wildcard flow/llc_bank/*.tcl flow/llc_bank/*.mk flow/common/*.tcl))
-slice_scripts := $(filter-out flow/llc_slice/groute.tcl $(route_scripts),$(wildcard flow/llc_slice/*.tcl flow/llc_slice/*.mk flow/common/*.tcl))
+slice_route_scripts := $(route_scripts) flow/llc_slice/route_rules.tcl
+eco_scripts := flow/common/eco.tcl flow/common/extract.tcl flow/common/eco_report.tcl
+bank_scripts := $(filter-out $(route_scripts) $(eco_scripts),$(wildcard flow/llc_bank/*.tcl flow/llc_bank/*.mk flow/common/*.tcl))
+slice_scripts := $(filter-out flow/llc_slice/groute.tcl $(slice_route_scripts) $(eco_scripts),\
+  $(wildcard flow/llc_slice/*.tcl flow/llc_slice/*.mk flow/common/*.tcl))
 
 .PHONY: gplace-llc_bank place-llc_bank views-llc_bank picture-llc_bank check-floorplan-llc_bank
 .PHONY: place-llc_slice groute-llc_slice picture-llc_slice check-floorplan-llc_slice clean-place-llc_bank clean-place-llc_slice
@@ -135,7 +142,7 @@ $(llc_bank_views)/llc_bank_FF_ideal.lib: $(llc_bank_final)/llc_bank.def flow/llc
 	$(call orfs,llc_bank) CORNER=BC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
 	  RUN_LOG_NAME_STEM=views_FF_ideal VIEW_NAME=FF VIEW_CLOCKS=ideal VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
 $(llc_bank_views)/llc_bank.lef: $(llc_bank_views)/llc_bank_SS.lib scripts/abstract_pins.py
-	python3 scripts/abstract_pins.py --input $(@D)/llc_bank.abstract.lef --output $@
+	python3 scripts/abstract_pins.py --input $(@D)/llc_bank.abstract.lef --output $@ --close-cuts V4 V5
 $(llc_bank_final)/llc_bank.gds: $(llc_bank_final)/llc_bank.def
 
 views-llc_bank: $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_TT.lib $(llc_bank_views)/llc_bank_FF.lib \
@@ -171,26 +178,79 @@ clean-place-llc_slice:
 
 # Clock tree, routing, fill and GDS
 # The flow runs from the placed database to the merged GDS and its final
-# report; the hand-off files are then copied under the level's name into
-# build/LEVEL/final/ (layout as DEF and GDS, netlist, parasitics,
-# database and the functional constraints).
-.PHONY: final-llc_bank final-llc_slice
-final_files = 6_final.def 6_final.gds 6_final.v 6_final.spef 6_final.odb
-
-$(llc_bank_final)/llc_bank.def: $(llc_bank_place)/3_place.odb $(route_scripts)
+# report.
+$(llc_bank_place)/6_final.def: $(llc_bank_place)/3_place.odb $(route_scripts)
 	rm -f $(llc_bank_place)/4_1_cts.odb
 	$(call orfs,llc_bank) finish
-	mkdir -p $(@D)
-	$(foreach f,$(final_files),cp $(llc_bank_place)/$(f) $(@D)/llc_bank$(suffix $(f));)
-	cp $(llc_bank_place)/clock_arrival.txt $(@D)/llc_bank_clock_arrival.txt
-	cp constraints/llc_bank.sdc $(@D)/llc_bank.sdc
 
-$(llc_slice_final)/llc_slice.def: $(llc_slice_place)/3_place.odb $(route_scripts) $(llc_bank_final)/llc_bank.gds \
+$(llc_slice_place)/6_final.def: $(llc_slice_place)/3_place.odb $(slice_route_scripts) $(llc_bank_final)/llc_bank.gds \
   $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_FF.lib
 	rm -f $(llc_slice_place)/4_1_cts.odb
 	$(call orfs,llc_slice) finish
+
+# Repair on the routed database
+# The routed layout is extracted and repaired for slew, capacitance, setup
+# and the hold ends that miss, routed again where it changed, reported, streamed and
+# extracted once more. A second round repairs what the new routes show, and a third cost the slice 80 ps of setup for one slew miss less. The
+# margins are in percent of the slew and capacitance limits and in ps of
+# setup and hold slack. build/LEVEL/eco/roundN/reports/ holds the counts before and
+# after each round, and the last extraction is the hand-off SPEF.
+ECO_SLEW_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 2
+ECO_SETUP_MARGIN ?= 5
+
+# $(call repair_round,LEVEL,FROM,PARASITICS,TO)
+define repair_round
+$(4)/6_1_fill.odb: $(3) flow/common/eco.tcl
+	mkdir -p $$(@D)
+	$$(call orfs,$(1)) RESULTS_DIR=$$(abspath $(2)) run RUN_SCRIPT=$$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  LOG_DIR=$$(abspath $$(@D))/logs REPORTS_DIR=$$(abspath $$(@D))/reports \
+	  ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
+	  ECO_DIR=$$(abspath $$(@D)) ECO_SPEF=$$(abspath $$<) ECO_REPORT=$$(abspath $$(@D))/reports/eco.rpt
+	cp $(2)/6_final.sdc $$(@D)/6_1_fill.sdc
+	cp $(2)/6_final.sdc $$(@D)/6_final.sdc
+
+$(4)/6_final.def: $(4)/6_1_fill.odb
+	$$(call orfs,$(1)) RESULTS_DIR=$$(abspath $$(@D)) LOG_DIR=$$(abspath $$(@D))/logs \
+	  REPORTS_DIR=$$(abspath $$(@D))/reports OBJECTS_DIR=$$(abspath $$(@D))/objects do-6_report do-gds
+
+$(4)/final.spef: $(4)/6_final.def flow/common/extract.tcl flow/common/eco_report.tcl
+	$$(call orfs,$(1)) OPENROAD_EXE=$$(shell command -v $$(EXTRACT_EXE)) run \
+	  RUN_SCRIPT=$$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_final \
+	  LOG_DIR=$$(abspath $$(@D))/logs EXTRACT_DEF=$$(abspath $$<) EXTRACT_SPEF=$$(abspath $$@)
+	$$(call orfs,$(1)) RESULTS_DIR=$$(abspath $$(@D)) run RUN_SCRIPT=$$(CURDIR)/flow/common/eco_report.tcl \
+	  RUN_LOG_NAME_STEM=eco_report LOG_DIR=$$(abspath $$(@D))/logs \
+	  ECO_SPEF=$$(abspath $$@) ECO_REPORT=$$(abspath $$(@D))/reports/eco_final.rpt
+endef
+
+# $(call routed_repair,LEVEL)
+define routed_repair
+$($(1)_eco)/routed.spef: $($(1)_place)/6_final.def flow/common/extract.tcl
+	mkdir -p $$(@D)
+	$$(call orfs,$(1)) OPENROAD_EXE=$$(shell command -v $$(EXTRACT_EXE)) run \
+	  RUN_SCRIPT=$$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_routed \
+	  LOG_DIR=$$(abspath $$(@D))/logs EXTRACT_DEF=$$(abspath $$<) EXTRACT_SPEF=$$(abspath $$@)
+$(call repair_round,$(1),$($(1)_place),$($(1)_eco)/routed.spef,$($(1)_eco)/round1)
+$(call repair_round,$(1),$($(1)_eco)/round1,$($(1)_eco)/round1/final.spef,$($(1)_eco)/round2)
+endef
+$(eval $(call routed_repair,llc_bank))
+$(eval $(call routed_repair,llc_slice))
+
+# Hand-off files under the level's name in build/LEVEL/final/: layout as
+# DEF and GDS, netlist, parasitics, database and the functional constraints
+eco_files = 6_final.def 6_final.gds 6_final.v 6_final.odb
+
+$(llc_bank_final)/llc_bank.def: $(llc_bank_eco)/round2/final.spef
 	mkdir -p $(@D)
-	$(foreach f,$(final_files),cp $(llc_slice_place)/$(f) $(@D)/llc_slice$(suffix $(f));)
+	$(foreach f,$(eco_files),cp $(llc_bank_eco)/round2/$(f) $(@D)/llc_bank$(suffix $(f));)
+	cp $< $(@D)/llc_bank.spef
+	cp $(llc_bank_place)/clock_arrival.txt $(@D)/llc_bank_clock_arrival.txt
+	cp constraints/llc_bank.sdc $(@D)/llc_bank.sdc
+
+$(llc_slice_final)/llc_slice.def: $(llc_slice_eco)/round2/final.spef
+	mkdir -p $(@D)
+	$(foreach f,$(eco_files),cp $(llc_slice_eco)/round2/$(f) $(@D)/llc_slice$(suffix $(f));)
+	cp $< $(@D)/llc_slice.spef
 	cp constraints/llc_slice.sdc $(@D)/llc_slice.sdc
 
 final-llc_bank: $(llc_bank_final)/llc_bank.def

@@ -25,6 +25,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--close-cuts", nargs="*", default=[],
+                        help="cut layers to close over the whole block")
     args = parser.parse_args()
 
     with open(args.input) as handle:
@@ -102,11 +104,27 @@ def main():
             elif len(owners) > 1:
                 sys.exit(f"abstract_pins: an obstruction on {obs_layer} at {box} touches pins {sorted(owners)}")
 
+    # Close the named cut layers over the whole block. The abstract lists no
+    # cut shapes, so the top dropped vias onto the pins beside the block's
+    # own (98 V4 and 24 V5 spacing markers at the bank edges); the top then
+    # reaches each pin on its own layer from outside.
+    size = None
+    for line in lines:
+        words = line.split()
+        if len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+            size = (float(words[1]), float(words[3].rstrip(";")))
+    if args.close_cuts and size is None:
+        sys.exit(f"abstract_pins: {args.input} gives no SIZE")
+
     # Write the abstract with the moved shapes
     output = []
     for number, line in enumerate(lines):
         if number in moved:
             continue
+        if number == obs_end:
+            for cut in args.close_cuts:
+                output.append(f"      LAYER {cut} ;")
+                output.append("        RECT  0 0 %g %g ;" % size)
         for name, pin_data in pins.items():
             if pin_data["end"] == number and name in added:
                 for obs_layer, box in added[name]:
@@ -116,7 +134,8 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(output) + "\n")
     print(f"abstract_pins: took {len(moved)} obstruction shapes off the pins, "
-          f"{sum(len(shapes) for shapes in added.values())} of them joined to {len(added)} pins")
+          f"{sum(len(shapes) for shapes in added.values())} of them joined to {len(added)} pins, "
+          f"closed {' '.join(args.close_cuts) or 'no cut layer'}")
 
 
 if __name__ == "__main__":
