@@ -17,6 +17,15 @@ add_pdn_connect -grid bank -layers {M1 M2}
 add_pdn_connect -grid bank -layers {M2 M5}
 add_pdn_connect -grid bank -layers {M5 M6}
 
+# Rank files
+# A rank file is 8.4 um wide, so it met only one or two of the core's M5
+# straps of each supply, and the first one dropped 1.56% of VDD. Both get
+# M5 straps at a third of the core pitch.
+define_pdn_grid -name rank_files -voltage_domains CORE -macro -cells fakeregfile_64x64
+add_pdn_stripe -grid rank_files -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_connect -grid rank_files -layers {M4 M5}
+add_pdn_connect -grid rank_files -layers {M5 M6}
+
 # SRAM supply pins
 # The SRAM pins are M4 bars across the whole macro, so the M5 straps that
 # run over it drop vias onto them.
