@@ -277,6 +277,90 @@ saturation tests of the next section (``--out build/bench_mutants/run3``),
 gave the same score and the same single survivor in 493 s. The idle run is not among the sign-off runs, which hold
 twelve at most, so the mutants check does not run it.
 
+Bank mutants
+------------
+
+The bank's own sign-off run draws its mutants in ``llc_bank`` alone and
+runs the seven bench runs of the bank's design description on them. Its
+run after RTL freeze caught 24 of 30 mutants over all modules, two short
+of the 26 needed, and 17 of 20 in control logic. The survivors were:
+
+.. code-block:: text
+
+   survivor 0 (all): rtl/llc_bank_lookup.sv:93: 'kind == KIND_WRITE' inverted, in the logic of u_lookup.wb_hold
+   survivor 4 (all): rtl/llc_bank_factors.sv:46: bit 3 of a constant inverted in 'shadow[class_index*8 +: 8] <= RESET_FACTOR;', in the logic of u_lookup.u_factors.shadow
+   survivor 11 (all): rtl/llc_bank_replay.sv:57: bit 1 of a constant inverted in 'entry[i]', in the logic of u_lookup.u_replay.check_match
+   survivor 19 (all): rtl/llc_bank_data_rsp.sv:31: u_data.u_rsp.rsp_last stuck at 0 in 'if (beat) begin', in the logic of u_data.u_rsp.rsp_last
+   survivor 23 (all): rtl/llc_bank_data.sv:281: u_data.u_fillbuf.busy inverted in 'head_valid || exec_busy || slots_busy || fill_busy', in the logic of u_data.data_busy
+   survivor 26 (all): rtl/llc_bank_data_exec.sv:379: u_data.u_exec.d1_rsp stuck at 0 in 'array_active_q || d0_rsp || dh_valid_q || d1_to_wb || d1_rsp', in the logic of u_data.u_exec.busy
+
+Two of them change what the ports show, and each got a directed case in the
+collide run. The RTL was not changed.
+
+* Survivor 0 stops a write miss from marking its dirty victim as held in
+  the writeback buffer, so a read of the victim misses at once. The top
+  holds that miss only behind lines that have already left their bank. The
+  collide run now fills the top's writeback queue with three lines of
+  another bank while ``mem_wb`` is held, evicts a dirty line with a write
+  miss, reads every line of the set and lets ``mem_wb`` take exactly the
+  three lines ahead of the victim. The victim's read must still wait and
+  then return the written data. On a copy of the RTL with this mutant the
+  read returned the memory's old data, and the run also reported a miss
+  request for the victim while its writeback waited.
+* Survivor 11 compares a new request with the fourth entry of the replay
+  queue in place of the second. The collide run now takes every miss entry
+  of a bank with reads whose fills are held back, queues one to three more
+  reads in the replay queue, and writes the line of the last of them. On the
+  mutant copy the write of the second queued read's line issued at once and
+  its completion overtook the read.
+
+The other four change no port. Survivor 4 is the shadow factor's reset
+value, which the testbench guide already lists. Survivor 19 clears the
+bank's ``rsp_last`` only while ``rsp_valid`` is low, and the top takes it only
+with a beat. Survivors 23 and 26 change the bank's ``busy``, which feeds only
+its root clock gate and reaches it two cycles late. A monitor in a scratch
+copy of the bench counted the cycles in which a gate was closed. With
+survivor 23, every such extra cycle came while a fill was in the lookup
+pipeline, and no output pulse was high in any of them, so the fill's
+response only comes one cycle later, which the interface leaves free.
+Survivor 26 closed the gates in a few more cycles, in none of which a bank
+held a response beat or any other work. No bench check can tell either one
+apart.
+
+``signoff run signoff/llc_bank.toml --only mutants -j 3 --out
+build/signoff_mutants_tb`` then passed every bank run with no mutant
+applied and caught both, in 263 s:
+
+.. code-block:: text
+
+   all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
+   control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+   fail pending/*: nothing fails under the pending row llc_bank:mutants: remove the row
+
+.. list-table:: Bank mutants before and after the new cases
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Caught over all modules (at least 26 of 30)
+     - 24 of 30
+     - 26 of 30
+   * - Caught in control logic (at least 14 of 20)
+     - 17 of 20
+     - 18 of 20
+   * - Runs that catch a new mutant
+     - none
+     - ``collide`` (mutants 0 and 11, and control mutant 96)
+
+The check failed in that run only because the pending list still carried
+the bank's mutants row. With the row removed, the same command passed with
+the same score in 293 s. The new cases also run in the four-state simulator,
+where ``test=collide`` passes. ``signoff run signoff/llc_bank.toml --only
+bench,coverage -j 3 --out build/signoff_bench_tb`` passed all seven bank
+runs and reached 100% of the bank's lines (972 of 972) and branches (309 of
+309).
+
 Coverage
 --------
 

@@ -1363,6 +1363,7 @@ module llc_slice_tb;
     ops[2] = OP_FLUSH;
     patterns = '{'{OP_READ, OP_WRITE, OP_READ}, '{OP_WRITE, OP_READ, OP_WRITE}, '{OP_WRITE, OP_WRITE, OP_READ},
                  '{OP_FLUSH, OP_WRITE, OP_READ}, '{OP_WRITE, OP_FLUSH, OP_READ}, '{OP_READ, OP_FLUSH, OP_READ}};
+    collide_victim_writeback();
     round_trip_min = 15;
     round_trip_max = 50;
 
@@ -1487,6 +1488,7 @@ module llc_slice_tb;
     end
     collide_directed();
     collide_writeback_lines();
+    collide_replay_order();
     flush_and_check();
   endtask
 
@@ -1686,6 +1688,128 @@ module llc_slice_tb;
             fail($sformatf("line %h: %0d writebacks, expected one for each flush", held[i], writebacks_of.exists(held[i]) ? writebacks_of[held[i]] : 0));
         foreach (pair[i])
           miss_requests_of.delete(pair[i]);
+      end
+    end
+  endtask
+
+  // Reads of a full set while the dirty victim of a write miss waits in the bank's writeback
+  // buffer. Three lines of another bank fill the top's writeback queue while mem_wb is held, so
+  // that the victim cannot leave the bank. Every line of the set is then read, and mem_wb takes
+  // exactly the three lines ahead of the victim. The victim's read must still wait and then
+  // return the written data, and the others hit. This runs first in its test, while every set
+  // is empty and every factor is at its reset value, so that the set holds only the lines
+  // written here.
+  task automatic collide_victim_writeback();
+    line_t way_line[WAYS];
+    line_t filler[$];
+    line_t line;
+    logic [31:0] ids[$];
+    int other;
+    int set_index;
+    int waiting;
+    int waited;
+    int written_back;
+
+    round_trip_min = 15;
+    round_trip_max = 30;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      other = (bank + 4) % BANKS;
+      set_index = random_below(SETS);
+      note($sformatf("bank %0d set %0d: reads of a full set while the victim of a write miss waits in the writeback buffer", bank, set_index));
+
+      // Fill the set with Modified lines, and make three lines of the other bank Modified
+      for (int way = 0; way < WAYS; way++) begin
+        way_line[way] = fresh_line(bank, set_index);
+        void'(send(OP_WRITE, way_line[way], 1'b0, 0));
+      end
+      filler.delete();
+      for (int i = 0; i < 3; i++) begin
+        filler.push_back(fresh_line(other, random_below(SETS)));
+        void'(send(OP_WRITE, filler[i], 1'b0, 0));
+      end
+      drain("writes before the held victim");
+
+      // Hold mem_wb and fill the top's writeback queue with the other bank's lines
+      wb_hold = 1'b1;
+      ids.delete();
+      foreach (filler[i])
+        ids.push_back(send(OP_FLUSH, filler[i], 1'b0, 0));
+      foreach (ids[i])
+        wait_request(ids[i]);
+      wait_cycles(40);
+
+      // Evict one line of the set with a write miss, then read every line of the set
+      line = fresh_line(bank, set_index);
+      wait_request(send(OP_WRITE, line, 1'b0, 0));
+      wait_cycles(10);
+      for (int way = 0; way < WAYS; way++)
+        void'(send(OP_READ, way_line[way], 1'(random32()), 0));
+      wait_cycles(150);
+
+      // Let exactly the other bank's three lines out on mem_wb
+      wb_beat_budget = 6;
+      wb_hold = 1'b0;
+      waited = 0;
+      while (wb_beat_budget != 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 500) begin
+          fail("the three lines ahead of the victim did not leave on mem_wb");
+          break;
+        end
+      end
+      wait_cycles(150);
+
+      // Expect the hits done and only the victim's read waiting, with no miss request
+      waiting = 0;
+      foreach (way_line[way]) begin
+        if (miss_requests_of.exists(way_line[way]))
+          fail($sformatf("bank %0d: miss request for line %h while the victim's writeback waits on mem_wb", bank, way_line[way]));
+        if (reads_pending.exists(way_line[way]))
+          waiting++;
+      end
+      if (waiting != 1)
+        fail($sformatf("bank %0d: %0d reads of the set wait behind the held writeback, expected only the victim's", bank, waiting));
+      wb_beat_budget = -1;
+      drain("reads behind the held victim");
+
+      // Expect exactly one line of the set written back
+      written_back = 0;
+      foreach (way_line[way])
+        if (writebacks_of.exists(way_line[way]))
+          written_back += writebacks_of[way_line[way]];
+      if (written_back != 1)
+        fail($sformatf("bank %0d set %0d: %0d writebacks from the set after one write miss, expected 1", bank, set_index, written_back));
+    end
+  endtask
+
+  // A write behind a read of its line in the replay queue. Every miss entry of the bank is taken
+  // by a read whose fill is held back, so that further reads queue in the replay queue in order.
+  // A write of the line of the first, second or third queued read must queue behind that read,
+  // so that the read returns the memory's data and the write's completion comes after it.
+  task automatic collide_replay_order();
+    line_t queued[$];
+
+    round_trip_min = 15;
+    round_trip_max = 30;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      note($sformatf("bank %0d: a write behind a read of its line at each of the first three places of the replay queue", bank));
+      for (int place = 0; place < 3; place++) begin
+        // Take every miss entry with fills held back
+        fill_hold = 1'b1;
+        for (int i = 0; i < 8; i++)
+          void'(send(OP_READ, fresh_line(bank, random_below(SETS)), 1'(random32()), 0));
+
+        // Queue reads behind them, then write the line of the last one
+        queued.delete();
+        for (int i = 0; i <= place; i++) begin
+          queued.push_back(fresh_line(bank, random_below(SETS)));
+          void'(send(OP_READ, queued[i], 1'(random32()), 0));
+        end
+        void'(send(OP_WRITE, queued[place], 1'b0, 0));
+        wait_cycles(100);
+        fill_hold = 1'b0;
+        drain("reads and a write in the replay queue");
       end
     end
   endtask
