@@ -130,6 +130,10 @@ Slice
      - ac8b3ec, with the bank of ac8b3ec
      - every check but drc, structure and levels, which ran apart
      - electrical, slack; levels open
+   * - 3
+     - ac8b3ec, with the bank of ac8b3ec
+     - whole, with ``--record``
+     - electrical, slack, drc, levels (all on the pending list)
 
 Run 1 showed the slice's own faults. Its synthesis had 48,665 cells against
 its limit of 48,000, with 3,520 clock gates of about six registers; with at
@@ -164,3 +168,20 @@ a 25% slew margin in repair. A run of structure and levels alone on the same
 layouts passes structure and leaves levels open, since the bank's own run
 fails.
 
+Run 3 is the first whole run of the slice. On the layouts of commit ac8b3ec,
+with 11 cores, it took 1 h 41 min and 26.9 GB, of which the design-rule deck
+took 84 minutes for its 864 windows and the routing check 101 minutes beside
+it (``signoff_llc_slice_run3.txt``). It ended ``SIGNOFF OPEN`` with 25 checks
+passed, and its figures are in ``signoff.csv``::
+
+  OPEN  electrical   fail slew/func/SS: 193 pins over; worst rebuffer31240/A 0.287 ns (at most 0.12)
+  OPEN  slack        fail hold/func/SS: -0.00263 ns (at least 0), core_req_data[41] to u_request_router.u_input.entry[33]$_DFFE_PP_/D
+  OPEN  drc          fail rule/V4.S.1-2-3: 98 of 'Min. spacing between V4 : 33nm' at (324.20, 280.84) in llc_slice ...
+                     fail rule/V5.S.1-2-3: 24 of 'Min. spacing between V5 : 33nm' at (367.69, 194.35) in llc_slice ...
+  OPEN  levels       fail llc_bank: build/signoff/llc_bank-reva/report.json says FAIL
+
+Electrical and slack repeat run 2. The deck's two rules fail only at the
+banks' pin edges (y = 280.84 um in the north row and 194.35 um in the south
+row). The bank's abstract lists no cut shapes, so the slice's router dropped
+V4 and V5 vias onto the M5 pin stubs beside the bank's own vias. The power
+figure of run 3 (827 mW) counts the banks, where run 2's (25 mW) did not.
