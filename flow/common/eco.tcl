@@ -150,7 +150,9 @@ dict for {net_name loads} $missed {
     set x [expr {$middle_x + ($driver_x - $middle_x) * $step / $steps}]
     set y [expr {$middle_y + ($driver_y - $middle_y) * $step / $steps}]
   }
-  if {[eco_on_macro $macros $x $y $units]} {
+  # Skip a buffer beside the driver, which leaves the crossing as it is
+  # and costs setup
+  if {[eco_on_macro $macros $x $y $units] || hypot($x - $driver_x, $y - $driver_y) < 20 * $units} {
     continue
   }
   set clock [expr {[[$block findNet $net_name] getSigType] eq "CLOCK"}]
@@ -213,7 +215,98 @@ puts "eco: [llength $changed] new or resized cells, wires taken off $rewired net
 
 # Route the changed nets again and fill the rows
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Clear what the router left, up to three times: the cells named in a
+# violation move by a site or more, and every net of the cells around it is
+# routed again. The bank's first route left two end-of-line markers between
+# one net and a register's pin that the router alone did not clear.
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {![file exists $drc_report]} {
+    break
+  }
+  set violating {}
+  set crowded {}
+  set windows {}
+  set file [open $drc_report]
+  while {[gets $file line] >= 0} {
+    foreach source [regexp -all -inline {(?:net|inst):\S+} $line] {
+      set kind [lindex [split $source :] 0]
+      set name [join [lrange [split $source :] 1 end] :]
+      if {$kind eq "net"} {
+        lappend violating $name
+      } else {
+        lappend crowded $name
+      }
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend windows [lmap value [list [expr {$x0 - 1.5}] [expr {$y0 - 1.5}] [expr {$x1 + 1.5}] [expr {$y1 + 1.5}]] {
+        expr {round($value * $units)}
+      }]
+    }
+  }
+  close $file
+  if {![llength $windows]} {
+    break
+  }
+
+  # Move the named cells with a site of room on each side
+  global_route -start_incremental
+  set crowded [lsort -unique $crowded]
+  set crowded_insts {}
+  foreach name $crowded {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend crowded_insts $inst
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $crowded_insts $inst] < 0} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  set padded [get_cells -quiet $crowded]
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 1 -right 1
+  }
+  detailed_placement
+  if {[llength $padded]} {
+    set_placement_padding -instances $padded -left 0 -right 0
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Route the nets around each violation again
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend violating [[$iterm getNet] getName]
+          }
+        }
+      }
+    }
+  }
+  set violating [lsort -unique $violating]
+  set rewired 0
+  foreach net_name $violating {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  puts "eco: pass $pass moves [llength $crowded] cells and routes $rewired nets again around [llength $windows] violations"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
