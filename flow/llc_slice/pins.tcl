@@ -21,16 +21,18 @@ proc around {pins middle} {
 }
 
 # Core side on the north edge
-# The ports take the middle third of the edge, with the handshakes in the
-# middle of it, so that the queues behind them stay compact and each
-# handshake reaches all of its registers within one cycle.
+# The ports take the middle 60% of the edge, with the handshakes in the
+# middle of it, so that each handshake reaches all of its registers within
+# one cycle. In the middle third, the nets from the strips across the bank
+# rows filled M7 over the central banks, where they ran longer around each
+# other and nine of them missed the slew limit by up to 9 ps.
 set north_data [concat [pins_of_bus core_req_data] [interleave core_wd_data core_rsp_data] [pins_of_bus core_rsp_id]]
 set north_control {}
 foreach base {core_req_valid core_req_ready core_wd_valid core_wd_ready core_rsp_valid core_rsp_ready core_rsp_last core_rsp_error} {
   lappend north_control {*}[pins_of_bus $base]
 }
 set north [around $north_data $north_control]
-pins_spread $north north M5 [expr {$width / 3}] [expr {2 * $width / 3}]
+pins_spread $north north M5 [expr {0.2 * $width}] [expr {0.8 * $width}]
 
 # Memory side on the south edge
 set south_data [concat [pins_of_bus mem_req_data] [interleave mem_wb_data mem_fill_data] \
@@ -40,7 +42,7 @@ foreach base {mem_req_valid mem_req_ready mem_wb_valid mem_wb_ready mem_wb_last 
   lappend south_control {*}[pins_of_bus $base]
 }
 set south [around $south_data $south_control]
-pins_spread $south south M5 [expr {$width / 3}] [expr {2 * $width / 3}]
+pins_spread $south south M5 [expr {0.2 * $width}] [expr {0.8 * $width}]
 
 # Register port, clocks, resets and scan on the west edge, level with the
 # spine that holds their logic

@@ -4,11 +4,13 @@
 # their nets cross a bank row, about 195 um, with no room for a repeater.
 # Extracted as sign-off does, with a straight wire's coupling lumped at its
 # far end, such a net on minimum M7 read up to 287 ps of slew against
-# 120 ps. These nets keep three times the M7 spacing, and the rows' M3 and
+# 120 ps. These nets keep five times the M7 spacing, and the rows' M3 and
 # M5 are closed to them, where they had taken the central channel at
-# minimum spacing. A width of 0.16 um, from the layer's width table, left
-# 1,607 rect-only markers at the tapers near pins, and five times the
-# spacing overflowed. Sourced again by the routed repair, the rules reach
+# minimum spacing. Most of such a wire's capacitance couples to its two
+# neighbours. A width of 0.16 um, from the layer's width table, left 1,607
+# rect-only markers at the tapers near pins. Five times the spacing
+# overflowed while the ports took the middle third of their edges, and fits
+# over the middle 60%. Sourced again by the routed repair, the rules reach
 # the nets that repair has made since, and their wires are taken off.
 
 set block [ord::get_db_block]
@@ -50,7 +52,7 @@ puts "route_rules: $closed obstructions on M3 and M5 over [dict size $rows] rows
 
 # Wide M7 spacing
 if {[$block findNonDefaultRule cross_bank] eq "NULL"} {
-  create_ndr -name cross_bank -spacing {M7 0.096}
+  create_ndr -name cross_bank -spacing {M7 0.16}
 }
 set rule [$block findNonDefaultRule cross_bank]
 
