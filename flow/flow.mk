@@ -196,8 +196,12 @@ $(llc_slice_place)/6_final.def: $(llc_slice_place)/3_place.odb $(slice_route_scr
 # setup and hold slack. build/LEVEL/eco/roundN/reports/ holds the counts before and
 # after each round, and the last extraction is the hand-off SPEF.
 ECO_SLEW_MARGIN ?= 10
-ECO_HOLD_MARGIN ?= 2
 ECO_SETUP_MARGIN ?= 5
+
+# The slice's hold margin covers its input ports, where sign-off read hold
+# 6.4 ps worse than the flow's +4.1 ps (slice run 4)
+llc_bank_ECO_HOLD_MARGIN ?= 2
+llc_slice_ECO_HOLD_MARGIN ?= 10
 
 # $(call repair_round,LEVEL,FROM,PARASITICS,TO)
 define repair_round
@@ -205,7 +209,7 @@ $(4)/6_1_fill.odb: $(3) flow/common/eco.tcl
 	mkdir -p $$(@D)
 	$$(call orfs,$(1)) RESULTS_DIR=$$(abspath $(2)) run RUN_SCRIPT=$$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  LOG_DIR=$$(abspath $$(@D))/logs REPORTS_DIR=$$(abspath $$(@D))/reports \
-	  ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
+	  ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) ECO_HOLD_MARGIN=$$($(1)_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$$(ECO_SETUP_MARGIN) \
 	  ECO_DIR=$$(abspath $$(@D)) ECO_SPEF=$$(abspath $$<) ECO_REPORT=$$(abspath $$(@D))/reports/eco.rpt
 	cp $(2)/6_final.sdc $$(@D)/6_1_fill.sdc
 	cp $(2)/6_final.sdc $$(@D)/6_final.sdc
