@@ -101,6 +101,26 @@ tracks. Area is the standard-cell area without taps and fill.
      - 0 (router)
      - see signoff.rst
      - see signoff.rst
+   * - ``llc_bank``
+     - Routed, two rounds of routed repair, GDS, whole sign-off (run 6)
+     - 23db472
+     - +72.8
+     - 0
+     - +2.8 (FF)
+     - 283 (global route)
+     - 0
+     - 54,093
+     - 7,284
+   * - ``llc_slice``
+     - Routed, two rounds of routed repair, GDS, whole sign-off (run 4)
+     - bf44a37
+     - +66.8
+     - 0
+     - -2.3 (SS, 10 inputs)
+     - 6 (global route)
+     - 0
+     - see signoff.csv
+     - 16,996
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted

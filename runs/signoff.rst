@@ -34,6 +34,14 @@ Bank
      - ac8b3ec
      - 24
      - electrical, ir, mutants
+   * - 5
+     - b66e408 (routed repair, register-file straps)
+     - 26
+     - routing
+   * - 6
+     - 23db472
+     - 27
+     - none: ``SIGNOFF PASS``
 
 Run 1 found four layout faults and one bench fault::
 
@@ -112,6 +120,50 @@ them only keep the bank's clock gate open longer (``busy`` terms), and the
 others need bench runs that reach a write that holds a writeback, the replay
 queue's second entry, a response's last beat and the shadow factor reset.
 
+Runs 5 and 6 are on layouts with two rounds of repair on the routed
+database and with M5 straps over the register files. Run 5 passed IR,
+electrical, slack and mutants (26 of 30 and 18 of 20, with the bench's
+collide cases), and failed routing on two end-of-line markers::
+
+  FAIL  routing      fail rules/Lef58EolKeepOut/M2: 3 in .../routing/violations.txt:
+                     inst:u_lookup.u_factors.shadow[87]$_SDFFE_PP0P_ and net32559 at 19.495 163.998 um
+
+The router had left them in the first route already, and its report
+(``5_route_drc.rpt``) named them. Routing ``net32559`` again alone left them
+where they were, three times. The repair now moves each cell named in a
+violation by a site, with the other cells held, and routes every net of the
+cells within 1.5 um of the marker again, 86 nets here, after which the
+router reported none. Run 6 on the layouts of commit 23db472 took 46 min on
+5 threads beside the slice's layout run and is the bank's first
+``SIGNOFF PASS`` (``signoff_llc_bank_run6.txt``)::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS llc_bank-reva: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table:: Bank run 6 figures (``signoff.csv``)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS
+     - +72.8 ps
+   * - Hold slack, FF (func and shift)
+     - +2.8 ps
+   * - Clock latency, skew, port skew
+     - 292 ps, 77.1 ps, 36.6 ps
+   * - Worst slew, SS
+     - 102.6 ps at ``clkbuf_sram_16/A``
+   * - Static drop, VDD
+     - 0.85% (5.4 mV)
+   * - Power at SS, of which SRAMs
+     - 100.1 mW, 94.5 mW
+   * - Cells placed, cell area
+     - 54,093, 7,284 um2
+
 Slice
 -----
 
@@ -134,6 +186,10 @@ Slice
      - ac8b3ec, with the bank of ac8b3ec
      - whole, with ``--record``
      - electrical, slack, drc, levels (all on the pending list)
+   * - 4
+     - bf44a37, with the bank of 23db472
+     - whole, with ``--record``
+     - slack (hold); electrical, drc and levels only on their stale pending rows
 
 Run 1 showed the slice's own faults. Its synthesis had 48,665 cells against
 its limit of 48,000, with 3,520 clock gates of about six registers; with at
@@ -185,3 +241,93 @@ banks' pin edges (y = 280.84 um in the north row and 194.35 um in the south
 row). The bank's abstract lists no cut shapes, so the slice's router dropped
 V4 and V5 vias onto the M5 pin stubs beside the bank's own vias. The power
 figure of run 3 (827 mW) counts the banks, where run 2's (25 mW) did not.
+
+Run 4 is the slice's whole run on the layouts of commit bf44a37, with the
+ports over the middle 60% of their edges and the bank of run 6. With 12
+threads beside other runs it took 2 h 32 min, most of it in the routing check (``signoff_llc_slice_run4.txt``)::
+
+  PASS  routing      6 of 6 items passed, 9008 s
+  FAIL  drc          fail pending/*: nothing fails under the pending row llc_slice:drc: remove the row
+  FAIL  electrical   fail pending/*: nothing fails under the pending row llc_slice:electrical: remove the row
+  OPEN  slack        fail hold/func/SS: -0.002318 ns (at least 0), core_wd_data[28] to u_write_steering.u_beats.entry[284]$_DFFE_PP_/D; 10 of 48857 endpoints miss
+  FAIL  levels       fail pending/*: nothing fails under the pending row llc_slice:levels: remove the row
+  SIGNOFF FAIL llc_slice-reva (not signed off): 25 passed; failed: drc, electrical, levels; open: slack
+
+Electrical passes: no pin is over the slew limit, and the check fails only
+because its pending row still stood. The design-rule deck found no judged
+marker in its 864 windows, so closing V4 and V5 over the bank's abstract
+cleared run 3's spacing markers at the bank pin edges. Hold missed by 2.3 ps
+at ten ``core_wd_data`` inputs, where the flow's extraction had read
++4.1 ps after repair with 2 ps of margin. Where the 6.4 ps between the two
+readings comes from was not traced. Commit 5138deb raises the slice's repair margin to 10 ps. A
+run of the parasitics, slack and electrical checks on the layouts it makes
+passed all three::
+
+  figures: period_ns=1.111 setup_slack_ns=0.066834 hold_slack_ns=0.002373
+
+Nets across the bank rows
+-------------------------
+
+After two rounds of repair on the routed layouts of commit b66e408, a run of
+the parasitics, slack, electrical and clocks checks on the slice passed slack
+and left nine pins over the slew limit, exactly as the flow's own extraction
+had read them::
+
+  OPEN  electrical   fail slew/func/SS: 9 pins over; worst rebuffer58766/A 0.1289 ns (at most 0.12), rebuffer52745/A 0.1247 ns
+
+All nine are single loads at the far end of a net from a strip across a bank
+row, driven by ``BUFx16f`` with no room for a repeater over the bank. Of the
+23 fF on the worst of them, 13 fF couples to other nets, 12 fF of it to its
+two M7 neighbours, which are crossings too. Its wire was 233 um for 195 um
+between its pins: with the ports in the middle third of their edges, M7 over
+the four central banks carried about 85 crossings in every 20 um, and the
+router ran many of them on M6 sideways to a free track. A stronger driver
+alone gains little (``BUFx24`` of the same threshold: 126.3 ps, in SLVT:
+122.9 ps). The layouts below were each repaired in two rounds and read by
+the flow's extraction, which matched sign-off on the nine pins.
+
+.. list-table:: Crossing nets, after the routed repair
+   :header-rows: 1
+
+   * - Layout
+     - Data pins over 120 ps
+     - Worst data slew
+     - Hold, setup
+   * - Ports in the middle third, 3 times the M7 spacing (b66e408)
+     - 9
+     - 128.9 ps
+     - +0.2 ps, +12.2 ps
+   * - As above, 5 times the spacing given in repair to the 100 nets that
+       had no room for a buffer
+     - 6
+     - 448 ps
+     - +2.1 ps, +25.3 ps
+   * - Middle third, 4 times the spacing
+     - 31 pins before the last route, clocks included (not read after it)
+     - not read
+     - +5.0 ps, +5.7 ps before the last route
+   * - Middle 60%, 5 times the spacing
+     - 1
+     - 123.1 ps
+     - +8.0 ps, +8.3 ps
+   * - Middle 70%, 5 times the spacing
+     - 5
+     - 140.2 ps
+     - +2.8 ps, +12.0 ps
+   * - Middle 60%, 5 times the spacing, with the bank of 23db472 (bf44a37)
+     - 0
+     - under 120 ps
+     - +4.1 ps, +66.7 ps (sign-off run 4: -2.3 ps, +66.8 ps)
+
+Spacing given in repair alone sent the widened nets around the full tracks:
+one ran 411 um, 125 um of it on M6, and read 448 ps. With the ports over the
+middle 60%, M7 carries about 50 crossings in every 20 um from x = 180 to
+700 um, and five times the spacing fits. Over the middle 70%, the five worst
+crossings stood at the channels beside the outer banks (x = 225 to 230 um
+and 667 to 675 um), each 232 to 261 um long for about 195 um between its
+pins, and read up to 140 ps. The repair rounds also stopped placing split
+buffers beside their drivers, where a buffer leaves the crossing as it is.
+The last row differs from the row above it only in the bank's layout (one
+register moved by a site and 86 nets routed again, run 6) and so in its
+views. The flow's slack moves by tens of picoseconds with such small
+changes, and sign-off judges the last row (run 4).
