@@ -32,3 +32,9 @@ corner = "SS"
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_64x256 = 1.5
 macro_mw.fakeregfile_64x64 = 0.8
+
+# Outline at RTL freeze: 211.68 x 190.08 um, standard cells at 53% of the
+# core less the SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 40237

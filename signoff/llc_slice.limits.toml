@@ -73,3 +73,13 @@ max = 2.0
 [[goal]]
 figure = "bench_cycles_per_line"
 max = 2.0
+
+[[goal]]
+figure = "bench_hit_latency_max"
+max = 8
+
+# Outline at RTL freeze: 892.08 x 475.20 um, eight bank outlines with their
+# channels, the spine and the port strips
+[[goal]]
+figure = "die_area_um2"
+max = 423917
