@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 export NUM_CORES ?= 4
 
+include flow/keys.mk
 include tb/bench.mk
 include tools/tools.mk
 include flow/flow.mk
@@ -75,3 +76,6 @@ handoff: final-llc_bank views-llc_bank final-llc_slice
 	ls -l $(handoff_dir)
 include flow/measure.mk
 include tools/sim.mk
+
+# Compare the stage keys with their inputs
+$(call stage_keys_check)

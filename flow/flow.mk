@@ -18,7 +18,8 @@ llc_slice_eco ?= build/llc_slice/eco
 
 # Run the stock flow on one level with its own settings: $(call orfs,LEVEL)
 # The flow starts from the copied netlist and constraints, which make must
-# not try to rebuild, so both are named with -o.
+# not try to rebuild, so both are named with -o. The level's scripts are
+# named with -o too, because their keys decide when a step is redone.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(abspath build/$(1)) \
@@ -32,7 +33,8 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
   NUM_CORES=$(FLOW_THREADS) \
   -o $(abspath $($(1)_place))/1_2_yosys.v \
-  -o $(abspath $($(1)_place))/1_2_yosys.sdc
+  -o $(abspath $($(1)_place))/1_2_yosys.sdc \
+  $(foreach script,$(wildcard flow/$(1)/*.tcl),-o $(abspath $(script)))
 
 # Scripts of the clock tree and routing restart the flow at the clock tree,
 # the others at the floorplan.
@@ -50,23 +52,28 @@ slice_scripts := $(filter-out flow/llc_slice/groute.tcl $(slice_route_scripts) $
 # Netlist and constraints
 # A new netlist or a change of the layout scripts starts the flow again
 # from the floorplan.
-$(llc_bank_place)/1_2_yosys.v: $(llc_bank_netlist) $(bank_scripts)
+$(call stage_key,llc_bank,place,$(bank_scripts))
+$(call stage_key,llc_bank,constraints,constraints/llc_bank.sdc)
+$(call stage_key,llc_slice,place,$(slice_scripts))
+$(call stage_key,llc_slice,constraints,constraints/llc_slice.sdc)
+
+$(llc_bank_place)/1_2_yosys.v: $(llc_bank_netlist) $(llc_bank_place_key)
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(@D)/1_synth.odb
-$(llc_bank_place)/1_2_yosys.sdc: constraints/llc_bank.sdc
+$(llc_bank_place)/1_2_yosys.sdc: $(llc_bank_constraints_key)
 	mkdir -p $(@D)
-	cp $< $@
+	cp constraints/llc_bank.sdc $@
 	rm -f $(@D)/1_synth.odb
 
-$(llc_slice_place)/1_2_yosys.v: $(llc_slice_netlist) $(slice_scripts) $(llc_bank_views)/llc_bank.lef $(llc_bank_views)/llc_bank_SS_ideal.lib \
+$(llc_slice_place)/1_2_yosys.v: $(llc_slice_netlist) $(llc_slice_place_key) $(llc_bank_views)/llc_bank.lef $(llc_bank_views)/llc_bank_SS_ideal.lib \
   $(llc_bank_views)/llc_bank_FF_ideal.lib
 	mkdir -p $(@D)
 	cp $< $@
 	rm -f $(@D)/1_synth.odb
-$(llc_slice_place)/1_2_yosys.sdc: constraints/llc_slice.sdc
+$(llc_slice_place)/1_2_yosys.sdc: $(llc_slice_constraints_key)
 	mkdir -p $(@D)
-	cp $< $@
+	cp constraints/llc_slice.sdc $@
 	rm -f $(@D)/1_synth.odb
 
 # Floorplan and global placement
@@ -89,17 +96,21 @@ $(llc_slice_place)/%.def: $(llc_slice_place)/%.odb
 	  RUN_LOG_NAME_STEM=$*_def ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@)
 
 # Placed timing, utilization and threshold mix
-$(llc_bank_place)/reports/placed.rpt: $(llc_bank_place)/3_place.odb flow/common/report_placed.tcl
+$(call stage_key,llc_bank,placed_report,flow/common/report_placed.tcl)
+$(call stage_key,llc_slice,placed_report,flow/common/report_placed.tcl)
+
+$(llc_bank_place)/reports/placed.rpt: $(llc_bank_place)/3_place.odb $(llc_bank_placed_report_key)
 	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=placed_report PLACED_REPORT=$(abspath $@)
-$(llc_slice_place)/reports/placed.rpt: $(llc_slice_place)/3_place.odb flow/common/report_placed.tcl
+$(llc_slice_place)/reports/placed.rpt: $(llc_slice_place)/3_place.odb $(llc_slice_placed_report_key)
 	$(call orfs,llc_slice) run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=placed_report PLACED_REPORT=$(abspath $@)
 
 # Global route of the placed slice, with overflow by layer, the congested
 # gcells, the timing on the routes and a picture of the congestion
-$(llc_slice_place)/reports/groute.rpt: $(llc_slice_place)/3_place.odb $(llc_slice_place)/3_place.def \
-  flow/llc_slice/groute.tcl flow/llc_slice/congestion_picture.py
+$(call stage_key,llc_slice,groute,flow/llc_slice/groute.tcl flow/llc_slice/congestion_picture.py)
+
+$(llc_slice_place)/reports/groute.rpt: $(llc_slice_place)/3_place.odb $(llc_slice_place)/3_place.def $(llc_slice_groute_key)
 	$(call orfs,llc_slice) run RUN_SCRIPT=$(CURDIR)/flow/llc_slice/groute.tcl \
 	  RUN_LOG_NAME_STEM=groute GROUTE_REPORT=$(abspath $@)
 	sed -n '/Final congestion report/,/^Total /p' $(llc_slice_place)/logs/groute.log > $(@D)/groute_layers.rpt
@@ -108,12 +119,16 @@ $(llc_slice_place)/reports/groute.rpt: $(llc_slice_place)/3_place.odb $(llc_slic
 
 # Stop on constraints that match nothing, unconstrained endpoints, illegal
 # macros and supply pins off the grid
-$(llc_bank_place)/reports/placed_checks.log: $(llc_bank_place)/3_3_place_gp.odb flow/common/check_placed.tcl
+$(call stage_key,llc_bank,placed_checks,flow/common/check_placed.tcl)
+
+$(llc_bank_place)/reports/placed_checks.log: $(llc_bank_place)/3_3_place_gp.odb $(llc_bank_placed_checks_key)
 	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/check_placed.tcl RUN_LOG_NAME_STEM=placed_checks
 	cp $(llc_bank_place)/logs/placed_checks.log $@
 
 # Logic netlist of global placement, with the scan flip-flops and chains
-$(llc_bank_place)/3_3_place_gp.v: $(llc_bank_place)/3_3_place_gp.odb flow/common/write_netlist.tcl
+$(call stage_key,llc_bank,placed_netlist,flow/common/write_netlist.tcl)
+
+$(llc_bank_place)/3_3_place_gp.v: $(llc_bank_place)/3_3_place_gp.odb $(llc_bank_placed_netlist_key)
 	$(call orfs,llc_bank) run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl \
 	  RUN_LOG_NAME_STEM=3_3_place_gp_netlist ODB_FILE=$(abspath $<) NETLIST_FILE=$(abspath $@)
 
@@ -126,23 +141,28 @@ groute-llc_slice: $(llc_slice_place)/reports/groute.rpt
 bank_view_inputs = VIEWS_ODB=$(abspath $(llc_bank_final))/llc_bank.odb VIEWS_SPEF=$(abspath $(llc_bank_final))/llc_bank.spef
 # Each corner is written in a session of its own, with the slow or fast
 # cells alone, so that no view takes another corner's delays.
-$(llc_bank_views)/llc_bank_SS.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
+$(call stage_key,llc_bank,views,flow/llc_bank/views.tcl)
+
+$(llc_bank_views)/llc_bank_SS.lib: $(llc_bank_final)/llc_bank.def $(llc_bank_views_key)
 	$(call orfs,llc_bank) CORNER=WC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
 	  RUN_LOG_NAME_STEM=views_SS VIEW_NAME=SS VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
-$(llc_bank_views)/llc_bank_FF.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
+$(llc_bank_views)/llc_bank_FF.lib: $(llc_bank_final)/llc_bank.def $(llc_bank_views_key)
 	$(call orfs,llc_bank) CORNER=BC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
 	  RUN_LOG_NAME_STEM=views_FF VIEW_NAME=FF VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
-$(llc_bank_views)/llc_bank_TT.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
+$(llc_bank_views)/llc_bank_TT.lib: $(llc_bank_final)/llc_bank.def $(llc_bank_views_key)
 	$(call orfs,llc_bank) CORNER=TC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
 	  RUN_LOG_NAME_STEM=views_TT VIEW_NAME=TT VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
-$(llc_bank_views)/llc_bank_SS_ideal.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
+$(llc_bank_views)/llc_bank_SS_ideal.lib: $(llc_bank_final)/llc_bank.def $(llc_bank_views_key)
 	$(call orfs,llc_bank) CORNER=WC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
 	  RUN_LOG_NAME_STEM=views_SS_ideal VIEW_NAME=SS VIEW_CLOCKS=ideal VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
-$(llc_bank_views)/llc_bank_FF_ideal.lib: $(llc_bank_final)/llc_bank.def flow/llc_bank/views.tcl
+$(llc_bank_views)/llc_bank_FF_ideal.lib: $(llc_bank_final)/llc_bank.def $(llc_bank_views_key)
 	$(call orfs,llc_bank) CORNER=BC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
 	  RUN_LOG_NAME_STEM=views_FF_ideal VIEW_NAME=FF VIEW_CLOCKS=ideal VIEWS_DIR=$(abspath $(@D)) $(bank_view_inputs)
-$(llc_bank_views)/llc_bank.lef: $(llc_bank_views)/llc_bank_SS.lib scripts/abstract_pins.py
-	python3 scripts/abstract_pins.py --input $(@D)/llc_bank.abstract.lef --output $@ --close-cuts V4 V5
+abstract_closed_cuts := V4 V5
+$(call stage_key,llc_bank,abstract,scripts/abstract_pins.py,abstract_closed_cuts)
+
+$(llc_bank_views)/llc_bank.lef: $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_abstract_key)
+	python3 scripts/abstract_pins.py --input $(@D)/llc_bank.abstract.lef --output $@ --close-cuts $(abstract_closed_cuts)
 $(llc_bank_final)/llc_bank.gds: $(llc_bank_final)/llc_bank.def
 
 views-llc_bank: $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_TT.lib $(llc_bank_views)/llc_bank_FF.lib \
@@ -154,11 +174,14 @@ picture-llc_bank: runs/llc_bank_placed.png
 picture-llc_slice: runs/llc_slice_placed.png
 
 # The picture tool draws headless, from the DEF.
-runs/llc_bank_placed.png: $(llc_bank_place)/3_place.def flow/common/picture.tcl
+$(call stage_key,llc_bank,picture,flow/common/picture.tcl)
+$(call stage_key,llc_slice,picture,flow/common/picture.tcl)
+
+runs/llc_bank_placed.png: $(llc_bank_place)/3_place.def $(llc_bank_picture_key)
 	QT_QPA_PLATFORM=offscreen $(call orfs,llc_bank) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
-runs/llc_slice_placed.png: $(llc_slice_place)/3_place.def flow/common/picture.tcl
+runs/llc_slice_placed.png: $(llc_slice_place)/3_place.def $(llc_slice_picture_key)
 	QT_QPA_PLATFORM=offscreen $(call orfs,llc_slice) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture \
 	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
@@ -179,11 +202,14 @@ clean-place-llc_slice:
 # Clock tree, routing, fill and GDS
 # The flow runs from the placed database to the merged GDS and its final
 # report.
-$(llc_bank_place)/6_final.def: $(llc_bank_place)/3_place.odb $(route_scripts)
+$(call stage_key,llc_bank,route,$(route_scripts))
+$(call stage_key,llc_slice,route,$(slice_route_scripts))
+
+$(llc_bank_place)/6_final.def: $(llc_bank_place)/3_place.odb $(llc_bank_route_key)
 	rm -f $(llc_bank_place)/4_1_cts.odb
 	$(call orfs,llc_bank) finish
 
-$(llc_slice_place)/6_final.def: $(llc_slice_place)/3_place.odb $(slice_route_scripts) $(llc_bank_final)/llc_bank.gds \
+$(llc_slice_place)/6_final.def: $(llc_slice_place)/3_place.odb $(llc_slice_route_key) $(llc_bank_final)/llc_bank.gds \
   $(llc_bank_views)/llc_bank_SS.lib $(llc_bank_views)/llc_bank_FF.lib
 	rm -f $(llc_slice_place)/4_1_cts.odb
 	$(call orfs,llc_slice) finish
@@ -203,9 +229,17 @@ ECO_SETUP_MARGIN ?= 5
 llc_bank_ECO_HOLD_MARGIN ?= 2
 llc_slice_ECO_HOLD_MARGIN ?= 10
 
+# Keys of the extractions, the repair with its margins and the reports
+# after each round
+repair_settings = ECO_SLEW_MARGIN ECO_SETUP_MARGIN $(1)_ECO_HOLD_MARGIN
+$(foreach level,llc_bank llc_slice,\
+  $(call stage_key,$(level),extract,flow/common/extract.tcl)\
+  $(call stage_key,$(level),repair,flow/common/eco.tcl,$(call repair_settings,$(level)))\
+  $(call stage_key,$(level),repair_report,flow/common/extract.tcl flow/common/eco_report.tcl))
+
 # $(call repair_round,LEVEL,FROM,PARASITICS,TO)
 define repair_round
-$(4)/6_1_fill.odb: $(3) flow/common/eco.tcl
+$(4)/6_1_fill.odb: $(3) $$($(1)_repair_key)
 	mkdir -p $$(@D)
 	$$(call orfs,$(1)) RESULTS_DIR=$$(abspath $(2)) run RUN_SCRIPT=$$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  LOG_DIR=$$(abspath $$(@D))/logs REPORTS_DIR=$$(abspath $$(@D))/reports \
@@ -218,7 +252,7 @@ $(4)/6_final.def: $(4)/6_1_fill.odb
 	$$(call orfs,$(1)) RESULTS_DIR=$$(abspath $$(@D)) LOG_DIR=$$(abspath $$(@D))/logs \
 	  REPORTS_DIR=$$(abspath $$(@D))/reports OBJECTS_DIR=$$(abspath $$(@D))/objects do-6_report do-gds
 
-$(4)/final.spef: $(4)/6_final.def flow/common/extract.tcl flow/common/eco_report.tcl
+$(4)/final.spef: $(4)/6_final.def $$($(1)_repair_report_key)
 	$$(call orfs,$(1)) OPENROAD_EXE=$$(shell command -v $$(EXTRACT_EXE)) run \
 	  RUN_SCRIPT=$$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_final \
 	  LOG_DIR=$$(abspath $$(@D))/logs EXTRACT_DEF=$$(abspath $$<) EXTRACT_SPEF=$$(abspath $$@)
@@ -229,7 +263,7 @@ endef
 
 # $(call routed_repair,LEVEL)
 define routed_repair
-$($(1)_eco)/routed.spef: $($(1)_place)/6_final.def flow/common/extract.tcl
+$($(1)_eco)/routed.spef: $($(1)_place)/6_final.def $$($(1)_extract_key)
 	mkdir -p $$(@D)
 	$$(call orfs,$(1)) OPENROAD_EXE=$$(shell command -v $$(EXTRACT_EXE)) run \
 	  RUN_SCRIPT=$$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_routed \
@@ -244,14 +278,14 @@ $(eval $(call routed_repair,llc_slice))
 # DEF and GDS, netlist, parasitics, database and the functional constraints
 eco_files = 6_final.def 6_final.gds 6_final.v 6_final.odb
 
-$(llc_bank_final)/llc_bank.def: $(llc_bank_eco)/round2/final.spef
+$(llc_bank_final)/llc_bank.def: $(llc_bank_eco)/round2/final.spef $(llc_bank_constraints_key)
 	mkdir -p $(@D)
 	$(foreach f,$(eco_files),cp $(llc_bank_eco)/round2/$(f) $(@D)/llc_bank$(suffix $(f));)
 	cp $< $(@D)/llc_bank.spef
 	cp $(llc_bank_place)/clock_arrival.txt $(@D)/llc_bank_clock_arrival.txt
 	cp constraints/llc_bank.sdc $(@D)/llc_bank.sdc
 
-$(llc_slice_final)/llc_slice.def: $(llc_slice_eco)/round2/final.spef
+$(llc_slice_final)/llc_slice.def: $(llc_slice_eco)/round2/final.spef $(llc_slice_constraints_key)
 	mkdir -p $(@D)
 	$(foreach f,$(eco_files),cp $(llc_slice_eco)/round2/$(f) $(@D)/llc_slice$(suffix $(f));)
 	cp $< $(@D)/llc_slice.spef
@@ -263,11 +297,11 @@ final-llc_slice: $(llc_slice_final)/llc_slice.def
 # Pictures of the routed levels
 picture-final: runs/llc_bank_final.png runs/llc_slice_final.png
 .PHONY: picture-final
-runs/llc_bank_final.png: $(llc_bank_final)/llc_bank.def flow/common/picture.tcl
+runs/llc_bank_final.png: $(llc_bank_final)/llc_bank.def $(llc_bank_picture_key)
 	QT_QPA_PLATFORM=offscreen $(call orfs,llc_bank) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_final \
 	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
-runs/llc_slice_final.png: $(llc_slice_final)/llc_slice.def flow/common/picture.tcl
+runs/llc_slice_final.png: $(llc_slice_final)/llc_slice.def $(llc_slice_picture_key)
 	QT_QPA_PLATFORM=offscreen $(call orfs,llc_slice) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_final \
 	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
@@ -276,6 +310,8 @@ runs/llc_slice_final.png: $(llc_slice_final)/llc_slice.def flow/common/picture.t
 # the bank's M6 straps (a generated file, committed with its generator)
 power-sources-llc_bank: signoff/llc_bank.power.toml
 .PHONY: power-sources-llc_bank
-signoff/llc_bank.power.toml: $(llc_bank_final)/llc_bank.def $(llc_slice_final)/llc_slice.def scripts/bank_power_sources.py
+$(call stage_key,llc_bank,power_sources,scripts/bank_power_sources.py)
+
+signoff/llc_bank.power.toml: $(llc_bank_final)/llc_bank.def $(llc_slice_final)/llc_slice.def $(llc_bank_power_sources_key)
 	python3 scripts/bank_power_sources.py --bank-def $(llc_bank_final)/llc_bank.def \
 	  --slice-def $(llc_slice_final)/llc_slice.def --output $@
