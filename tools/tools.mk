@@ -31,11 +31,14 @@ BANK_VIEW_SLOW := $(llc_bank_views)/llc_bank_SS_ideal.lib
 synth-llc_bank: build/llc_bank/synth/llc_bank.v
 synth-llc_slice: build/llc_slice/synth/llc_slice.v
 
-build/llc_bank/synth/llc_bank.v: tools/synth.tcl constraints/llc_bank.sdc $(BANK_RTL_FILES)
+$(call stage_key,llc_bank,synth,tools/synth.tcl constraints/llc_bank.sdc $(BANK_RTL_FILES))
+$(call stage_key,llc_slice,synth,tools/synth.tcl constraints/llc_slice.sdc $(RTL_FILES))
+
+build/llc_bank/synth/llc_bank.v: $(llc_bank_synth_key)
 	@mkdir -p $(@D)
 	set -o pipefail; $(GATESYN) tools/synth.tcl llc_bank $(@D) $(SYNTH_THREADS) 2>&1 | tee $(@D)/llc_bank.log
 
-build/llc_slice/synth/llc_slice.v: tools/synth.tcl constraints/llc_slice.sdc $(RTL_FILES) $(BANK_VIEW_SLOW)
+build/llc_slice/synth/llc_slice.v: $(llc_slice_synth_key) $(BANK_VIEW_SLOW)
 	@mkdir -p $(@D)
 	set -o pipefail; LLC_BANK_VIEW=$(BANK_VIEW_SLOW) $(GATESYN) tools/synth.tcl llc_slice $(@D) $(SYNTH_THREADS) 2>&1 | tee $(@D)/llc_slice.log
 
