@@ -17,12 +17,12 @@ stage_key = $(if $(filter-out $(wildcard $(3)),$(3)),$(error key of $(1) $(2): n
 stage_key_text = { $(if $(stage_key_settings.$(1)),printf '%s\n' \
   $(foreach name,$(stage_key_settings.$(1)),'$(name)=$($(name))');) sha256sum $(stage_key_files.$(1)); }
 
-# Check a key against its text, given as settings, -- and files: same,
-# changed or failed. A missing key is written with the date of the epoch,
-# so that results made before the keys existed are kept. Delete a stage's
-# results to redo it.
+# Digest every file once, then compare each key with its settings and
+# digests. A missing key is written with the date of the epoch, so that
+# results made before the keys existed are kept, and a stage whose results
+# are stale for another reason must have them deleted to be redone.
 stage_keys_script = declare -A digest; \
-  while read -r sum file; do digest[$$file]=$$sum; done < <(sha256sum $(sort $(foreach key,$(stage_keys),$(stage_key_files.$(key))))); \
+  while read -r sum file; do digest[$$file]=$$sum; done < <(sha256sum $(sort $(foreach key,$(stage_keys),$(stage_key_files.$(key)))) < /dev/null); \
   check() { \
     local name=$$1 key=build/$$1.key text= old= file; shift; \
     while [ "$$1" != -- ]; do text+="$$1"$$'\n'; shift; done; shift; \
