@@ -132,3 +132,4 @@ the spine's congestion), ``function.rst`` (bench, models and mutants) and
 ``signoff.rst`` (the sign-off runs of the routed levels) and
 ``own_checks.rst`` (skew, threshold mix, hold buffers, utilization, idle
 power, flat timing, scan and reset simulation of the routed levels).
+``rebuilds.rst`` shows the stages redone by content instead of dates.
