@@ -9,11 +9,17 @@ HOLD_BUFFER_LIMIT_PCT ?= 10
 IDLE_POWER_LIMIT_PCT ?= 15
 UTILIZATION_TARGET_PCT ?= 53
 UTILIZATION_TOLERANCE_PCT ?= 2
+MEASURE_THREADS ?= 2
 
 # Final layouts, each named without its extension, and the bank's views
 MEASURE_BANK ?= build/llc_bank/final/llc_bank
 MEASURE_SLICE ?= build/llc_slice/final/llc_slice
 MEASURE_BANK_VIEWS ?= build/llc_bank/views
+
+# The bank's databases of each stage, for its utilization
+MEASURE_BANK_PLACE ?= build/llc_bank/place
+MEASURE_BANK_ECO ?= build/llc_bank/eco
+
 measure_bank := $(MEASURE_BANK)
 measure_slice := $(MEASURE_SLICE)
 measure_bank_lef := $(MEASURE_BANK_VIEWS)/llc_bank.lef
@@ -71,14 +77,27 @@ measure-skew-llc_slice:
 	  --arrivals SS=$(MEASURE_DIR)/flat/arrivals_SS.tsv FF=$(MEASURE_DIR)/flat/arrivals_FF.tsv || status=1; \
 	exit $$status
 
-# Largest clock pin transition at the slow corner, and the constraint that binds it
+# Every pin of the clock network, with the session's wall time in its notes:
+# $(call measure_clock_network,VIEW,CORNER)
+measure_clock_table = $(MEASURE_DIR)/$(1)/clock_network_$(2).tsv
+measure_clock_network = mkdir -p $(MEASURE_DIR)/$(1) && start=$$(date +%s) && set -o pipefail && \
+  { MEASURE_CORNER=$(2) $(measure_$(1)_env) MEASURE_OUTPUT=$(call measure_clock_table,$(1),$(2)) \
+  $(PNR_EXE) -threads $(MEASURE_THREADS) -exit $(MEASURE_SCRIPTS)/clock_network.tcl 2>&1 | \
+  tee $(MEASURE_DIR)/$(1)/clock_network_$(2).log; status=$$?; \
+  echo "wall_seconds $$(($$(date +%s) - start))" >> $(call measure_clock_table,$(1),$(2)).session; exit $$status; }
+
+# Transition at every pin of the clock network of the bank and of the flat
+# slice, judged at the slow corner and noted at the fast one
 measure-clock-transition:
-	rm -f $(MEASURE_DIR)/llc_bank/arrivals_SS.tsv $(MEASURE_DIR)/flat/arrivals_SS.tsv
-	-$(call measure_arrivals,llc_bank,SS)
-	-$(call measure_arrivals,flat,SS)
+	rm -f $(MEASURE_DIR)/llc_bank/clock_network_* $(MEASURE_DIR)/flat/clock_network_*
+	-$(call measure_clock_network,llc_bank,SS)
+	-$(call measure_clock_network,flat,SS)
+	-$(call measure_clock_network,llc_bank,FF)
+	-$(call measure_clock_network,flat,FF)
 	python3 $(MEASURE_SCRIPTS)/clock_transition.py --limit-ps $(CLOCK_SLEW_LIMIT_PS) \
 	  --sdc constraints/llc_bank.sdc constraints/llc_slice.sdc --report $(MEASURE_DIR)/clock_transition.rpt \
-	  --arrivals llc_bank=$(MEASURE_DIR)/llc_bank/arrivals_SS.tsv llc_slice_flat=$(MEASURE_DIR)/flat/arrivals_SS.tsv
+	  --networks llc_bank=$(call measure_clock_table,llc_bank,SS) llc_slice_flat=$(call measure_clock_table,flat,SS) \
+	  --noted llc_bank_FF=$(call measure_clock_table,llc_bank,FF) llc_slice_flat_FF=$(call measure_clock_table,flat,FF)
 
 # Threshold mix and hold buffers of each level; the slice counts its banks' cells too
 measure-slvt-llc_bank:
@@ -104,9 +123,25 @@ measure-hold-buffers-llc_slice:
 	  --flow-logs $(wildcard build/llc_slice/place/logs/[45]_*.log)
 
 # Bank utilization as the floorplan check counts it, with its tolerance
+# The placed and repaired layout is judged, before the clock tree. The
+# later stages are reported with what each one added, the first three
+# written as DEF from their databases.
+measure_stage_dir := $(MEASURE_DIR)/llc_bank/stages
+measure_stage_odbs := 3_place 4_1_cts 5_1_grt
+
 measure-utilization-llc_bank:
-	@mkdir -p $(MEASURE_DIR)/llc_bank
-	python3 $(MEASURE_SCRIPTS)/cell_mix.py utilization --name llc_bank --def $(measure_bank).def \
+	rm -rf $(measure_stage_dir)
+	mkdir -p $(measure_stage_dir)
+	for stage in $(measure_stage_odbs); do \
+	  MEASURE_ODB=$(MEASURE_BANK_PLACE)/$$stage.odb MEASURE_DEF=$(measure_stage_dir)/$$stage.def \
+	    $(PNR_EXE) -threads $(MEASURE_THREADS) -exit $(MEASURE_SCRIPTS)/write_def.tcl > $(measure_stage_dir)/$$stage.log 2>&1 || \
+	    { tail -n 5 $(measure_stage_dir)/$$stage.log; echo "FAIL llc_bank utilization: no DEF of $$stage"; exit 1; }; \
+	  tail -n 1 $(measure_stage_dir)/$$stage.log; \
+	done
+	python3 $(MEASURE_SCRIPTS)/cell_mix.py utilization --name llc_bank --def $(measure_stage_dir)/3_place.def --label placed \
+	  --stage clock_tree=$(measure_stage_dir)/4_1_cts.def global_route=$(measure_stage_dir)/5_1_grt.def \
+	  routed=$(MEASURE_BANK_PLACE)/6_final.def repair_round1=$(MEASURE_BANK_ECO)/round1/6_final.def \
+	  repair_round2=$(MEASURE_BANK_ECO)/round2/6_final.def \
 	  --limit $(UTILIZATION_TARGET_PCT) --tolerance $(UTILIZATION_TOLERANCE_PCT) --report $(MEASURE_DIR)/llc_bank/utilization.rpt
 
 # Flat timing in every mode at the slow and fast corners, one session each

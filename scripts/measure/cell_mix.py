@@ -12,6 +12,8 @@ from check_floorplan import read_def, read_lefs  # noqa: E402
 
 # Physical-only cells, counted neither as cells nor as cell area
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Instance names that the clock tree and hold repair give their cells
+CLOCK_TREE_NAME = re.compile(r"^clk(buf|inv|load)")
 CELL_NAME = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 HOLD_MASTER = re.compile(r"^(BUF|HB)")
 HOLD_LOG = re.compile(r"Inserted (\d+) hold buffers")
@@ -28,6 +30,7 @@ class Tally:
         self.macro_area = 0.0
         self.die_area = 0.0
         self.excluded = 0
+        self.areas = {}
 
     def add(self, other):
         for name in ("cells", "slvt", "cell_area", "hold_cells", "hold_area", "hold_other", "macro_area", "excluded"):
@@ -66,6 +69,7 @@ def tally_layout(def_path, masters, hold_prefix, blocks):
             raise ValueError(f"{def_path}: {name} has a master of no known threshold, {master_name}")
         own.cells += 1
         own.cell_area += area
+        own.areas[name] = area
         if vt.group(1) == "SL":
             own.slvt += 1
         if name.startswith(hold_prefix):
@@ -94,11 +98,38 @@ def hold_buffers_in_logs(paths):
     return total
 
 
+def later_stages(stages, masters, hold_prefix, label, first, free):
+    """Return a row for each stage, with the figure and the area that it added over the stage before."""
+    rows = [(label, first.cells, first.cell_area, None)]
+    previous = first
+    for item in stages:
+        name, _, path = item.partition("=")
+        tally = tally_layout(path, masters, hold_prefix, {})[1]
+        stage_free = tally.die_area - tally.macro_area
+        if abs(stage_free - free) > 0.01:
+            raise ValueError(f"{path} has {stage_free:.1f} um2 outside its macros, the judged layout {free:.1f}")
+        added = {"clock": 0.0, "hold": 0.0, "other": 0.0}
+        for cell, area in tally.areas.items():
+            if cell in previous.areas:
+                continue
+            kind = "clock" if CLOCK_TREE_NAME.match(cell) else "hold" if cell.startswith(hold_prefix) else "other"
+            added[kind] += area
+        added["resized"] = sum(area - previous.areas[cell] for cell, area in tally.areas.items()
+                               if cell in previous.areas)
+        added["removed"] = -sum(area for cell, area in previous.areas.items() if cell not in tally.areas)
+        rows.append((name, tally.cells, tally.cell_area, added))
+        previous = tally
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="Measure the threshold mix, hold buffers or utilization of a layout.")
     parser.add_argument("measure", choices=["slvt", "hold-buffers", "utilization"])
     parser.add_argument("--name", required=True, help="level, such as llc_bank")
-    parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF that is judged, the final one but for utilization")
+    parser.add_argument("--label", default="final", help="stage of the judged DEF")
+    parser.add_argument("--stage", nargs="*", default=[], metavar="NAME=DEF",
+                        help="later stages whose utilization is reported in order, not judged")
     parser.add_argument("--lef", action="append", default=[], help="LEF beyond the platform's")
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=DEF",
                         help="hardened block whose own cells count once for each instance")
@@ -114,7 +145,7 @@ def main():
     lefs = sorted(glob.glob(os.path.join(platform, "*.lef")))
     tech = [lef for lef in lefs if "tech" in os.path.basename(lef)]
     lefs = tech + [lef for lef in lefs if lef not in tech] + args.lef
-    inputs = [args.def_file] + lefs + [item.partition("=")[2] for item in args.block] + args.flow_logs
+    inputs = [args.def_file] + lefs + [item.partition("=")[2] for item in args.block + args.stage] + args.flow_logs
     missing = [path for path in inputs if not os.path.exists(path)]
     if missing or len(lefs) == len(args.lef):
         print(f"FAIL {args.name} {args.measure}: missing {missing or 'platform LEFs'}")
@@ -129,6 +160,8 @@ def main():
             blocks[master] = tally_layout(path, masters, args.hold_prefix, {})[0]
         tally, own = tally_layout(args.def_file, masters, args.hold_prefix, blocks)
         logged = hold_buffers_in_logs(args.flow_logs) if args.flow_logs else None
+        stages = later_stages(args.stage, masters, args.hold_prefix, args.label, own,
+                              tally.die_area - tally.macro_area) if args.stage else []
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL {args.name} {args.measure}: {error}")
         return 1
@@ -169,13 +202,34 @@ def main():
         detail = f"{tally.cell_area:.1f} um2 of cells in {free:.1f} um2 of core outside macros"
         lines += [f"core_area_um2 {tally.die_area:.1f}", f"macro_area_um2 {tally.macro_area:.1f}",
                   f"utilization_pct {figure:.2f}", f"tolerance_pct {args.tolerance:.1f}"]
+
+        # Show what each later stage added, by the names that the steps give
+        if stages:
+            columns = ["stage", "cells", "area_um2", "pct", "change", "clock_tree", "hold", "other_new", "resized",
+                       "removed"]
+            print(f"  {args.label} is judged, the later stages are reported; areas in um2, change in points")
+            print("  " + "".join(f"{column:>13}" for column in columns))
+            lines.append("stages " + " ".join(columns))
+            previous = None
+            for name, cells, area, added in stages:
+                pct = 100.0 * area / free
+                fields = [name, str(cells), f"{area:.1f}", f"{pct:.2f}"]
+                if added is None:
+                    fields += ["-"] * 6
+                else:
+                    fields += [f"{pct - previous:+.2f}"] + [f"{added[key]:+.1f}" for key in
+                                                           ("clock", "hold", "other", "resized", "removed")]
+                previous = pct
+                print("  " + "".join(f"{field:>13}" for field in fields))
+                lines.append("stage " + " ".join(fields))
     bound = f"target {args.limit:.0f}% +/- {args.tolerance:.0f}" if args.measure == "utilization" \
         else f"limit {args.limit:.0f}%"
     verdict = "PASS" if ok else "FAIL"
     lines.append(f"verdict {verdict}")
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
-    print(f"{verdict} {args.name} {args.measure}: {figure:.2f}% ({detail}), {bound}")
+    stage = f" {args.label}" if args.measure == "utilization" else ""
+    print(f"{verdict} {args.name} {args.measure}{stage}: {figure:.2f}% ({detail}), {bound}")
     return 0 if ok else 1
 
 
