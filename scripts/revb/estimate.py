@@ -367,6 +367,8 @@ def table(lines, header, rows):
     lines.append("  ".join(str(name).ljust(width) for name, width in zip(header, widths)).rstrip())
     for row in rows:
         lines.append("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip())
+    if not rows:
+        lines.append("(none)")
     lines.append("")
 
 
