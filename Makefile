@@ -75,6 +75,7 @@ handoff: final-llc_bank views-llc_bank final-llc_slice
 	cp $(llc_slice_final)/llc_slice.{gds,v,spef,sdc,def} $(handoff_dir)/
 	ls -l $(handoff_dir)
 include flow/measure.mk
+include flow/revb.mk
 include tools/sim.mk
 
 # Compare the stage keys with their inputs
