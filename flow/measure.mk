@@ -152,33 +152,28 @@ $(MEASURE_DIR)/power/%.saif: $(MEASURE_BENCH)
 	  +activity_file=$@ > $(@D)/$*_traced.log 2>&1 || { tail -n 5 $(@D)/$*_traced.log; exit 1; }; \
 	echo $$start > $(@D)/$*.start_ns
 
-# Register and port activity of each bank alone and of the flat slice, then
-# power at the slow corner in one session for the banks and one for the slice
+# Register, clock gate and port activity of the flat slice, each bank from
+# its own scope of the slice's trace, then power at the slow corner in one
+# session, summed by level
 measure_saif_scope := power_trace.bench.dut
 measure_activity = python3 $(MEASURE_SCRIPTS)/saif_activity.py --saif $(MEASURE_DIR)/power/$(1).saif \
-  --start-ns $$(cat $(MEASURE_DIR)/power/$(1).start_ns) --period-ns $(BENCH_PERIOD_NS) --clock $(measure_saif_scope).clk
-measure_power_session = MEASURE_CORNER=SS MEASURE_MODE=func MEASURE_OUTPUT=$(MEASURE_DIR)/power/$(1)_power.rpt \
-  $(PNR_EXE) -exit $(MEASURE_SCRIPTS)/power.tcl > $(MEASURE_DIR)/power/$(1)_power.log 2>&1 || \
-  { status=1; tail -n 5 $(MEASURE_DIR)/power/$(1)_power.log; }
+  --start-ns $$(cat $(MEASURE_DIR)/power/$(1).start_ns) --period-ns $(BENCH_PERIOD_NS) --clock $(measure_saif_scope).clk \
+  --output $(MEASURE_DIR)/power/activity/$(1)_slice.tcl --summary $(MEASURE_DIR)/power/activity/$(1)_levels.json \
+  --map $(measure_slice).v,$(measure_saif_scope), --ports $(measure_slice).v,$(measure_saif_scope) \
+  $(foreach bank,$(measure_banks),--map $(measure_bank).v,$(measure_saif_scope).u_bank$(bank),u_bank$(bank)/)
 
 measure-idle-power: $(MEASURE_DIR)/power/idle.saif $(MEASURE_DIR)/power/workload.saif
-	rm -rf $(MEASURE_DIR)/power/activity $(MEASURE_DIR)/power/*_power.rpt
+	rm -rf $(MEASURE_DIR)/power/activity $(MEASURE_DIR)/power/*_power.rpt $(MEASURE_DIR)/power/idle_power.rpt
 	mkdir -p $(MEASURE_DIR)/power/activity
 	status=0; \
-	for test in idle workload; do \
-	  for bank in $(measure_banks); do \
-	    $(call measure_activity,$$test) --output $(MEASURE_DIR)/power/activity/$${test}_u_bank$$bank.tcl \
-	      --map $(measure_bank).v,$(measure_saif_scope).u_bank$$bank, \
-	      --ports $(measure_bank).v,$(measure_saif_scope).u_bank$$bank || status=1; \
-	  done; \
-	  $(call measure_activity,$$test) --output $(MEASURE_DIR)/power/activity/$${test}_slice.tcl \
-	    --map $(measure_slice).v,$(measure_saif_scope), --ports $(measure_slice).v,$(measure_saif_scope) \
-	    $(foreach bank,$(measure_banks),--map $(measure_bank).v,$(measure_saif_scope).u_bank$(bank),u_bank$(bank)/) || status=1; \
-	done; \
-	MEASURE_ACTIVITY="$$(ls $(MEASURE_DIR)/power/activity/*_u_bank*.tcl)" $(measure_llc_bank_env) \
-	  $(call measure_power_session,banks); \
-	MEASURE_ACTIVITY="$$(ls $(MEASURE_DIR)/power/activity/*_slice.tcl)" $(measure_flat_env) \
-	  $(call measure_power_session,slice); \
+	$(call measure_activity,idle) || status=1; \
+	$(call measure_activity,workload) || status=1; \
+	MEASURE_ACTIVITY="$(MEASURE_DIR)/power/activity/idle_slice.tcl $(MEASURE_DIR)/power/activity/workload_slice.tcl" \
+	  MEASURE_CORNER=SS MEASURE_MODE=func MEASURE_OUTPUT=$(MEASURE_DIR)/power/slice_power.rpt $(measure_flat_env) \
+	  $(PNR_EXE) -threads $(NUM_CORES) -exit $(MEASURE_SCRIPTS)/power.tcl > $(MEASURE_DIR)/power/slice_power.log 2>&1 || \
+	  { status=1; tail -n 5 $(MEASURE_DIR)/power/slice_power.log; }; \
 	python3 $(MEASURE_SCRIPTS)/idle_power.py --limit-pct $(IDLE_POWER_LIMIT_PCT) --report $(MEASURE_DIR)/power/idle_power.rpt \
-	  --power llc_slice=$(MEASURE_DIR)/power/slice_power.rpt llc_bank=$(MEASURE_DIR)/power/banks_power.rpt || status=1; \
+	  --power $(MEASURE_DIR)/power/slice_power.rpt \
+	  --activity idle=$(MEASURE_DIR)/power/activity/idle_levels.json workload=$(MEASURE_DIR)/power/activity/workload_levels.json \
+	  || status=1; \
 	exit $$status

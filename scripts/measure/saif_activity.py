@@ -2,12 +2,14 @@
 # Register and port activity from an RTL trace, as timer commands
 
 import argparse
+import json
 import os
 import pickle
 import re
 import sys
 
 REGISTER_CELL = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+CLOCK_GATE_CELL = re.compile(r"^ICG")
 INSTANCE_HEAD = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
 PIN = re.compile(r"\.(\w+)\s*\(")
 PORT_DECLARATION = re.compile(r"^\s*input\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;")
@@ -77,20 +79,27 @@ def read_saif(path):
 
 
 def read_saif_cached(path):
-    # Keep the parsed trace beside it, since every bank and the slice read the same one
+    # Keep the parsed trace beside it for later runs. The cache holds the
+    # trace's size and modification time, so a trace copied back over a
+    # newer cache is parsed again.
     cache = path + ".pickle"
-    if os.path.exists(cache) and os.path.getmtime(cache) >= os.path.getmtime(path):
+    source = os.stat(path)
+    stamp = (source.st_size, source.st_mtime_ns)
+    if os.path.exists(cache):
         with open(cache, "rb") as stored:
-            return pickle.load(stored)
+            cached = pickle.load(stored)
+        if isinstance(cached, dict) and cached.get("stamp") == stamp:
+            return cached["parsed"]
     parsed = read_saif(path)
     with open(cache, "wb") as stored:
-        pickle.dump(parsed, stored)
+        pickle.dump({"stamp": stamp, "parsed": parsed}, stored)
     return parsed
 
 
 def read_netlist(path):
-    """Return the registers {instance: output pin} and the input port bits of the netlist's module."""
+    """Return the registers {instance: output pin}, the clock gates and the input port bits of the netlist's module."""
     registers = {}
+    gates = []
     inputs = []
     statement = []
     with open(path) as netlist:
@@ -113,13 +122,16 @@ def read_netlist(path):
             statement = []
             head = INSTANCE_HEAD.match(text)
             cell, instance = head.group(1), head.group(2)
+            if CLOCK_GATE_CELL.match(cell):
+                gates.append(unescape(instance))
+                continue
             if not REGISTER_CELL.match(cell):
                 continue
             pins = PIN.findall(text)
             output = "QN" if "QN" in pins else "Q" if "Q" in pins else None
             if output:
                 registers[unescape(instance)] = output
-    return registers, inputs
+    return registers, gates, inputs
 
 
 def tcl_pattern(name):
@@ -135,7 +147,10 @@ def main():
     parser.add_argument("--map", action="append", required=True, metavar="NETLIST,SCOPE,PREFIX",
                         help="registers of NETLIST take the activity of the RTL under SCOPE, under instance PREFIX")
     parser.add_argument("--ports", metavar="NETLIST,SCOPE", help="input ports of NETLIST take the activity under SCOPE")
+    parser.add_argument("--clock-port", default="clk",
+                        help="clock port of every mapped netlist, whose traced net gives the level's clock activity")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--summary", help="JSON file of what each --map found in the trace")
     parser.add_argument("--least-mapped-pct", type=float, default=90.0,
                         help="share of registers that must find their RTL bit")
     args = parser.parse_args()
@@ -160,13 +175,19 @@ def main():
 
     commands = []
     failed = False
+    levels = []
     for item in args.map:
         netlist, scope, prefix = (item.split(",") + [""])[:3]
         try:
-            registers, _ = read_netlist(netlist)
+            registers, gates, _ = read_netlist(netlist)
         except OSError as error:
             print(f"FAIL activity: {error}")
             return 1
+        level = prefix.rstrip("/") or "top"
+        traced = sum(1 for name in nets if name.startswith(scope + "."))
+        clock_net = nets.get(f"{scope}.{args.clock_port}")
+
+        # Take each register's output from its RTL bit
         mapped = 0
         for instance, output in sorted(registers.items()):
             name = REGISTER_SUFFIX.sub("", instance)
@@ -180,15 +201,45 @@ def main():
             activity = values[2] / cycles
             pin = tcl_pattern(f"{prefix}{instance}/{output}")
             commands.append(f"set_power_activity -pins [get_pins {{{pin}}}] -activity {activity:.6f} -duty {duty:.6f}")
+
+        # Take each instantiated clock gate's output from the trace
+        # The timer would otherwise derive a gated clock from the enable's
+        # duty, which is an estimate; the trace has the real toggle count.
+        gated = 0
+        for instance in sorted(gates):
+            values = nets.get(f"{scope}.{instance}.GCLK")
+            if values is None:
+                continue
+            gated += 1
+            duty = min(max(values[1] / window_ps, 0.0), 1.0)
+            pin = tcl_pattern(f"{prefix}{instance}/GCLK")
+            commands.append(f"set_power_activity -pins [get_pins {{{pin}}}] -activity {values[2] / cycles:.6f} "
+                            f"-duty {duty:.6f}")
+
         share = 100.0 * mapped / len(registers) if registers else 0.0
-        ok = share >= args.least_mapped_pct
-        failed |= not ok
-        print(f"{'PASS' if ok else 'FAIL'} {netlist} under {scope}: {mapped} of {len(registers)} registers "
-              f"({share:.1f}%) found their RTL bit, at least {args.least_mapped_pct:.0f}% needed", flush=True)
+        problems = []
+        if traced == 0:
+            problems.append(f"no net under {scope} in the trace")
+        if clock_net is None:
+            problems.append(f"no {args.clock_port} net under {scope} in the trace")
+        if mapped == 0:
+            problems.append("no register annotated")
+        if share < args.least_mapped_pct:
+            problems.append(f"{share:.1f}% of registers found their RTL bit, "
+                            f"at least {args.least_mapped_pct:.0f}% needed")
+        failed |= bool(problems)
+        clock_activity = clock_net[2] / cycles if clock_net else None
+        clock_text = f"{clock_activity:.4f}" if clock_net else "untraced"
+        print(f"{'FAIL' if problems else 'PASS'} {level} ({netlist} under {scope}): {mapped} of {len(registers)} "
+              f"registers ({share:.1f}%) and {gated} of {len(gates)} clock gates annotated, {traced} traced nets, "
+              f"clock {clock_text} transitions a cycle" + "".join(f"; {problem}" for problem in problems), flush=True)
+        levels.append({"level": level, "scope": scope, "registers": len(registers), "mapped": mapped,
+                       "gates": len(gates), "gates_traced": gated, "traced_nets": traced,
+                       "clock_activity": clock_activity, "problems": problems})
 
     if args.ports:
         netlist, scope = args.ports.split(",")
-        _, inputs = read_netlist(netlist)
+        _, _, inputs = read_netlist(netlist)
         found = 0
         for port in inputs:
             values = nets.get(f"{scope}.{port}")
@@ -202,6 +253,10 @@ def main():
     with open(args.output, "w") as output:
         output.write("\n".join(commands) + "\n")
     print(f"{len(commands)} activities in {args.output}")
+    if args.summary:
+        with open(args.summary, "w") as summary:
+            json.dump({"saif": args.saif, "cycles": cycles, "levels": levels}, summary, indent=1)
+        print(f"level summary in {args.summary}")
     return 1 if failed else 0
 
 
