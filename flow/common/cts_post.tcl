@@ -1,22 +1,23 @@
 # After the clock tree: clock the SRAMs from the register tree, then
 # repair setup and hold on the propagated clocks
 #
-# Each SRAM clock pin taken off by cts_pre.tcl gets a buffer of its own
-# beside the pin, fed from the nearest ungated tree net whose arrival lies
-# within 15 ps of the buffer's delay and the planned 30 ps ahead of the
-# registers' mean. The delay allowed for the buffer is 62 ps, which put the
-# data SRAMs 26 to 41 ps early at SS (52 ps gave -27 to +12, 75 ps -32 to
-# -64). Moving feeds again by the arrival they gave made the spread worse
-# (-100 to +56 ps), and so did a narrower window (up to +130 ps), since both
-# reach for nets farther away. Clock gates are never crossed, since an SRAM
-# must see every edge.
+# Each SRAM clock pin taken off by cts_pre.tcl is fed from the ungated tree
+# net whose arrival, with two buffers and the branch, comes nearest 30 ps
+# ahead of the registers' mean, within 80 um of the pin. One buffer stands
+# at the net's nearest pin and drives the branch, the other beside the SRAM
+# drives its clock pin. With the one buffer beside the SRAM, branches of up
+# to 100 um loaded the tree nets and reached 102.7 ps of slew at SS at the
+# buffers' inputs; driven from the tree end, those of over 80 um still
+# reached 85 ps at the second buffer. Clock gates are never crossed, since
+# an SRAM must see every edge.
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 set block [ord::get_db_block]
 set sram_clock_early 30.0
-set sram_buffer_delay 30.0
-set sram_wire_delay 0.5
+set sram_buffer_delay 25.0
+set sram_wire_delay 0.2
+set sram_branch_limit 80.0
 set sram_buffer_master BUFx12f_ASAP7_75t_L
 
 # Buffers and inverters of the ungated tree, from the clock port down
@@ -102,20 +103,36 @@ if {[llength $::llc_sram_clock_pins]} {
         set here [expr {abs($x - $px) + abs($y - $py)}]
         if {$distance eq "" || $here < $distance} {
           set distance $here
+          set nearest [list $x $y]
         }
       }
-      set estimate [expr {$time + $sram_buffer_delay + $sram_wire_delay * $distance / double($units)}]
+      if {$distance > $sram_branch_limit * $units} {
+        continue
+      }
+      set estimate [expr {$time + 2 * $sram_buffer_delay + $sram_wire_delay * $distance / double($units)}]
       set miss [expr {abs($estimate - $goal)}]
       if {$best eq "" || $miss < $best_miss} {
         set best $candidate
         set best_miss $miss
         set best_distance $distance
+        set best_point $nearest
       }
     }
     if {$best eq ""} {
       error "cts_post: no tree net for $inst_name/$pin_name"
     }
     set feed [lindex $best 0]
+
+    # Drive the branch from the tree net's nearest pin, and the SRAM pin
+    # from a second buffer beside it
+    set feed_buffer [odb::dbInst_create $block $master clkbuf_sram_feed_$index]
+    set branch [odb::dbNet_create $block clknet_sram_feed_$index]
+    $branch setSigType CLOCK
+    $feed_buffer setLocation {*}$best_point
+    $feed_buffer setPlacementStatus PLACED
+    [$feed_buffer findITerm A] connect $feed
+    [$feed_buffer findITerm Y] connect $branch
+
     set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
     set leaf [odb::dbNet_create $block clknet_sram_$index]
     $leaf setSigType CLOCK
@@ -123,7 +140,7 @@ if {[llength $::llc_sram_clock_pins]} {
     set bx [expr {$px < ([$inst_box xMin] + [$inst_box xMax]) / 2 ? [$inst_box xMin] - 2 * $units : [$inst_box xMax] + $units}]
     $buffer setLocation $bx $py
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $feed
+    [$buffer findITerm A] connect $branch
     [$buffer findITerm Y] connect $leaf
     $iterm connect $leaf
     puts [format "cts_post: %s/%s by clkbuf_sram_%d from %s (%.1f ps), %.1f um away" $inst_name $pin_name \
@@ -139,10 +156,11 @@ if {[llength $::llc_sram_clock_pins]} {
 
 # Timing repair on the built tree, with the constraints read again so that
 # port delays count from the registers' mean clock arrival
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(LLC_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 llc_report_clock_arrivals "before repair"
 repair_timing_helper
 detailed_placement

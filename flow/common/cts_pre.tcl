@@ -9,6 +9,11 @@
 # Clock wires go on M5, whose resistance is well under the default estimate.
 set_wire_rc -clock -layer M5
 
+# Aim the tree 10 ps under the clock transition limit, since leaves that
+# drive many clock gates read up to 72.8 ps once routed and extracted. The
+# limit is read again from the constraints after the tree.
+set_max_transition -clock_path 60 [get_clocks clk]
+
 set ::llc_sram_clock_pins {}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
