@@ -42,7 +42,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 route_scripts := $(wildcard flow/common/cts_*.tcl flow/common/clock_tree.tcl flow/common/route_*.tcl)
 slice_route_scripts := $(route_scripts) flow/llc_slice/route_rules.tcl
 eco_scripts := flow/common/eco.tcl flow/common/extract.tcl flow/common/eco_report.tcl
-bank_scripts := $(filter-out $(route_scripts) $(eco_scripts),$(wildcard flow/llc_bank/*.tcl flow/llc_bank/*.mk flow/common/*.tcl))
+bank_scripts := $(filter-out $(route_scripts) $(eco_scripts) flow/llc_bank/views.tcl,$(wildcard flow/llc_bank/*.tcl flow/llc_bank/*.mk flow/common/*.tcl))
 slice_scripts := $(filter-out flow/llc_slice/groute.tcl $(slice_route_scripts) $(eco_scripts),\
   $(wildcard flow/llc_slice/*.tcl flow/llc_slice/*.mk flow/common/*.tcl))
 
@@ -224,18 +224,20 @@ $(llc_slice_place)/6_final.def: $(llc_slice_place)/3_place.odb $(llc_slice_route
 ECO_SLEW_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 
-# The slice's hold margin covers its input ports, where sign-off read hold
-# 6.4 ps worse than the flow's +4.1 ps (slice run 4)
+# With the port budgets' reference register chosen on the extracted
+# parasitics, the flow's hold equals sign-off's within 0.2 ps. The slice
+# keeps 5 ps for flat timing, whose mean clock arrival takes in the banks'
+# registers and may sit a few ps from the top's own.
 llc_bank_ECO_HOLD_MARGIN ?= 2
-llc_slice_ECO_HOLD_MARGIN ?= 10
+llc_slice_ECO_HOLD_MARGIN ?= 5
 
 # Keys of the extractions, the repair with its margins and the reports
 # after each round
 repair_settings = ECO_SLEW_MARGIN ECO_SETUP_MARGIN $(1)_ECO_HOLD_MARGIN
 $(foreach level,llc_bank llc_slice,\
   $(call stage_key,$(level),extract,flow/common/extract.tcl)\
-  $(call stage_key,$(level),repair,flow/common/eco.tcl,$(call repair_settings,$(level)))\
-  $(call stage_key,$(level),repair_report,flow/common/extract.tcl flow/common/eco_report.tcl))
+  $(call stage_key,$(level),repair,flow/common/eco.tcl flow/common/clock_tree.tcl,$(call repair_settings,$(level)))\
+  $(call stage_key,$(level),repair_report,flow/common/extract.tcl flow/common/eco_report.tcl flow/common/clock_tree.tcl))
 
 # $(call repair_round,LEVEL,FROM,PARASITICS,TO)
 define repair_round

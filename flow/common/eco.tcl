@@ -16,12 +16,16 @@ set report_file $::env(ECO_REPORT)
 set block [ord::get_db_block]
 
 # Time the routed layout on the extracted parasitics
-set ::clock_tree_built 1
-source $::env(LLC_SDC_FILE)
-set_propagated_clock [all_clocks]
+# The parasitics come first, because the port budgets count from the
+# register nearest the mean clock arrival. Chosen before them, that
+# register clocked 14.2 ps after the routed mean at SS, and the flow read
+# input hold that much better than sign-off did.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+source $::env(LLC_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 proc eco_summary {label} {
   set line [format "eco: %-14s slew %4d  capacitance %3d  hold %8.2f ps  setup %8.2f ps" \
@@ -42,6 +46,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Bring the banks' registers to the top's mean clock arrival
+source [file join [file dirname [info script]] clock_tree.tcl]
+set balanced [llc_balance_block_clocks 4]
+puts "eco: [llength $balanced] buffers ahead of the banks' clock pins"
+lappend summary [eco_summary "clock balance"]
 
 # Resize and buffer the drivers over the limits
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
@@ -115,13 +125,9 @@ while {[gets $file line] >= 0} {
     if {$net eq "" || [get_property $pin direction] ne "input"} {
       continue
     }
-    # Split a clock net only above the data limit less the margin. In the
-    # bank, splitting the SRAM clock feeds down to 70 ps delayed the SRAMs
-    # and cost 62 ps of setup.
-    set clock [expr {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"}]
-    if {!$clock || $slew > 120.0 * (100 - $slew_margin) / 100} {
-      dict lappend missed [get_full_name $net] $pin_name
-    }
+    # Clock pins are listed above their own limit, with no margin, since a
+    # split moves the arrival of every register below it.
+    dict lappend missed [get_full_name $net] $pin_name
   }
 }
 close $file
@@ -150,12 +156,13 @@ dict for {net_name loads} $missed {
     set x [expr {$middle_x + ($driver_x - $middle_x) * $step / $steps}]
     set y [expr {$middle_y + ($driver_y - $middle_y) * $step / $steps}]
   }
-  # Skip a buffer beside the driver, which leaves the crossing as it is
-  # and costs setup
-  if {[eco_on_macro $macros $x $y $units] || hypot($x - $driver_x, $y - $driver_y) < 20 * $units} {
+  # Skip a data buffer beside the driver, which leaves the crossing as it
+  # is and costs setup. On a clock net such a buffer still takes the far
+  # loads' wire off the driver.
+  set clock [expr {[[$block findNet $net_name] getSigType] eq "CLOCK"}]
+  if {[eco_on_macro $macros $x $y $units] || (!$clock && hypot($x - $driver_x, $y - $driver_y) < 20 * $units)} {
     continue
   }
-  set clock [expr {[[$block findNet $net_name] getSigType] eq "CLOCK"}]
   insert_buffer -buffer_cell [expr {$clock ? "BUFx12f_ASAP7_75t_L" : "BUFx16f_ASAP7_75t_R"}] \
     -load_pins $loads -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] \
     -buffer_name eco_split -net_name eco_split_net

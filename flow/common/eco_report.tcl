@@ -3,12 +3,18 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
-set ::clock_tree_built 1
-source $::env(LLC_SDC_FILE)
-set_propagated_clock [all_clocks]
+# Parasitics before the constraints, which choose the port budgets'
+# reference register by its clock arrival
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+set ::clock_tree_built 1
+source $::env(LLC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# The banks' register means against the top's
+source [file join [file dirname [info script]] clock_tree.tcl]
+llc_balance_block_clocks 0
 
 # Write the counts, the worst slacks and the pins over the limits
 set file [open $::env(ECO_REPORT) w]

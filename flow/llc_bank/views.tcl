@@ -36,6 +36,18 @@ write_timing_model -library_name llc_bank_$corner$suffix -cell_name llc_bank $vi
 # joined neighbouring pins. scripts/abstract_pins.py then takes the pins'
 # own shapes out of the obstructions.
 if {$corner eq "SS" && $suffix eq ""} {
+  # Mean late clock arrival at the registers, routed, for the slice's tree
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set time [get_property $pin arrival_max_rise]
+    if {$time ne "" && $time ne "INF" && $iterm ne "NULL" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend times $time
+    }
+  }
+  set arrival_file [open $views/llc_bank_clock_arrival.txt w]
+  puts $arrival_file [format "register_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]]
+  close $arrival_file
   write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $views/llc_bank.abstract.lef
 }
 puts "views: wrote the $corner$suffix view into $views"

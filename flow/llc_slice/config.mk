@@ -2,7 +2,7 @@
 
 LLC_SLICE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LLC_ROOT := $(abspath $(LLC_SLICE_FLOW)/../..)
-LLC_BANK_VIEWS ?= $(LLC_ROOT)/build/llc_bank/views
+export LLC_BANK_VIEWS ?= $(LLC_ROOT)/build/llc_bank/views
 LLC_BANK_FINAL ?= $(LLC_ROOT)/build/llc_bank/final
 
 # Design
