@@ -37,7 +37,7 @@ export POST_TAPCELL_TCL = $(LLC_SLICE_FLOW)/channels.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(LLC_SLICE_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(LLC_ROOT)/flow/common/check_grid.tcl
+export POST_PDN_TCL = $(LLC_SLICE_FLOW)/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
