@@ -71,6 +71,41 @@ if {$block_spefs ne "none"} {
 }
 puts "measure: parasitics of $spef"
 
+# Stop on any driver with a load but no parasitics
+# Outputs and ports that drive nothing have no wire, so nothing to annotate;
+# they are counted apart.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unloaded 0
+set unannotated {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "measure: cannot find the unannotated driver $name"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  set loads 0
+  if {$net ne ""} {
+    set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+  }
+  if {$loads} {
+    lappend unannotated $name
+  } else {
+    incr unloaded
+  }
+}
+puts "measure: $unloaded drivers without a load have no parasitics"
+if {[llength $unannotated]} {
+  error "measure: [llength $unannotated] drivers with loads have no parasitics, first [lrange $unannotated 0 4]"
+}
+
 # Read the constraints of one mode on the built tree
 set mode [measure_env MEASURE_MODE func]
 set ::env(SIGNOFF_MODE) $mode
