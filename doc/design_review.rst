@@ -5,7 +5,12 @@ The plan was reviewed against the requirements before design work started.
 Each row below is a fault that was shown with a failing case, the fix that the
 specification now carries, and the test or run that covers it. Rows R1 to R14
 come from the first review of the plan. Rows L1 to L5 come from a second
-review of the plan and the requirements, in which no design was run. Severity
+review of the plan and the requirements, in which no design was run. Rows C1
+to C4 come from a paper review of the Revision A clock changes (two-buffer
+SRAM feeds, the banks' clock pins balanced after routing, the tree's 60 ps
+aim and the order of parasitics and constraints in the routed repair), by a
+reviewer who had no part in them and was given the requirements, the
+specification and the change. Severity
 is high where the fault loses or corrupts data or stops the slice, and medium
 where it costs throughput or a target.
 
@@ -154,3 +159,47 @@ configuration of ``llc_slice``.
      - Reads never write the tag row. The next install in the set removes the
        entry, once. Occupancy counters saturate at 0 and 8,191.
      - Bank pipeline model. Run ``parity``.
+   * - C1
+     - The buffers ahead of a bank's clock pin are chosen on the extraction of
+       the old wires, at SS only, and then legalized and routed. A bank can
+       end off the top's mean, and top-to-bank paths lose the hold that an
+       early bank clock gave them, which Revision B must then pay with hold
+       buffers.
+     - medium
+     - The routed repair reports every bank's offset from the top's mean
+       after each extraction, and its second round adds a buffer where a bank
+       is still more than half a buffer short. Flat skew and flat timing at
+       SS and FF judge the result.
+     - ``make measure-skew-llc_slice`` (flat), ``make flat-timing``, the
+       ``clock balance`` lines of the routed repair's logs. Revision B
+       estimate.
+   * - C2
+     - The two-buffer SRAM feed is not bounded in arrival, so an SRAM whose
+       near tree nets are all late clocks after the registers and needs more
+       hold buffers at its inputs.
+     - medium
+     - The arrival as built is given in the specification, and sign-off's
+       slack at the SRAM pins judges it. The 80 um reach bounds the branch's
+       transition.
+     - ``make measure-skew-llc_bank`` (SRAM clock offsets),
+       ``make measure-clock-transition``, bank sign-off slack.
+   * - C3
+     - Without the bank's routed register mean, the balancing would be
+       skipped and the top built unbalanced, with nothing to show it. A
+       Revision B ECO that reused the routed repair would add clock buffers
+       to a frozen tree.
+     - medium
+     - The routed repair stops when a hardened block has a clock pin and no
+       register mean is found (seen to fail with the views folder empty).
+       Revision B's ECO must not run the balancing, and its frozen clock
+       tree is checked by sign-off's ``frozen`` check.
+     - Routed repair of ``llc_slice``. Revision B sign-off.
+   * - C4
+     - The routed repair sets propagated clocks only after the constraints,
+       so the port budgets' reference register could be chosen on ideal
+       clocks.
+     - low
+     - None needed: the sign-off's ``at_mean_arrival`` propagates every
+       clock itself before it measures, and the flow and sign-off then read
+       the same worst input hold within 0.13 ps.
+     - Comparison in the closure record (input hold and the flow's reading).

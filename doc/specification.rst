@@ -370,16 +370,30 @@ Registers in units are gated by synthesis with the ICG cell, whose test enable
 is ``scan_en``, with up to 64 registers behind one gate.
 
 Each level's clock tree is built by the router's tree builder with buffers on
-M5 wires. In the bank, the SRAM clock pins are taken off the tree before it is
-built, and afterwards each SRAM gets a buffer beside its clock pin, fed from
-the ungated tree about 30 ps ahead of the registers' mean arrival. The SRAMs
-therefore launch their read data early and meet their 50 ps input hold with
-fewer buffers, and no separate macro tree runs unbalanced against the
-registers. At the top, each bank's clock pin stays on the tree behind its root
-gate, and the tree builder balances it by the clock tree path of the bank's
-timing view, so that the bank's registers and the top's registers see the
-clock together. Core skew is held to 100 ps within each level and flat across
-the slice.
+M5 wires. The builder aims at 60 ps of clock transition, 10 ps under the
+limit, because routed leaves that drive many clock gates read up to 72.8 ps
+where it had estimated less. In the bank, the SRAM clock pins are taken off
+the tree before it is built. Afterwards each SRAM clock pin is fed from the
+ungated tree net, within 80 um of the pin, whose arrival through two buffers
+comes nearest 30 ps ahead of the registers' mean. One buffer stands at the
+tree net's nearest pin and drives the branch, and the other stands beside
+the SRAM and drives its clock pin, so no tree net carries a long branch and
+no SRAM runs on a separate macro tree. The 30 ps only ranks the tree nets.
+As built, the SRAM clocks arrive from 17.0 ps before to 14.1 ps after the
+registers' mean at SS (6.0 ps before on average) and from 7.6 ps before to
+16.3 ps after at FF. Sign-off's setup and hold at the SRAM pins are met with
+that arrival, so it is the arrival that the design takes, and the SRAMs'
+50 ps input hold is met by hold buffers where the clock is not early.
+
+At the top, each bank's clock pin stays on the tree behind its root gate, and
+the tree builder balances it by the clock tree path of the bank's timing
+view. Extracted, that left the banks' registers 20 to 45 ps ahead of the
+top's. After routing, each bank's clock pin therefore gets buffers beside it
+(up to four, about 20 ps each) until the mean arrival at its registers, the
+pin's arrival plus the bank's routed register mean from its views, lies
+within half a buffer of the mean of the top's own registers. The buffers sit
+after the root gate, so an idle bank's clock still stops. Core skew is held
+to 100 ps within each level and flat across the slice.
 
 Resets
 ~~~~~~
@@ -416,6 +430,14 @@ channel that holds the beat mux and write registers of those SRAMs. The tag
 and rank SRAMs sit next to the port edge beside the lookup and victim logic.
 The SRAMs block M1 to M4, so the bank routes over them on M5 and M6. Banks
 route on M1 to M6 and the top on M1 to M7.
+
+The bank's outline comes from its standard cells at 53% of the core outside
+the SRAMs and their halos, after placement and its repair and before the
+clock tree. The layouts of the closure runs place them at 52.4%. The clock
+tree and the repair that follows it add 4.1 points (tree buffers 206 um2,
+hold buffers 278 um2), the hold and timing repair at global routing 1.4
+points and the routed repair less than 0.1, so the routed bank stands at
+58.0%.
 
 The bank's grid has M1 and M2 rails and M5 and M6 straps, which also reach the
 SRAM supply pins, and its supply pins are on M6. The top adds M7 straps over
