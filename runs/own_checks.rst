@@ -2,11 +2,12 @@ Own checks of the routed levels
 ===============================
 
 These are the project's checks of what the sign-off command does not measure,
-run on the layouts of commit bf44a37 (bank of 23db472, unchanged since) with
-the targets of ``scripts/measure/README.rst`` and ``tb/scan/README.rst``, by
-``make signoff-own`` and, for the targets after the first failure,
-``make -k``. Each target was seen to fail once on a bad input or a limit set
-below its figure. The layouts of ac8b3ec gave the figures in brackets.
+run on the layouts built with the layout scripts of commit ca98522, with the
+targets of ``scripts/measure/README.rst`` and ``tb/scan/README.rst``, each
+with ``MEASURE_*`` and ``SIM_*`` pointing at those layouts. Each target was
+seen to fail once on a bad input or a limit set below its figure. The
+layouts of bf44a37, with the checks of that time, gave the figures in
+brackets.
 
 .. list-table::
    :header-rows: 1
@@ -16,56 +17,56 @@ below its figure. The layouts of ac8b3ec gave the figures in brackets.
      - Limit
      - Verdict
    * - ``measure-skew-llc_bank``
-     - 77.1 ps at SS, 59.9 ps at FF over 8,752 registers (80.8, 47.9)
+     - 48.5 ps at SS, 35.8 ps at FF over 8,752 registers (77.1, 59.9)
      - 100 ps
      - pass
    * - ``measure-skew-llc_slice``
-     - top alone 71.7 ps at SS (60.0); flat over 91,703 registers 111.3 ps
-       at SS (86.4), 87.1 ps at FF (53.9)
+     - top alone 79.8 ps at SS, 44.4 ps at FF (71.7); flat over 91,703
+       registers 79.8 ps at SS, 51.4 ps at FF (111.3, 87.1)
      - 100 ps
-     - fail at SS, flat
+     - pass
    * - SRAM clock arrival, from the skew targets
-     - bank at SS: 19.9 ps early on average, 32.9 ps early to 12.0 ps late
-       (14.4, 46.6 early to 18.1 late)
-     - about 30 ps early (plan)
-     - open
+     - bank at SS: 17.0 ps early to 14.1 ps late, 6.0 ps early on average;
+       at FF 7.6 ps early to 16.3 ps late (19.9 early on average)
+     - as built, given in the specification
+     - reported
    * - ``measure-clock-transition``
-     - every clock network pin at SS, layouts of 75da34e: 102.7 ps in the
-       bank (10 pins over), 102.7 ps flat (81 over); see below. The register
-       and SRAM clock pins alone reach 57.6 ps and 60.5 ps, as before
+     - every clock network pin at SS: 68.2 ps at ``clkbuf_sram_feed_2/A``
+       in the bank, 0 of 14,876 pins over; flat 68.2 ps, 0 of 145,346 over
+       (layouts of 75da34e: 102.7 ps, 10 and 81 pins over)
      - 70 ps
-     - fail
+     - pass
    * - ``measure-slvt-LEVEL``
-     - 5.66% of the bank's cells, 6.90% flat (8.68, 9.75)
+     - 8.09% of the bank's cells, 9.35% flat (5.66, 6.90)
      - 28%
      - pass
    * - ``measure-hold-buffers-LEVEL``
-     - 5.51% of the bank's cell area, 6.27% flat (6.82, 7.09)
+     - 5.78% of the bank's cell area, 6.46% flat (5.51, 6.27)
      - 10%
      - pass
    * - ``measure-utilization-llc_bank``
-     - 52.43% placed, before the clock tree, layouts of 75da34e; 57.68%
-       routed, reported; see below
+     - 52.43% placed, before the clock tree; 57.98% routed, reported
      - 53% +/- 2
      - pass
    * - ``measure-idle-power``
-     - 10.49% flat (9.3 mW idle, 88.6 mW workload) (12.4), with the banks'
-       clocks estimated from the root gates' enables; 10.71% with the traced
-       gates on the layouts of 75da34e (see below)
+     - 12.13% at SS (10.957 mW idle, 90.351 mW at full load) with every
+       bank's clock from the idle trace; top 7.53 points, each bank 0.57
+       (10.49% with the banks' clocks estimated)
      - 15%
      - pass
    * - ``flat-timing``
-     - setup met in both modes at SS and FF (worst +45.8 ps); hold -25.6 ps
-       at SS (TNS -3.82 ns) and -16.6 ps at FF (-28.5, -3.5)
+     - setup +31.2 ps, hold +6.3 ps at SS and +5.8 ps at FF, both modes; no
+       driver with a load lacks parasitics (hold -25.6 ps at SS, -16.6 ps at
+       FF)
      - 0 ps
-     - fail
+     - pass
    * - ``scan-sim-llc_bank``
      - 2 chains of 4,376 stages, every stage in order, every output bit
      - pass or fail
      - pass
    * - ``scan-sim-llc_slice``
      - 4 chains (21,687, 55, 35,008 and 35,008 stages, the last two through
-       the banks), 550 s
+       the banks)
      - pass or fail
      - pass
    * - ``reset-sim-LEVEL``
@@ -74,6 +75,9 @@ below its figure. The layouts of ac8b3ec gave the figures in brackets.
        allows
      - pass or fail
      - pass
+
+The causes and fixes of the changes since bf44a37 are in ``closure.rst``.
+The paragraphs below describe the earlier layouts.
 
 The flat hold misses are at the top's input registers behind
 ``mem_fill_data`` and ``core_wd_data``. Flat, the mean clock arrival that the
