@@ -121,6 +121,38 @@ tracks. Area is the standard-cell area without taps and fill.
      - 0
      - see signoff.csv
      - 16,996
+   * - ``llc_slice``
+     - Whole sign-off run 5, stopped with drc and routing unfinished
+     - 75da34e
+     - met
+     - 0
+     - +2.4 (SS, ``core_req_data[60]``)
+     - not read
+     - not judged
+     - not read
+     - not read
+   * - ``llc_bank``
+     - Closure layouts: routed, two rounds of routed repair, GDS, whole
+       sign-off (run 7)
+     - ca98522
+     - +61.6
+     - 0
+     - +9.3
+     - not read
+     - 0 (router)
+     - 54,753
+     - 7,322
+   * - ``llc_slice``
+     - Closure layouts: routed, two rounds of routed repair, GDS, whole
+       sign-off run 6 stopped with ir, drc and routing unfinished
+     - ca98522
+     - +31.1
+     - 0
+     - +6.1 (FF)
+     - not read
+     - 0 (router)
+     - not read
+     - not read
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted

@@ -4,18 +4,18 @@ llc_bank-reva,bench_cycles_per_request,1.53
 llc_bank-reva,bench_hit_latency_max,8
 llc_bank-reva,bench_workload_end_ns,12876
 llc_bank-reva,bench_workload_start_ns,8432
-llc_bank-reva,cell_area_um2,7283.79
+llc_bank-reva,cell_area_um2,7321.9
 llc_bank-reva,core_area_um2,40121.8
 llc_bank-reva,die_area_um2,40236.1
 llc_bank-reva,excepted_endpoints,0
 llc_bank-reva,exceptions,1
-llc_bank-reva,hold_slack_ns,0.002839
+llc_bank-reva,hold_slack_ns,0.009315
 llc_bank-reva,period_ns,1.111
-llc_bank-reva,power_mw,100.134
-llc_bank-reva,setup_slack_ns,0.072752
+llc_bank-reva,power_mw,100.39
+llc_bank-reva,setup_slack_ns,0.061638
 llc_bank-reva,synth_cells,31936
 llc_bank-reva,timed_endpoints,45480
-llc_bank-reva,wire_length_um,664058
+llc_bank-reva,wire_length_um,667925
 llc_slice-reva,bench_cycles_per_line,1.85
 llc_slice-reva,bench_cycles_per_request,1.53
 llc_slice-reva,bench_hit_latency_max,8

@@ -164,6 +164,20 @@ router reported none. Run 6 on the layouts of commit 23db472 took 46 min on
    * - Cells placed, cell area
      - 54,093, 7,284 um2
 
+Run 7 is the bank's whole run on the closure layouts of commit ca98522, with
+the SRAMs clocked through two buffers and the tree aimed at 60 ps. It took
+33 minutes on 12 threads beside other work and ended ``SIGNOFF PASS`` with 28
+checks passed (``signoff_llc_bank_run7.txt``); its figures replace run 6's in
+``signoff.csv``. Setup is +61.6 ps and hold +9.3 ps, so the SRAM clocks as
+built (6.0 ps early on average at SS) keep the slack at the SRAM pins. The
+design-rule deck judged no marker, the worst data slew is 106.2 ps, and the
+IR drop 0.85%::
+
+  PASS  slack        36 of 36 items passed, 274 s
+  PASS  drc          3 of 3 items passed, 1680 s
+  PASS  ir           2 of 2 items passed, 1950 s
+  SIGNOFF PASS llc_bank-reva: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Slice
 -----
 
@@ -264,6 +278,34 @@ run of the parasitics, slack and electrical checks on the layouts it makes
 passed all three::
 
   figures: period_ns=1.111 setup_slack_ns=0.066834 hold_slack_ns=0.002373
+
+Run 5 was started on the layouts of commit 75da34e (the layout scripts of
+5138deb) with 8 threads beside the closure work. It passed the 25 checks it
+finished, slack among them (hold +2.4 ps at ``core_req_data[60]``, setup met
+in both modes), electrical, IR, LVS, clocks and mutants, and was stopped after
+2 h 45 min with the design-rule deck at 267 of its 864 windows and the routing
+check still running, because the closure layouts of ca98522 were ready and a
+whole run of the slice takes the machine. Its hold figure is the one that the
+closure record compares with the flow's reading.
+
+Run 6 is the slice's whole run on the layouts of commit ca98522 (the closure
+layouts, with their bank). It passed all 24 checks that it finished before it
+was stopped at 57 minutes, with the IR check, the design-rule deck (62 of 864
+windows) and the routing check still running, so that the bank's whole run
+on its new layout could finish within the session (``signoff_llc_slice_run6.txt``).
+It wrote no row into ``signoff.csv``. Hold is +6.1 ps at FF and +8.3 ps at SS
+in both modes, and a run of the parasitics, slack and electrical checks on
+the same layouts read setup +31.1 ps and hold +6.1 ps, against +31.2 ps and
++5.8 ps in the flow's extraction::
+
+  PASS  electrical   13 of 13 items passed, 1153 s
+  PASS  slack        36 of 36 items passed, 1165 s
+  PASS  mutants      2 of 2 items passed, 1596 s
+  PASS  lvs          7 of 7 items passed, 2685 s
+  figures: period_ns=1.111 setup_slack_ns=0.031124 hold_slack_ns=0.006139
+
+The slice is therefore not signed off on any layout: the IR, drc, routing
+and levels checks of the closure layouts have not run to the end.
 
 Nets across the bank rows
 -------------------------
