@@ -455,6 +455,8 @@ pulse per freed entry.
      - out
      - 1, 256, 32, 1, 1
      - Response beat. Both beats of a read are sent on consecutive cycles.
+       The fields change only with a beat, so that the response wires
+       across the top stay quiet between beats.
    * - ``rsp_credit``
      - in
      - 1
@@ -504,7 +506,9 @@ pulse per freed entry.
    * - ``busy``
      - out
      - 1
-     - The bank has work in flight or state to drain. Resets to 1.
+     - The bank has work in flight or state to drain, and is high in every
+       cycle in which ``rsp_valid``, ``miss_valid`` or ``wb_valid`` is high.
+       Resets to 1.
    * - ``swept``
      - out
      - 1

@@ -365,6 +365,15 @@ pipeline, buffers, queues or command queue, while a credit is owed, while a
 miss request or writeback waits, and during the sweep. A bank with only miss
 entries waiting for fills is idle, since the fill's launch opens the gate.
 
+Every root gate must be closed once no port of the slice has shown a valid,
+a request or a low ready for 33 cycles, while every outstanding request is a
+read that waits only for its own fill. The bound
+adds up the latest work that can follow the last port transfer: two cycles
+from a port to the bank pins, the eight stages of the bank pipeline (B0 to
+D1) up to the last install, the 20 cycles in which the factor broadcast that
+this install may start reaches every bank, and the three cycles that the gate
+stays on after that last launch.
+
 ``reg_clk`` clocks only the ``reg_clk`` side of the register handshake.
 Registers in units are gated by synthesis with the ICG cell, whose test enable
 is ``scan_en``, with up to 64 registers behind one gate.

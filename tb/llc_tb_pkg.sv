@@ -150,4 +150,32 @@ package llc_tb_pkg;
     endcase
   endfunction
 
+  // Monitors bound into the design. The bench turns them on after the first
+  // reset and reports what they find through its own failure count.
+  bit monitors_on = 1'b0;
+  string monitor_errors[$];
+  int bank_monitors = 0;
+
+  function automatic void monitor_error(string message);
+    if (monitors_on)
+      monitor_errors.push_back(message);
+  endfunction
+
+  // Root clock gates, seen through monitors bound into the gate cells
+  bit root_gate_found[BANKS];
+  logic root_gate_enable[BANKS];
+
+  // Name the bank of a root gate from its instance path, or -1 for any other gate
+  function automatic int root_gate_bank(string path);
+    int found;
+    found = -1;
+    for (int i = 0; i + 16 <= path.len(); i++)
+      if (path.substr(i, i + 15) == "u_clock_control.") begin
+        for (int j = i + 16; j + 7 <= path.len(); j++)
+          if (path.substr(j, j + 5) == "u_gate" && path[j + 6] >= "0" && path[j + 6] <= "7")
+            found = path[j + 6] - "0";
+      end
+    return found;
+  endfunction
+
 endpackage
