@@ -1555,6 +1555,7 @@ module llc_slice_tb;
     collide_directed();
     collide_writeback_lines();
     collide_replay_order();
+    collide_replay_behind_writeback();
     flush_and_check();
   endtask
 
@@ -1877,6 +1878,81 @@ module llc_slice_tb;
         fill_hold = 1'b0;
         drain("reads and a write in the replay queue");
       end
+    end
+  endtask
+
+  // Interface, Ordering and collisions: a read that waits in the replay queue behind an
+  // older request to its line must not also wait for a writeback of another line. Three
+  // lines of another bank fill the top's writeback queue while mem_wb is held, so that a
+  // flushed line of the bank stays in its writeback buffer. Three reads of a present line
+  // then follow each other on consecutive cycles, so that the later ones find the first in
+  // the pipeline and queue for replay, and all must hit while mem_wb is still held. No read
+  // may miss here, since the top holds miss requests behind the queued writebacks.
+  task automatic collide_replay_behind_writeback();
+    line_t filler[$];
+    line_t held;
+    line_t line;
+    logic [31:0] ids[$];
+    int other;
+    int waited;
+
+    round_trip_min = 15;
+    round_trip_max = 30;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      other = (bank + 5) % BANKS;
+      note($sformatf("bank %0d: reads in the replay queue while another line waits in the writeback buffer", bank));
+
+      // Make the held line and three lines of the other bank Modified, and the read line present
+      filler.delete();
+      for (int i = 0; i < 3; i++) begin
+        filler.push_back(fresh_line(other, random_below(SETS)));
+        void'(send(OP_WRITE, filler[i], 1'b0, 0));
+      end
+      held = fresh_line(bank, random_below(SETS));
+      void'(send(OP_WRITE, held, 1'b0, 0));
+      line = fresh_line(bank, random_below(SETS));
+      void'(send(OP_WRITE, line, 1'b0, 0));
+      drain("writes before the held writeback");
+
+      // Hold mem_wb, fill the top's writeback queue, then flush the held line
+      wb_hold = 1'b1;
+      ids.delete();
+      foreach (filler[i])
+        ids.push_back(send(OP_FLUSH, filler[i], 1'b0, 0));
+      foreach (ids[i])
+        wait_request(ids[i]);
+      wait_cycles(40);
+      wait_request(send(OP_FLUSH, held, 1'b0, 0));
+      wait_cycles(10);
+
+      // Read the present line three times back to back
+      ids.delete();
+      for (int i = 0; i < 3; i++) begin
+        request_t request;
+        request = make_request(OP_READ, line, 1'(random32()), 0);
+        request.must_hit = 1'b1;
+        send_request(request);
+        ids.push_back(request.id);
+      end
+      waited = 0;
+      foreach (ids[i]) begin
+        while (!completed.exists(ids[i]) && waited <= 200) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!completed.exists(ids[i])) begin
+          fail($sformatf("bank %0d: read %0d of line %h not done after %0d cycles, while line %h waits for mem_wb",
+                         bank, i, line, waited, held));
+          break;
+        end
+      end
+      if (writebacks_of.exists(held))
+        fail($sformatf("bank %0d: line %h left on mem_wb while mem_wb was held", bank, held));
+
+      wb_hold = 1'b0;
+      drain("reads behind the held writeback");
+      if (!writebacks_of.exists(held) || writebacks_of[held] != 1)
+        fail($sformatf("line %h: %0d writebacks after one write and a flush", held, writebacks_of.exists(held) ? writebacks_of[held] : 0));
     end
   endtask
 
