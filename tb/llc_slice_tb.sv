@@ -1883,14 +1883,15 @@ module llc_slice_tb;
 
   // Interface, Ordering and collisions: a read that waits in the replay queue behind an
   // older request to its line must not also wait for a writeback of another line. Three
-  // lines of another bank fill the top's writeback queue while mem_wb is held, so that a
-  // flushed line of the bank stays in its writeback buffer. Three reads of a present line
+  // lines of another bank fill the top's writeback queue while mem_wb is held, so that two
+  // flushed lines of the bank stay in both lines of its writeback buffer, since each line
+  // has its own compare with the replay head. Three reads of a present line
   // then follow each other on consecutive cycles, so that the later ones find the first in
   // the pipeline and queue for replay, and all must hit while mem_wb is still held. No read
   // may miss here, since the top holds miss requests behind the queued writebacks.
   task automatic collide_replay_behind_writeback();
     line_t filler[$];
-    line_t held;
+    line_t held[2];
     line_t line;
     logic [31:0] ids[$];
     int other;
@@ -1900,21 +1901,23 @@ module llc_slice_tb;
     round_trip_max = 30;
     for (int bank = 0; bank < BANKS; bank++) begin
       other = (bank + 5) % BANKS;
-      note($sformatf("bank %0d: reads in the replay queue while another line waits in the writeback buffer", bank));
+      note($sformatf("bank %0d: reads in the replay queue while two other lines wait in the writeback buffer", bank));
 
-      // Make the held line and three lines of the other bank Modified, and the read line present
+      // Make the held lines and three lines of the other bank Modified, and the read line present
       filler.delete();
       for (int i = 0; i < 3; i++) begin
         filler.push_back(fresh_line(other, random_below(SETS)));
         void'(send(OP_WRITE, filler[i], 1'b0, 0));
       end
-      held = fresh_line(bank, random_below(SETS));
-      void'(send(OP_WRITE, held, 1'b0, 0));
+      foreach (held[i]) begin
+        held[i] = fresh_line(bank, random_below(SETS));
+        void'(send(OP_WRITE, held[i], 1'b0, 0));
+      end
       line = fresh_line(bank, random_below(SETS));
       void'(send(OP_WRITE, line, 1'b0, 0));
       drain("writes before the held writeback");
 
-      // Hold mem_wb, fill the top's writeback queue, then flush the held line
+      // Hold mem_wb, fill the top's writeback queue, then flush the held lines
       wb_hold = 1'b1;
       ids.delete();
       foreach (filler[i])
@@ -1922,7 +1925,8 @@ module llc_slice_tb;
       foreach (ids[i])
         wait_request(ids[i]);
       wait_cycles(40);
-      wait_request(send(OP_FLUSH, held, 1'b0, 0));
+      foreach (held[i])
+        wait_request(send(OP_FLUSH, held[i], 1'b0, 0));
       wait_cycles(10);
 
       // Read the present line three times back to back
@@ -1941,18 +1945,20 @@ module llc_slice_tb;
           waited++;
         end
         if (!completed.exists(ids[i])) begin
-          fail($sformatf("bank %0d: read %0d of line %h not done after %0d cycles, while line %h waits for mem_wb",
-                         bank, i, line, waited, held));
+          fail($sformatf("bank %0d: read %0d of line %h not done after %0d cycles, while lines %h and %h wait for mem_wb",
+                         bank, i, line, waited, held[0], held[1]));
           break;
         end
       end
-      if (writebacks_of.exists(held))
-        fail($sformatf("bank %0d: line %h left on mem_wb while mem_wb was held", bank, held));
+      foreach (held[i])
+        if (writebacks_of.exists(held[i]))
+          fail($sformatf("bank %0d: line %h left on mem_wb while mem_wb was held", bank, held[i]));
 
       wb_hold = 1'b0;
       drain("reads behind the held writeback");
-      if (!writebacks_of.exists(held) || writebacks_of[held] != 1)
-        fail($sformatf("line %h: %0d writebacks after one write and a flush", held, writebacks_of.exists(held) ? writebacks_of[held] : 0));
+      foreach (held[i])
+        if (!writebacks_of.exists(held[i]) || writebacks_of[held[i]] != 1)
+          fail($sformatf("line %h: %0d writebacks after one write and a flush", held[i], writebacks_of.exists(held[i]) ? writebacks_of[held[i]] : 0));
     end
   endtask
 
