@@ -6,7 +6,7 @@ BENCH_THREADS ?= 4
 BENCH_PERIOD_NS := 1.111
 BENCH_CLOCK_GATE_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_FILES = tb/llc_tb_pkg.sv $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-  $(sort $(wildcard tb/macros/*.sv)) $(BENCH_CLOCK_GATE_MODEL) tb/llc_slice_tb.sv
+  $(sort $(wildcard tb/macros/*.sv)) $(BENCH_CLOCK_GATE_MODEL) tb/llc_slice_tb.sv tb/llc_slice_monitors.sv
 
 # One entry per run, with commas between plusargs; the sign-off configuration lists the same runs
 BENCH_RUNS := test=basic test=collide test=victims test=stress,seed=1 test=stress,seed=2 test=feedback \
@@ -40,7 +40,7 @@ bench-verilator: $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/verilator/logs/$$run.log; \
 	  run_start=$$(date +%s.%N); \
-	  timeout 300 $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  timeout 300 $(BENCH_DIR)/verilator/V$(BENCH_TOP) $$(echo "+$$run" | sed 's/,/ +/g') +monitors +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  $(call bench_seconds,$$run_start); \
 	  $(call bench_judge,$$log,$$run); \
