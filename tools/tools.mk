@@ -87,7 +87,7 @@ bench-four-state: $(BENCH_FILES)
 	  run_start=$$(date +%s.%N); \
 	  timeout 1800 $(POPPY) sim -f $(BENCH_DIR)/four_state/files.f --top $(BENCH_TOP) --timescale 1ns/1ps \
 	    --seed $${seed:-1} --build-threads $(BENCH_THREADS) --cache $(BENCH_DIR)/four_state/cache \
-	    $$(echo "+$$run" | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	    $$(echo "+$$run" | sed 's/,/ +/g') +monitors +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  status=$$?; \
 	  $(call bench_seconds,$$run_start); \
 	  $(call bench_judge,$$log,$$run); \
