@@ -361,6 +361,160 @@ bench,coverage -j 3 --out build/signoff_bench_tb`` passed all seven bank
 runs and reached 100% of the bank's lines (972 of 972) and branches (309 of
 309).
 
+Survivors after RTL freeze
+--------------------------
+
+After the bank's first whole sign-off (run 6) the mutants check still left
+four survivors over all modules and two in control logic in the bank, and
+one in the slice. A mutants run of the slice on commit 75da34e gave the same
+survivor, in 591 s:
+
+.. code-block:: text
+
+   survivor 7 (all): rtl/llc_bank_inbuf.sv:47: u_bank0.u_lookup.u_inbuf.busy stuck at 1
+   survivor 93 (control): rtl/llc_bank_wbtags.sv:67: 'address[i] == check_b' stuck at 1, in the logic of u_lookup.u_wbtags.match_b
+   survivor 107 (control): rtl/llc_bank_sweep.sv:11: u_lookup.u_sweep.sweep_set[5] inverted (Yosys's $dff, pin Q, bit 5 of 6)
+
+Bank survivors 4, 19, 23 and 26 are the ones listed in the section above.
+The RTL was not changed. Each survivor was worked through as follows.
+
+.. list-table:: Survivors, cause and test
+   :header-rows: 1
+
+   * - Mutant
+     - Why no check saw it
+     - Test
+   * - slice all 7, bank all 23
+     - The bank's ``busy`` stays high in idle, which only keeps its root
+       gate open.
+     - Root gate monitor, every run
+   * - bank all 26
+     - ``busy`` drops while the last beat of a response waits in the bank's
+       output register, so the gate may close a cycle early with no beat
+       lost.
+     - Bank monitor (``busy`` with ``rsp_valid``), every run
+   * - bank all 19
+     - ``rsp_last`` falls to 0 after each beat, and the top reads it only
+       with a beat.
+     - Bank monitor (response fields hold between beats), every run
+   * - bank control 93
+     - The replay head waits for any line in the second writeback buffer
+       line. That only delays it until ``mem_wb`` drains, and no run held
+       ``mem_wb`` while a replayed request of another line waited.
+     - New ``collide`` case, in the sign-off bench
+   * - bank all 4
+     - The shadow factors' reset value never reaches the active factors.
+     - None, see below
+   * - bank control 107
+     - The sweep writes the 64 rows in another order.
+     - None, see below
+
+The monitors are bound into the design from ``tb/llc_slice_monitors.sv``
+(see the testbench guide, Monitors). The root gate check needs a bound, which
+no document gave, so it was derived from the specification's section Clocks
+and clock gating and added there: once no port has moved for 33 cycles and
+every outstanding read waits only for its fill, every root gate must be
+closed. The longest that a gate stayed open into a quiet stretch was 17
+cycles, in ``test=feedback`` after the last install of an epoch. The interface
+document's bank port table now states the two bank pin rules.
+
+The ``collide`` case holds ``mem_wb`` behind three lines of another bank,
+flushes two lines of the bank into both writeback buffer lines, and reads a
+present line three times back to back, so that the later reads queue for
+replay. All must hit before ``mem_wb`` is let go. A first version read a
+missing line, which failed on the RTL, because the top keeps miss requests
+behind queued writebacks. A second version held one line and caught nothing
+in the sign-off run, because mutant 93 is the compare of the second buffer
+line only.
+
+The monitors were first bound from the sign-off bench itself. With them,
+``signoff run signoff/llc_slice.toml --only mutants -j 4`` (commit 5282822)
+caught 30 of 30 and 20 of 20 in 512 s, and ``signoff run
+signoff/llc_bank.toml --only mutants -j 4`` (commit d8a5574) caught 29 of 30
+and 19 of 20 in 354 s. The failing lines were:
+
+.. code-block:: text
+
+   7   [cycle 925] ERROR root gate of bank 0 still open (enable 1) after 33 quiet cycles with 1 reads waiting for fills
+   19  [cycle 214] ERROR llc_slice_tb.dut.u_bank0.bank_monitor: response fields changed with rsp_valid 0 (rsp_last 1 to 0, ...)
+   23  [cycle 925] ERROR root gate of bank 0 still open (enable 1) after 33 quiet cycles with 1 reads waiting for fills
+   26  [cycle 1076] ERROR llc_slice_tb.dut.u_bank3.bank_monitor: busy 0 with rsp_valid 1, miss_valid 0, wb_valid 0
+   93  [cycle 95887] ERROR bank 0: read 1 of line 3fd51068a7b70 not done after 201 cycles, while lines ... wait for mem_wb
+
+That bench then failed the sign-off's design check, because the sign-off
+bench must not reach inside the design:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 12 s
+           fail bench/inside: 2 places where the bench reaches inside the design: tb/llc_slice_tb.sv:3445 bind ICGx1_ASAP7_75t_R, tb/llc_slice_tb.sv:3447 bind llc_bank
+
+The monitors therefore moved into their own file, which only ``make bench``
+compiles (commit 8e09a52). The sign-off's mutants check again runs without
+them, and four of the survivors stay survivors there, although every
+``make bench`` run catches them. The ``collide`` case stays in the sign-off
+bench. On commit 8e09a52:
+
+.. list-table:: Mutants check before and after
+   :header-rows: 1
+
+   * - Figure
+     - Before (75da34e)
+     - Monitors in the sign-off bench
+     - After (8e09a52)
+   * - Bank, over all modules (at least 26 of 30)
+     - 26 of 30
+     - 29 of 30
+     - 26 of 30
+   * - Bank, control logic (at least 14 of 20)
+     - 18 of 20
+     - 19 of 20
+     - 19 of 20
+   * - Slice, over all modules (at least 26 of 30)
+     - 29 of 30
+     - 30 of 30
+     - 29 of 30
+   * - Slice, control logic (at least 14 of 20)
+     - 20 of 20
+     - 20 of 20
+     - 20 of 20
+   * - Sign-off design check
+     - pass
+     - fail (bench/inside)
+     - pass
+
+The bank's column before comes from run 6. The after column is from
+``signoff run signoff/llc_bank.toml --only mutants -j 4`` (436 s) and
+``signoff run signoff/llc_slice.toml --only mutants -j 4`` (677 s). The
+survivors left in the sign-off are bank all 4, 19, 23, 26 and control 107,
+and slice all 7. ``signoff run signoff/llc_slice.toml --only
+lock,design,bench`` passed all three checks on commit 8e09a52, with the 12
+runs in 173 s, and ``make bench-verilator`` and ``make bench-four-state``
+passed all 13 runs with the monitors bound (4.9 s and 31 s for the runs). A
+copy of the RTL with ``d1_rsp`` taken out of ``busy`` in every bank, built
+like ``make bench``, failed ``test=workload``, ``test=basic`` and
+``test=collide`` in the bank monitor.
+
+Two survivors change no pin under any input that the top can give:
+
+* Mutant 4 resets the shadow factors to 72 instead of 64. The shadow copy
+  reaches the active factors only at a commit. The top's feedback sends a
+  commit only after writing all 16 classes, and starts such a broadcast only
+  at the end of an epoch, which needs a fill event from a bank. A bank leaves
+  reset two cycles after the top, so no class write of a broadcast can be
+  lost to its reset. Every commit therefore copies 16 values written since
+  the bank's last reset. The bank monitor checks, at every bank's pins, that
+  each ``fac_commit`` follows writes of all 16 classes.
+* Mutant 107 inverts bit 5 of the sweep counter's register. The counter then
+  visits 32, 1, 34, 3 and so on, every set once in 64 cycles, and still ends
+  at 63, so the sweep writes zeros to every tag and rank row and ``swept``
+  rises in the same cycle. No request issues while the sweep runs. Only the
+  order of the rows differs, which the specification leaves free, so no test
+  is written for it.
+
+Neither the gate-level runs of the sign-off nor its coverage were run again
+after these changes.
+
 Coverage
 --------
 
