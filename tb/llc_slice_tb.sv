@@ -734,6 +734,77 @@ module llc_slice_tb;
       fail($sformatf("watchdog: %0d requests outstanding and no response for 20000 cycles", pending.size()));
   end
 
+  // Report what the bound monitors found
+  always @(negedge clk) begin
+    while (monitor_errors.size() > 0)
+      fail(monitor_errors.pop_front());
+  end
+
+  // Root clock gates (Specification, Clocks and clock gating). Once no port has
+  // moved for ROOT_GATE_CYCLES cycles and every outstanding read waits only for
+  // its own fill, every bank is idle and its root gate must be closed.
+  localparam int ROOT_GATE_CYCLES = 33;
+  int quiet_cycles = 0;
+  int quiet_open_longest = 0;
+  longint quiet_checks = 0;
+
+  function automatic bit ports_quiet();
+    return rst_n === 1'b1 && core_req_ready === 1'b1 && !core_req_valid && !core_wd_valid && core_rsp_valid === 1'b0
+        && mem_req_valid === 1'b0 && mem_wb_valid === 1'b0 && !mem_fill_valid && !reg_req && reg_ack === 1'b0;
+  endfunction
+
+  function automatic bit waiting_for_fills_only();
+    if (req_queue.size() > 0 || req_busy || wd_queue.size() > 0 || wb_beat1_due)
+      return 1'b0;
+    foreach (pending[id]) begin
+      line_t line;
+      line = line_of(pending[id].address);
+      if (pending[id].opcode != OP_READ || !miss_line_live.exists(line) || reads_pending[line] != 1)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  always @(negedge clk) begin
+    bit open;
+    quiet_cycles = (ports_quiet() && waiting_for_fills_only()) ? quiet_cycles + 1 : 0;
+    if (monitors_on && quiet_cycles > 0) begin
+      open = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++)
+        if (root_gate_enable[bank] !== 1'b0)
+          open = 1'b1;
+      if (open && quiet_cycles > quiet_open_longest)
+        quiet_open_longest = quiet_cycles;
+      if (quiet_cycles == ROOT_GATE_CYCLES) begin
+        quiet_checks++;
+        for (int bank = 0; bank < BANKS; bank++)
+          if (root_gate_enable[bank] !== 1'b0)
+            fail($sformatf("root gate of bank %0d still open (enable %b) after %0d quiet cycles with %0d reads waiting for fills",
+                           bank, root_gate_enable[bank], quiet_cycles, pending.size()));
+      end
+    end
+  end
+
+  // Turn the monitors on once the ports first open, and say which ones are bound.
+  // The sign-off bench leaves the monitor file out, because its bench must not
+  // reach inside the design, so these checks run only in the make targets.
+  task automatic start_monitors();
+    int found;
+    found = 0;
+    foreach (root_gate_found[bank])
+      found += root_gate_found[bank];
+    if (found == 0 && bank_monitors == 0 && !$test$plusargs("monitors")) begin
+      note("no monitor is bound in this build, so the root gate and bank boundary checks do not run");
+      return;
+    end
+    if (found != BANKS)
+      fail($sformatf("found %0d of %0d root clock gates to monitor", found, BANKS));
+    if (bank_monitors == 0)
+      note("no llc_bank instance to bind the bank boundary checks to, so they do not run in this build");
+    note($sformatf("bank boundary checks on %0d banks, root gate checks on %0d gates", bank_monitors, found));
+    monitors_on = 1'b1;
+  endtask
+
   // Register host
   typedef enum {REG_IDLE, REG_SETUP, REG_WAIT_ACK, REG_WAIT_RELEASE} reg_state_t;
   reg_state_t reg_state = REG_IDLE;
@@ -1489,6 +1560,7 @@ module llc_slice_tb;
     collide_directed();
     collide_writeback_lines();
     collide_replay_order();
+    collide_replay_behind_writeback();
     flush_and_check();
   endtask
 
@@ -1811,6 +1883,87 @@ module llc_slice_tb;
         fill_hold = 1'b0;
         drain("reads and a write in the replay queue");
       end
+    end
+  endtask
+
+  // Interface, Ordering and collisions: a read that waits in the replay queue behind an
+  // older request to its line must not also wait for a writeback of another line. Three
+  // lines of another bank fill the top's writeback queue while mem_wb is held, so that two
+  // flushed lines of the bank stay in both lines of its writeback buffer, since each line
+  // has its own compare with the replay head. Three reads of a present line
+  // then follow each other on consecutive cycles, so that the later ones find the first in
+  // the pipeline and queue for replay, and all must hit while mem_wb is still held. No read
+  // may miss here, since the top holds miss requests behind the queued writebacks.
+  task automatic collide_replay_behind_writeback();
+    line_t filler[$];
+    line_t held[2];
+    line_t line;
+    logic [31:0] ids[$];
+    int other;
+    int waited;
+
+    round_trip_min = 15;
+    round_trip_max = 30;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      other = (bank + 5) % BANKS;
+      note($sformatf("bank %0d: reads in the replay queue while two other lines wait in the writeback buffer", bank));
+
+      // Make the held lines and three lines of the other bank Modified, and the read line present
+      filler.delete();
+      for (int i = 0; i < 3; i++) begin
+        filler.push_back(fresh_line(other, random_below(SETS)));
+        void'(send(OP_WRITE, filler[i], 1'b0, 0));
+      end
+      foreach (held[i]) begin
+        held[i] = fresh_line(bank, random_below(SETS));
+        void'(send(OP_WRITE, held[i], 1'b0, 0));
+      end
+      line = fresh_line(bank, random_below(SETS));
+      void'(send(OP_WRITE, line, 1'b0, 0));
+      drain("writes before the held writeback");
+
+      // Hold mem_wb, fill the top's writeback queue, then flush the held lines
+      wb_hold = 1'b1;
+      ids.delete();
+      foreach (filler[i])
+        ids.push_back(send(OP_FLUSH, filler[i], 1'b0, 0));
+      foreach (ids[i])
+        wait_request(ids[i]);
+      wait_cycles(40);
+      foreach (held[i])
+        wait_request(send(OP_FLUSH, held[i], 1'b0, 0));
+      wait_cycles(10);
+
+      // Read the present line three times back to back
+      ids.delete();
+      for (int i = 0; i < 3; i++) begin
+        request_t request;
+        request = make_request(OP_READ, line, 1'(random32()), 0);
+        request.must_hit = 1'b1;
+        send_request(request);
+        ids.push_back(request.id);
+      end
+      waited = 0;
+      foreach (ids[i]) begin
+        while (!completed.exists(ids[i]) && waited <= 200) begin
+          @(posedge clk);
+          waited++;
+        end
+        if (!completed.exists(ids[i])) begin
+          fail($sformatf("bank %0d: read %0d of line %h not done after %0d cycles, while lines %h and %h wait for mem_wb",
+                         bank, i, line, waited, held[0], held[1]));
+          break;
+        end
+      end
+      foreach (held[i])
+        if (writebacks_of.exists(held[i]))
+          fail($sformatf("bank %0d: line %h left on mem_wb while mem_wb was held", bank, held[i]));
+
+      wb_hold = 1'b0;
+      drain("reads behind the held writeback");
+      foreach (held[i])
+        if (!writebacks_of.exists(held[i]) || writebacks_of[held[i]] != 1)
+          fail($sformatf("line %h: %0d writebacks after one write and a flush", held[i], writebacks_of.exists(held[i]) ? writebacks_of[held[i]] : 0));
     end
   endtask
 
@@ -3185,6 +3338,7 @@ module llc_slice_tb;
     reg_checks_on = 1'b1;
     wait_ports_open("power-on reset");
     note($sformatf("ports open at cycle %0d", cycle));
+    start_monitors();
 
     case (test_name)
       "basic": test_basic();
@@ -3206,6 +3360,8 @@ module llc_slice_tb;
       finish_fail();
     end else begin
       note($sformatf("done: %0d requests, %0d misses, %0d writebacks, %0d cycles", count_requests, count_misses, count_writebacks, cycle));
+      if (monitors_on)
+        note($sformatf("root gates checked in %0d quiet stretches, open at most %0d cycles into one (limit %0d)", quiet_checks, quiet_open_longest, ROOT_GATE_CYCLES));
       $display("BENCH PASS");
       $finish;
     end
