@@ -304,8 +304,13 @@ the same layouts read setup +31.1 ps and hold +6.1 ps, against +31.2 ps and
   PASS  lvs          7 of 7 items passed, 2685 s
   figures: period_ns=1.111 setup_slack_ns=0.031124 hold_slack_ns=0.006139
 
-The slice is therefore not signed off on any layout: the IR, drc, routing
-and levels checks of the closure layouts have not run to the end.
+A later run of the IR, levels and goals checks alone on the same layouts
+passed IR (1.01% on VDD, 1.02% on VSS) and levels, which reads the bank's
+run 7; goals failed only because such a partial run measures none of the
+bench and area figures that the goals name
+(``signoff_llc_slice_ir_ca98522.txt``). The slice is therefore not signed off
+on any layout: the design-rule deck and the routing check of the closure
+layouts have not run to the end.
 
 Nets across the bank rows
 -------------------------
