@@ -7,8 +7,9 @@ EQCHECK ?= eqcheck
 LAYPNR ?= laypnr
 POPPY ?= poppy
 
-# Router of the layout flow
+# Router of the layout flow, and its options for the Revision B repair
 PNR_EXE ?= $(LAYPNR)
+ECO_HOOKS := tools/eco_hooks.tcl
 
 SYNTH_THREADS ?= 4
 EQCHECK_THREADS ?= 4
