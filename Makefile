@@ -76,6 +76,7 @@ handoff: final-llc_bank views-llc_bank final-llc_slice
 	ls -l $(handoff_dir)
 include flow/measure.mk
 include flow/revb.mk
+include eco/eco.mk
 include tools/sim.mk
 
 # Compare the stage keys with their inputs

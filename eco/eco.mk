@@ -1,0 +1,101 @@
+# Revision B: repair of the routed Revision A levels
+#
+# Each level's routed Revision A database is repaired under Revision B's
+# constraints (eco/LEVEL.tcl), reported, streamed and extracted. The bank
+# comes first, its Revision B views are written, and the slice's repair
+# times its banks by those views and merges their Revision B GDS. Revision
+# A's scripts and results stay as they are.
+
+llc_bank_revb ?= build/llc_bank/revb
+llc_slice_revb ?= build/llc_slice/revb
+llc_bank_revb_views := $(llc_bank_revb)/views
+revb_levels := llc_bank llc_slice
+
+# The slice reads the bank's Revision B views and GDS
+revb_llc_bank_inputs :=
+revb_llc_slice_inputs := LLC_BANK_VIEWS=$(abspath $(llc_bank_revb_views)) LLC_BANK_FINAL=$(abspath $(llc_bank_revb))/final
+revb_llc_slice_prerequisites := $(llc_bank_revb_views)/llc_bank_SS.lib $(llc_bank_revb_views)/llc_bank_FF.lib \
+  $(llc_bank_revb_views)/llc_bank.lef $(llc_bank_revb)/final/llc_bank.gds
+
+.PHONY: final-revb-llc_bank final-revb-llc_slice views-revb-llc_bank picture-revb
+
+$(foreach level,$(revb_levels),\
+  $(call stage_key,$(level),revb_constraints,constraints/$(level).sdc constraints/revb.sdc)\
+  $(call stage_key,$(level),revb_eco,eco/revb.tcl eco/$(level).tcl $(ECO_HOOKS)))
+
+# $(call revb_eco,LEVEL)
+define revb_eco
+# Revision B constraints: Revision A's, then the guard band
+$($(1)_revb)/$(1).sdc: $$($(1)_revb_constraints_key)
+	mkdir -p $$(@D)
+	cat constraints/$(1).sdc constraints/revb.sdc > $$@
+
+# Repair, legalization, routing of the changed nets and fill
+$($(1)_revb)/eco/6_1_fill.odb: $($(1)_final)/$(1).def $($(1)_revb)/$(1).sdc $$($(1)_revb_eco_key) $(revb_$(1)_prerequisites)
+	mkdir -p $$(@D)
+	$$(call orfs,$(1)) $(revb_$(1)_inputs) RESULTS_DIR=$$(abspath $($(1)_final)) run \
+	  RUN_SCRIPT=$$(CURDIR)/eco/$(1).tcl RUN_LOG_NAME_STEM=revb_eco \
+	  LOG_DIR=$$(abspath $$(@D))/logs REPORTS_DIR=$$(abspath $$(@D))/reports \
+	  ECO_HOOKS=$$(abspath $(ECO_HOOKS)) ECO_START_ODB=$(1).odb ECO_START_SDC=$(1).sdc \
+	  ECO_SPEF=$$(abspath $($(1)_final))/$(1).spef LLC_SDC_FILE=$$(abspath $($(1)_revb))/$(1).sdc \
+	  ECO_DIR=$$(abspath $$(@D)) ECO_REPORT=$$(abspath $$(@D))/reports/revb_eco.rpt
+	cp $($(1)_revb)/$(1).sdc $$(@D)/6_1_fill.sdc
+	cp $($(1)_revb)/$(1).sdc $$(@D)/6_final.sdc
+
+# Final report and merged GDS
+$($(1)_revb)/eco/6_final.def: $($(1)_revb)/eco/6_1_fill.odb
+	$$(call orfs,$(1)) $(revb_$(1)_inputs) RESULTS_DIR=$$(abspath $$(@D)) LOG_DIR=$$(abspath $$(@D))/logs \
+	  REPORTS_DIR=$$(abspath $$(@D))/reports OBJECTS_DIR=$$(abspath $$(@D))/objects \
+	  LLC_SDC_FILE=$$(abspath $($(1)_revb))/$(1).sdc do-6_report do-gds
+
+# Extraction, and timing and limits on it under Revision B's constraints
+$($(1)_revb)/eco/final.spef: $($(1)_revb)/eco/6_final.def $$($(1)_repair_report_key)
+	$$(call orfs,$(1)) $(revb_$(1)_inputs) OPENROAD_EXE=$$(shell command -v $$(EXTRACT_EXE)) run \
+	  RUN_SCRIPT=$$(CURDIR)/flow/common/extract.tcl RUN_LOG_NAME_STEM=extract_final \
+	  LOG_DIR=$$(abspath $$(@D))/logs EXTRACT_DEF=$$(abspath $$<) EXTRACT_SPEF=$$(abspath $$@)
+	$$(call orfs,$(1)) $(revb_$(1)_inputs) RESULTS_DIR=$$(abspath $$(@D)) run RUN_SCRIPT=$$(CURDIR)/flow/common/eco_report.tcl \
+	  RUN_LOG_NAME_STEM=eco_report LOG_DIR=$$(abspath $$(@D))/logs LLC_SDC_FILE=$$(abspath $($(1)_revb))/$(1).sdc \
+	  ECO_SPEF=$$(abspath $$@) ECO_REPORT=$$(abspath $$(@D))/reports/eco_final.rpt
+
+# Hand-off files under the level's name
+$($(1)_revb)/final/$(1).def: $($(1)_revb)/eco/final.spef
+	mkdir -p $$(@D)
+	$$(foreach f,$$(eco_files),cp $($(1)_revb)/eco/$$(f) $$(@D)/$(1)$$(suffix $$(f));)
+	cp $$< $$(@D)/$(1).spef
+	cp $($(1)_revb)/$(1).sdc $$(@D)/$(1).sdc
+$($(1)_revb)/final/$(1).gds: $($(1)_revb)/final/$(1).def
+
+final-revb-$(1): $($(1)_revb)/final/$(1).def
+endef
+$(foreach level,$(revb_levels),$(eval $(call revb_eco,$(level))))
+
+# Timing views and abstract of the Revision B bank, a corner a session
+revb_bank_view_inputs = VIEWS_ODB=$(abspath $(llc_bank_revb))/final/llc_bank.odb \
+  VIEWS_SPEF=$(abspath $(llc_bank_revb))/final/llc_bank.spef SDC_FILE=$(abspath $(llc_bank_revb))/llc_bank.sdc \
+  LOG_DIR=$(abspath $(llc_bank_revb_views))/logs VIEWS_DIR=$(abspath $(llc_bank_revb_views))
+
+$(llc_bank_revb_views)/llc_bank_SS.lib: $(llc_bank_revb)/final/llc_bank.def $(llc_bank_views_key)
+	$(call orfs,llc_bank) CORNER=WC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
+	  RUN_LOG_NAME_STEM=views_SS VIEW_NAME=SS $(revb_bank_view_inputs)
+$(llc_bank_revb_views)/llc_bank_TT.lib: $(llc_bank_revb)/final/llc_bank.def $(llc_bank_views_key)
+	$(call orfs,llc_bank) CORNER=TC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
+	  RUN_LOG_NAME_STEM=views_TT VIEW_NAME=TT $(revb_bank_view_inputs)
+$(llc_bank_revb_views)/llc_bank_FF.lib: $(llc_bank_revb)/final/llc_bank.def $(llc_bank_views_key)
+	$(call orfs,llc_bank) CORNER=BC run RUN_SCRIPT=$(CURDIR)/flow/llc_bank/views.tcl \
+	  RUN_LOG_NAME_STEM=views_FF VIEW_NAME=FF $(revb_bank_view_inputs)
+$(llc_bank_revb_views)/llc_bank.lef: $(llc_bank_revb_views)/llc_bank_SS.lib $(llc_bank_abstract_key)
+	python3 scripts/abstract_pins.py --input $(@D)/llc_bank.abstract.lef --output $@ --close-cuts $(abstract_closed_cuts)
+
+views-revb-llc_bank: $(llc_bank_revb_views)/llc_bank_SS.lib $(llc_bank_revb_views)/llc_bank_TT.lib \
+  $(llc_bank_revb_views)/llc_bank_FF.lib $(llc_bank_revb_views)/llc_bank.lef
+
+# Pictures of the Revision B levels
+picture-revb: runs/llc_bank_revb.png runs/llc_slice_revb.png
+runs/llc_bank_revb.png: $(llc_bank_revb)/final/llc_bank.def $(llc_bank_picture_key)
+	QT_QPA_PLATFORM=offscreen $(call orfs,llc_bank) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_revb LOG_DIR=$(abspath $(llc_bank_revb))/logs \
+	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)
+runs/llc_slice_revb.png: $(llc_slice_revb)/final/llc_slice.def $(llc_slice_picture_key)
+	QT_QPA_PLATFORM=offscreen $(call orfs,llc_slice) $(revb_llc_slice_inputs) OPENROAD_EXE=$(shell command -v $(PICTURE_EXE)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/common/picture.tcl RUN_LOG_NAME_STEM=picture_revb LOG_DIR=$(abspath $(llc_slice_revb))/logs \
+	  PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $@)

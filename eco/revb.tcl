@@ -1,0 +1,251 @@
+# Revision B repair of a routed level
+#
+# Sourced by the level's own script, which sets the margins. The routed
+# Revision A database is timed under Revision B's constraints on its own
+# extracted parasitics, and hold, slew and setup are repaired by buffers,
+# sizes and threshold swaps alone. The clock network, the registers' places
+# and every cell that the repair leaves alone stay where they are, and only
+# the nets of new, resized and moved cells are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(ECO_HOOKS)
+load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set report_file [open $::env(ECO_REPORT) w]
+
+# Time the routed layout under Revision B's constraints
+# The parasitics come before the constraints, because the port budgets
+# count from the register nearest the mean clock arrival.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set ::clock_tree_built 1
+source $::env(LLC_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+proc revb_summary {label} {
+  set line [format "revb: %-14s slew %4d  capacitance %3d  hold %8.2f ps  setup %8.2f ps" \
+    $label [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::worst_slack_cmd max] * 1e12}]]
+  puts $line
+  puts $::report_file $line
+  flush $::report_file
+}
+revb_summary "revision_a"
+
+# Keep every cell's master and place, to find what the repair changes
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Hold the clock network as built
+# The walk runs from each clock port through buffers, inverters and clock
+# gates, and stops at registers, SRAMs and banks, whose clock pins it keeps.
+set clock_nets [get_nets -quiet -of_objects [get_ports [list clk reg_clk]]]
+set seen [dict create]
+set held_cells 0
+while {[llength $clock_nets]} {
+  set clock_nets [lassign $clock_nets net]
+  set name [get_full_name $net]
+  if {[dict exists $seen $name]} {
+    continue
+  }
+  dict set seen $name 1
+  set_dont_touch $net
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_buffer] && ![get_property $cell is_inverter] && ![get_property $cell is_clock_gate]} {
+      continue
+    }
+    set_dont_touch $cell
+    incr held_cells
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+      lappend clock_nets [get_nets -quiet -of_objects $output]
+    }
+  }
+}
+puts $report_file "clock network held: [dict size $seen] nets, $held_cells cells"
+revb_keep_logic
+
+# Free the rows and take the routes as the repair's wires
+remove_fillers
+global_route -start_incremental
+
+# Buffer and resize the drivers over the slew and capacitance limits
+set slew_margin $::env(ECO_SLEW_MARGIN)
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+revb_summary "repair_design"
+
+# Give a data buffer that still drives a pin over the limit the strongest
+# size of its threshold voltage, since its slew comes from the wire
+set_max_transition [expr {90.0 * (100 - $slew_margin) / 100}] [current_design]
+set violators $::env(ECO_DIR)/slew_violators.rpt
+report_check_types -max_slew -violators -digits 2 > $violators
+source $::env(LLC_SDC_FILE)
+set drivers {}
+set file [open $violators]
+while {[gets $file line] >= 0} {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if {$net ne "" && ![dict exists $seen [get_full_name $net]]} {
+      lappend drivers {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+    }
+  }
+}
+close $file
+set upsized 0
+foreach cell [lsort -unique $drivers] {
+  set master [get_property $cell ref_name]
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> flavor] && $master ne "BUFx16f_ASAP7_75t_$flavor"} {
+    replace_cell $cell BUFx16f_ASAP7_75t_$flavor
+    incr upsized
+  }
+}
+puts $report_file "buffers upsized on pins over the limit: $upsized"
+revb_summary "upsize"
+
+# Repair setup where the new cells took it, then pad the hold ends that
+# miss, then the slew of the hold cells
+revb_repair_setup $::env(ECO_SETUP_MARGIN)
+revb_summary "setup"
+revb_repair_hold $::env(ECO_HOLD_MARGIN)
+revb_summary "hold"
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+revb_summary "repair_design_2"
+
+# Give the nets made by the repair the level's routing rules
+if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+
+# Legalize the new and resized cells around the others, which stay put
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+revb_summary "legalized"
+
+# Take the wires off every net of a new, resized or moved cell
+proc revb_unroute {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+set unrouted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $changed $name] || [dict get $places $name] ne [$inst getLocation]} {
+    incr unrouted [revb_unroute $inst]
+  }
+}
+puts $report_file "cells new or resized: [dict size $changed], nets unrouted: $unrouted"
+
+# Route the changed nets again
+global_route -end_incremental
+set drc_report $::env(ECO_DIR)/route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Route again the nets that a marker names and those of the cells under it,
+# up to three times
+proc revb_marked_nets {report} {
+  set nets [dict create]
+  set windows {}
+  if {![file exists $report]} {
+    return [list $nets $windows]
+  }
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    foreach name [regexp -all -inline {net:\S+} $line] {
+      dict set nets [string range $name 4 end] 1
+    }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend windows [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+  return [list $nets $windows]
+}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  lassign [revb_marked_nets $drc_report] nets windows
+  if {![llength $windows]} {
+    break
+  }
+  global_route -start_incremental
+  set rerouted 0
+  foreach net_name [dict keys $nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  foreach window $windows {
+    lassign [lmap value $window {expr {round($value * $units)}}] x0 y0 x1 y1
+    set margin [expr {2 * $units}]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] && [$box xMax] >= $x0 - $margin && [$box xMin] <= $x1 + $margin
+          && [$box yMax] >= $y0 - $margin && [$box yMin] <= $y1 + $margin} {
+        incr rerouted [revb_unroute $inst]
+      }
+    }
+  }
+  puts $report_file "route pass $pass: [llength $windows] markers, $rerouted nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+}
+lassign [revb_marked_nets $drc_report] nets windows
+puts $report_file "route markers left: [llength $windows]"
+
+# Fill the rows and join the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Count the changes against Revision A
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    continue
+  }
+  if {![dict exists $masters $name]} {
+    incr added
+  } else {
+    if {[dict get $masters $name] ne $master} {
+      incr resized
+    }
+    if {[dict get $places $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+}
+puts $report_file "cells added $added, resized $resized, moved $moved"
+close $report_file
+orfs_write_db $::env(ECO_DIR)/6_1_fill.odb
+puts "revb: wrote $::env(ECO_DIR)/6_1_fill.odb"
