@@ -77,6 +77,7 @@ handoff: final-llc_bank views-llc_bank final-llc_slice
 include flow/measure.mk
 include flow/revb.mk
 include eco/eco.mk
+include eco/count.mk
 include tools/sim.mk
 
 # Compare the stage keys with their inputs
