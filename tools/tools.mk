@@ -97,3 +97,6 @@ bench-four-state: $(BENCH_FILES)
 	  $(call bench_judge,$$log,$$run); \
 	done; \
 	if [ -n "$$failed" ]; then echo "failing runs:$$failed"; exit 1; fi
+
+# Equivalence of Revision B with Revision A
+include tools/equiv_revb.mk
