@@ -70,6 +70,19 @@ while {[llength $clock_nets]} {
   }
 }
 puts $report_file "clock network held: [dict size $seen] nets, $held_cells cells"
+
+# Hold the signal nets that carry a routing rule as routed
+# These are the slice's nets across a bank row, where no repeater can stand.
+# The repair put a BUFx12f in the strip ahead of such nets, in place of the
+# BUFx16f that drove them, and their far ends read up to 254 ps.
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] ne "NULL" && ![dict exists $seen [$net getName]]} {
+    set_dont_touch [get_nets [$net getName]]
+    incr ruled
+  }
+}
+puts $report_file "signal nets with a routing rule held: $ruled"
 revb_keep_logic
 
 # Free the rows and take the routes as the repair's wires
