@@ -13,7 +13,7 @@ include model/model.mk
 SIGNOFF ?= signoff
 LEVELS := llc_bank llc_slice
 
-.PHONY: help ci signoff-function signoff-early model-selftest equiv-gplace-llc_bank signoff signoff-own handoff
+.PHONY: help ci release signoff-function signoff-early model-selftest equiv-gplace-llc_bank signoff signoff-own handoff
 
 help:
 	@echo "make ci               checks that run on every landing"
@@ -22,7 +22,9 @@ help:
 	@echo "make synth-LEVEL      synthesis of llc_bank or llc_slice"
 	@echo "make place-LEVEL      floorplan and placement"
 	@echo "make final-LEVEL      clock tree, routing, fill and GDS"
-	@echo "make signoff          both levels to GDS, the whole sign-off of each, and the own checks"
+	@echo "make signoff          both revisions of both levels to GDS, the whole sign-off of each, and the own checks"
+	@echo "make release          the release bars on each sign-off configuration"
+	@echo "make final-revb-LEVEL Revision B repair of a routed level"
 	@echo "make handoff          hand-off views of both levels in build/handoff/"
 	@echo "make measure          own measurements of skew, threshold mix, hold buffers, utilization and power"
 	@echo "make scan-sim-LEVEL   scan shift of a final netlist"
@@ -46,14 +48,31 @@ equiv-gplace-llc_bank: gplace-llc_bank
 model-selftest:
 	python3 model/test_llc_model.py
 
-ci: model-selftest signoff-function gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
+ci: model-selftest test-eco-count signoff-function gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
 
-# Build both levels to GDS and sign each off whole, the bank first, since the
-# slice's run reads the bank's; then the checks that the command does not make
-signoff: final-llc_bank views-llc_bank final-llc_slice power-sources-llc_bank
-	$(SIGNOFF) run signoff/llc_bank.toml --record
-	$(SIGNOFF) run signoff/llc_slice.toml --record
-	$(MAKE) --no-print-directory signoff-own
+# Build both revisions of both levels to GDS and sign each off whole, the
+# bank before the slice, since the slice's run reads the bank's; then the
+# checks that the command does not make. Every step runs, and the target
+# fails after the last if any step failed.
+signoff_configs := llc_bank llc_slice llc_bank_revb llc_slice_revb
+signoff: final-llc_bank views-llc_bank final-llc_slice power-sources-llc_bank \
+  final-revb-llc_bank views-revb-llc_bank final-revb-llc_slice
+	@failed=""; \
+	for config in $(signoff_configs); do \
+	  $(SIGNOFF) run signoff/$$config.toml --record || failed="$$failed $$config"; \
+	done; \
+	for target in signoff-own signoff-own-revb eco-count equiv-revb-llc_bank equiv-revb-llc_slice; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failing:$$failed"; exit 1; fi
+
+# Release bars on each configuration, on the layouts that make signoff built
+release:
+	@failed=""; \
+	for config in $(signoff_configs); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release --out build/signoff/release/$$config || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failing the release bars:$$failed"; exit 1; fi
 
 # Own checks of the final layouts; each one runs, and the first failure
 # ends the target after all have run
