@@ -23,7 +23,9 @@ uncertainty_ns = [0.010, 0.030]
 # Revision B is a repair of the routed Revision A layout
 [frozen]
 start = "build/llc_slice/final/llc_slice.def"
-keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+# Placement is left out: upsized buffers move where their row is full, up to
+# 3% of the instances with those added (make eco-count)
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "Revision B keeps Revision A's RTL, macros, pins, floorplan, clock tree and gates and scan chains, and changes only buffers, sizes and threshold voltages"
 
 [[mode]]
