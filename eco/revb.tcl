@@ -71,18 +71,29 @@ while {[llength $clock_nets]} {
 }
 puts $report_file "clock network held: [dict size $seen] nets, $held_cells cells"
 
-# Hold the signal nets that carry a routing rule as routed
+# Hold the signal nets that carry a routing rule as routed, with the cells
+# at their ends
 # These are the slice's nets across a bank row, where no repeater can stand.
-# The repair put a BUFx12f in the strip ahead of such nets, in place of the
-# BUFx16f that drove them, and their far ends read up to 254 ps.
+# A buffer that the repair put ahead of such a net in the strip drove it
+# with a BUFx12f, and a driver upsized to BUFx16f had its net routed again
+# with detours of up to 133 um under the rule's spacing. Their far ends read
+# up to 257 ps, where Revision A's routes read 120 ps at most.
 set ruled 0
+set ruled_cells [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] ne "NULL" && ![dict exists $seen [$net getName]]} {
     set_dont_touch [get_nets [$net getName]]
+    dict set seen [$net getName] 1
     incr ruled
+    foreach iterm [$net getITerms] {
+      dict set ruled_cells [[$iterm getInst] getName] 1
+    }
   }
 }
-puts $report_file "signal nets with a routing rule held: $ruled"
+foreach name [dict keys $ruled_cells] {
+  set_dont_touch [get_cells $name]
+}
+puts $report_file "signal nets with a routing rule held: $ruled, with [dict size $ruled_cells] cells"
 revb_keep_logic
 
 # Free the rows and take the routes as the repair's wires
@@ -113,6 +124,9 @@ while {[gets $file line] >= 0} {
 close $file
 set upsized 0
 foreach cell [lsort -unique $drivers] {
+  if {[dict exists $ruled_cells [get_full_name $cell]]} {
+    continue
+  }
   set master [get_property $cell ref_name]
   if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> flavor] && $master ne "BUFx16f_ASAP7_75t_$flavor"} {
     replace_cell $cell BUFx16f_ASAP7_75t_$flavor
