@@ -83,17 +83,8 @@ signoff-own:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failing:$$failed"; exit 1; fi
 
-# Hand-off views: GDS, abstract, timing views, netlist, parasitics and
-# constraints of the bank, and GDS, netlist, parasitics and constraints of
-# the slice
-handoff_dir := build/handoff
-handoff: final-llc_bank views-llc_bank final-llc_slice
-	mkdir -p $(handoff_dir)
-	cp $(llc_bank_final)/llc_bank.{gds,v,spef,sdc,def} $(handoff_dir)/
-	cp $(llc_bank_views)/llc_bank.lef $(llc_bank_views)/llc_bank_{SS,TT,FF}.lib $(handoff_dir)/
-	cp $(llc_slice_final)/llc_slice.{gds,v,spef,sdc,def} $(handoff_dir)/
-	ls -l $(handoff_dir)
 include flow/measure.mk
+include flow/handoff.mk
 include flow/revb.mk
 include eco/eco.mk
 include eco/count.mk
