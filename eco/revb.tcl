@@ -71,29 +71,33 @@ while {[llength $clock_nets]} {
 }
 puts $report_file "clock network held: [dict size $seen] nets, $held_cells cells"
 
-# Hold the signal nets that carry a routing rule as routed, with the cells
-# at their ends
+# Hold the signal nets that carry a routing rule, and the cells that they
+# load
 # These are the slice's nets across a bank row, where no repeater can stand.
 # A buffer that the repair put ahead of such a net in the strip drove it
-# with a BUFx12f, and a driver upsized to BUFx16f had its net routed again
-# with detours of up to 133 um under the rule's spacing. Their far ends read
-# up to 257 ps, where Revision A's routes read 120 ps at most.
+# with a BUFx12f where a BUFx16f had driven it, and its far end read 254 ps.
+# Their drivers may still be upsized below. Held whole, with their drivers,
+# 441 pins stayed over 90 ps in the repair's timing, against 17 with the
+# drivers upsized.
 set ruled 0
-set ruled_cells [dict create]
+set ruled_loads [dict create]
+set ruled_lengths [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] ne "NULL" && ![dict exists $seen [$net getName]]} {
     set_dont_touch [get_nets [$net getName]]
-    dict set seen [$net getName] 1
+    dict set ruled_lengths [$net getName] [expr {[$net getWire] eq "NULL" ? 0 : [[$net getWire] getLength]}]
     incr ruled
     foreach iterm [$net getITerms] {
-      dict set ruled_cells [[$iterm getInst] getName] 1
+      if {[$iterm isInputSignal]} {
+        dict set ruled_loads [[$iterm getInst] getName] 1
+      }
     }
   }
 }
-foreach name [dict keys $ruled_cells] {
+foreach name [dict keys $ruled_loads] {
   set_dont_touch [get_cells $name]
 }
-puts $report_file "signal nets with a routing rule held: $ruled, with [dict size $ruled_cells] cells"
+puts $report_file "signal nets with a routing rule held: $ruled, with the [dict size $ruled_loads] cells that they load"
 revb_keep_logic
 
 # Free the rows and take the routes as the repair's wires
@@ -124,7 +128,7 @@ while {[gets $file line] >= 0} {
 close $file
 set upsized 0
 foreach cell [lsort -unique $drivers] {
-  if {[dict exists $ruled_cells [get_full_name $cell]]} {
+  if {[dict exists $ruled_loads [get_full_name $cell]]} {
     continue
   }
   set master [get_property $cell ref_name]
@@ -245,6 +249,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 lassign [revb_marked_nets $drc_report] nets windows
 puts $report_file "route markers left: [llength $windows]"
+
+# Report the held nets whose new route is over a fifth longer
+set longer 0
+dict for {name before} $ruled_lengths {
+  set wire [[$block findNet $name] getWire]
+  if {$before > 0 && $wire ne "NULL" && [$wire getLength] > 1.2 * $before} {
+    puts $report_file [format "longer route: %s from %.1f to %.1f um" $name \
+      [expr {$before / double($units)}] [expr {[$wire getLength] / double($units)}]]
+    incr longer
+  }
+}
+puts $report_file "held nets routed over a fifth longer: $longer"
 
 # Fill the rows and join the supplies
 filler_placement $::env(FILL_CELLS)
