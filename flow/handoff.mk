@@ -36,7 +36,7 @@ handoff_load := $(HANDOFF_SCRIPTS)/load.tcl
 
 # Files of one revision's hand-off, relative to its folder
 handoff_files := README.rst $(foreach level,$(handoff_levels),$(addprefix $(level)/$(level),\
-  .gds .v .odb .lef $(handoff_corners:%=_%.lib) $(handoff_corners:%=_%.spef) $(handoff_modes:%=_%.sdc)))
+  .gds .v .odb .def .lef $(handoff_corners:%=_%.lib) $(handoff_corners:%=_%.spef) $(handoff_modes:%=_%.sdc)))
 
 # Run one session of the router, its output in a log: $(call handoff_session,SCRIPT,LOG,SETTINGS)
 handoff_session = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
@@ -51,7 +51,7 @@ handoff_session = mkdir -p $(dir $(2)) && start=$$(date +%s) && \
 # corner's name.
 # $(call handoff_layout,REVISION,LEVEL,LAYOUT,SDC,BANK_VIEWS)
 define handoff_layout
-$(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.gds .v .odb): $(HANDOFF_DIR)/$(1)/$(2)/$(2)%: $(3)%
+$(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.gds .v .odb .def): $(HANDOFF_DIR)/$(1)/$(2)/$(2)%: $(3)%
 	mkdir -p $$(@D)
 	cp $$< $$@
 
