@@ -6,4 +6,9 @@
 set ::env(ECO_SLEW_MARGIN) 10
 set ::env(ECO_SETUP_MARGIN) 5
 set ::env(ECO_HOLD_MARGIN) 5
+
+# Nets across a bank row whose drivers stay as built. Upsized to BUFx16f,
+# each was routed again with a detour of 48 to 140 um, and its far end read
+# 122 to 254 ps where Revision A's route had read under 120 ps.
+set ::env(ECO_HELD_DRIVER_NETS) "net59869 net59884 net62253 net63968"
 source [file join [file dirname [info script]] revb.tcl]

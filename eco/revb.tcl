@@ -94,10 +94,25 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# Hold the drivers that the level names as well
+if {[env_var_exists_and_non_empty ECO_HELD_DRIVER_NETS]} {
+  foreach name $::env(ECO_HELD_DRIVER_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "revb: no net $name to hold its driver"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set ruled_loads [[$iterm getInst] getName] 1
+      }
+    }
+  }
+}
 foreach name [dict keys $ruled_loads] {
   set_dont_touch [get_cells $name]
 }
-puts $report_file "signal nets with a routing rule held: $ruled, with the [dict size $ruled_loads] cells that they load"
+puts $report_file "signal nets with a routing rule held: $ruled, with [dict size $ruled_loads] cells that they load or that the level holds"
 revb_keep_logic
 
 # Free the rows and take the routes as the repair's wires
