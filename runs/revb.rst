@@ -1,0 +1,145 @@
+Revision B repair
+=================
+
+Revision B takes each level's routed Revision A layout and repairs it under
+the guard band: 10 ps of hold uncertainty at SS and FF in place of 5 ps, and
+a 90 ps data transition limit in place of 120 ps (``constraints/revb.sdc``,
+read after each level's own constraints). The repair (``eco/LEVEL.tcl`` with
+``eco/revb.tcl``) times the Revision A database on its own extraction, holds
+the clock network from each clock port down to the registers, SRAMs and
+banks, and then resizes and buffers for slew, setup and hold. Only new,
+resized and moved cells are legalized, and only their nets are routed again.
+``make final-revb-LEVEL`` builds a level from Revision A's results, and the
+slice's repair times its banks by the Revision B bank's views.
+
+The figures here are the flow's timing on its own extraction, with both
+modes' paths in one flow mode (scan enable free). Sign-off's figures are in
+``signoff.rst``. The Revision A layouts are those of the layout scripts of
+commit ca98522, and the repair scripts are those of this record's commit.
+
+Bank
+----
+
+The bank met the guard band's hold uncertainty already (+4.35 ps at FF) and
+had 55 pins over 90 ps, short nets behind small drivers. The repair resized
+53 cells (14 to another size, 39 to another threshold voltage) and added 19
+buffers, and no cell moved::
+
+  revb: revision_a     slew   55  capacitance   0  hold     4.35 ps  setup    62.13 ps
+  revb: repair_design  slew    0  capacitance   0  hold     4.35 ps  setup    62.13 ps
+  cells new or resized: 72, nets unrouted: 136
+  route markers left: 0
+  slew violations 0, capacitance violations 0, worst hold 4.36 ps, worst setup 62.13 ps
+
+Slice
+-----
+
+Under the guard band the slice read 498 pins over 90 ps and hold +0.80 ps.
+Most of those pins are at the far end of the nets from the port strips
+across a bank row, where no repeater can stand. Five repairs were routed and
+extracted. They differ only in what the repair may do to those nets.
+
+.. list-table:: Slice repairs (flow extraction, SS; pins over 90 ps after routing)
+   :header-rows: 1
+
+   * - Repair
+     - Pins over 90 ps
+     - Worst
+     - Added, resized, moved
+     - Result
+   * - 1. Every data net free
+     - 22
+     - 254.0 ps
+     - 624, 604, 8
+     - Buffers put ahead of the crossings in the strips (``BUFx12f`` where a
+       ``BUFx16f`` drove), and nets routed again with detours
+   * - 2. Crossing nets held against buffering, drivers upsized
+     - 24
+     - 257.2 ps
+     - 141, 594, 167
+     - Upsized drivers' nets routed again, some with detours
+   * - 3. Crossing nets held with the cells at both ends
+     - 441
+     - 119.9 ps
+     - 141, 158, 0
+     - Revision A's crossings, over 90 ps behind ``BUFx4`` drivers
+   * - 4. Crossing nets and their loads held, drivers upsized
+     - 25
+     - 253.9 ps
+     - 140, 589, 163
+     - 427 drivers cured, four nets routed 22% to 72% longer
+   * - 5. As 4, with the four drivers of 4 kept
+     - 25
+     - 123.1 ps
+     - 140, 585, 163
+     - No held net routed over a fifth longer
+
+Repair 5 is the one built. The four detoured nets of repair 4 came back
+longer after their upsized drivers were placed (each is now driven as in
+Revision A)::
+
+  longer route: net59869 from 196.3 to 330.2 um
+  longer route: net59884 from 209.8 to 272.4 um
+  longer route: net62253 from 196.0 to 336.5 um
+  longer route: net63968 from 219.3 to 267.5 um
+
+The 25 pins that stay over 90 ps are all at the far ends of crossing nets
+that already have ``BUFx16f`` drivers, or of the four kept ones. The worst,
+``input349/A`` at 123.1 ps, read 119.9 ps in Revision A; its neighbours' new
+routes changed its coupling. Revision B cannot cure them, since the
+floorplan, which leaves no rows over or between the banks, is frozen. They
+are the reason that the slice's Revision B is not signed off (see the pending
+list). The 160 cells that moved without a change of master are hold buffers
+in the north and south strips that gave way to upsized drivers beside them.
+
+::
+
+  revb: revision_a     slew  498  capacitance   0  hold     0.80 ps  setup    31.20 ps
+  signal nets with a routing rule held: 1987, with 1992 cells that they load or that the level holds
+  revb: repair_design  slew  441  capacitance   0  hold     0.80 ps  setup    31.20 ps
+  buffers upsized on pins over the limit: 427
+  revb: upsize         slew   21  capacitance   0  hold     0.80 ps  setup    31.20 ps
+  revb: hold           slew   21  capacitance   0  hold     5.09 ps  setup    31.20 ps
+  held nets routed over a fifth longer: 0
+  slew violations 25, capacitance violations 0, worst hold 5.16 ps, worst setup 30.22 ps
+
+Change count and equivalence
+----------------------------
+
+``make eco-count`` compares each level's Revision B DEF with its Revision A
+DEF and fails above 3% of Revision A's instances other than fill, decap and
+taps. Its hand-written cases (``make test-eco-count``, in CI) see it pass
+within the budget, fail over it and fail on a DEF it cannot read.
+
+.. list-table:: Change count, layouts of repair 5
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Added
+     - Resized
+     - Threshold swaps
+     - Moved
+     - Added and moved, budget
+   * - ``llc_bank``
+     - 54,774
+     - 19
+     - 14
+     - 39
+     - 0
+     - 19 (0.03%), 1,643
+   * - ``llc_slice``
+     - 115,337
+     - 140
+     - 532
+     - 53
+     - 163
+     - 303 (0.26%), 3,460
+
+No instance was removed at either level. The equivalence checker proved each
+level's Revision B netlist equal to its Revision A netlist, register by
+register with the SRAMs and banks compared at their pins and ``scan_en``
+left free, so that the chains are compared too (``make equiv-revb-llc_bank``
+in 6 s, ``make equiv-revb-llc_slice`` in 9 s, both exit 0). Its failure on a
+bad input is shown by ``make test-equiv-revb-bad``, which changes one NAND2 of
+the bank to a NOR2.
