@@ -280,7 +280,9 @@ layouts. Sign-off runs are named by level and number as in the run records,
 and the other checks by their make target. The SRAM views are typical only,
 so each slack and power figure that involves an SRAM is an estimate. The
 slice is not signed off, because its design-rule deck and routing check have
-not run to the end on these layouts. Revision B has not been run.
+not run to the end on these layouts. Revision B's figures so far are the
+repair's own timing on its extraction, built with the repair scripts of this
+commit; cells that read "not yet run" are open.
 
 .. list-table:: Timing, IR and power by level and revision
    :header-rows: 1
@@ -294,14 +296,14 @@ not run to the end on these layouts. Revision B has not been run.
      - +61.6 ps (bank run 7, ca98522)
      - +31.1 ps (slice run 6, ca98522), flat +31.2 ps (``make
        flat-timing``, ca98522)
-     - not yet run
-     - not yet run
+     - +62.13 ps in the repair's own timing (the run record Revision B repair)
+     - +30.22 ps in the repair's own timing (same record)
    * - Hold slack, worst of func and shift at SS, TT and FF
      - +9.3 ps (bank run 7, ca98522)
      - +6.1 ps at FF, +8.3 ps at SS (slice run 6, ca98522), flat +5.8 ps
        at FF, +6.3 ps at SS (``make flat-timing``, ca98522)
-     - not yet run
-     - not yet run
+     - +4.36 ps with 10 ps of uncertainty (same record)
+     - +5.16 ps with 10 ps of uncertainty (same record)
    * - Core clock skew at SS and FF
      - 48.5 ps and 35.8 ps (``make measure-skew-llc_bank``, ca98522)
      - Top alone 79.8 ps and 44.4 ps, flat 79.8 ps and 51.4 ps (``make
@@ -311,8 +313,8 @@ not run to the end on these layouts. Revision B has not been run.
    * - Worst data transition at SS
      - 106.2 ps (bank run 7, ca98522)
      - No pin over the limit (slice run 6, ca98522)
-     - not yet run
-     - not yet run
+     - No pin over 81 ps in the repair's own extraction (same record)
+     - 25 pins over the 90 ps limit, the worst 123.1 ps, all on nets across a bank row (same record)
    * - Worst clock network transition at SS
      - 68.2 ps at the input of an SRAM feed buffer (``make
        measure-clock-transition``, ca98522)
