@@ -13,7 +13,7 @@ include model/model.mk
 SIGNOFF ?= signoff
 LEVELS := llc_bank llc_slice
 
-.PHONY: help ci release signoff-function signoff-early model-selftest equiv-gplace-llc_bank signoff signoff-own handoff
+.PHONY: help ci ci-function ci-layout release signoff-function signoff-early model-selftest equiv-gplace-llc_bank signoff signoff-own handoff
 
 help:
 	@echo "make ci               checks that run on every landing"
@@ -32,8 +32,8 @@ help:
 
 # Run the function checks of both levels; coverage joined them at RTL freeze
 signoff-function:
-	$(SIGNOFF) run signoff/llc_bank.toml --only lock,design,bench,coverage
-	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/llc_bank.toml --only lock,design,bench,coverage --out build/signoff/function/llc_bank
+	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/function/llc_slice
 
 # Hold both levels' constraints to their limits before routing
 signoff-early: gplace-llc_bank views-llc_bank synth-llc_slice
@@ -48,7 +48,13 @@ equiv-gplace-llc_bank: gplace-llc_bank
 model-selftest:
 	python3 model/test_llc_model.py
 
-ci: model-selftest test-eco-count signoff-function gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
+# CI runs the function checks beside the bank's layout flow, which runs its
+# steps one at a time in its own folder
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
+ci-function: model-selftest test-eco-count signoff-function
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
 
 # Build both revisions of both levels to GDS and sign each off whole, the
 # bank before the slice, since the slice's run reads the bank's; then the
