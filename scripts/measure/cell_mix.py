@@ -17,6 +17,9 @@ CLOCK_TREE_NAME = re.compile(r"^clk(buf|inv|load)")
 CELL_NAME = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 HOLD_MASTER = re.compile(r"^(BUF|HB)")
 HOLD_LOG = re.compile(r"Inserted (\d+) hold buffers")
+# Least share of a layout's cells that its base layout must hold; an ECO
+# adds or moves a few percent at most.
+BASE_KEPT_PCT = 90.0
 
 
 class Tally:
@@ -27,18 +30,28 @@ class Tally:
         self.hold_cells = 0
         self.hold_area = 0.0
         self.hold_other = 0
+        self.added_cells = 0
+        self.added_buffers = 0
+        self.added_area = 0.0
+        self.kept_cells = 0
         self.macro_area = 0.0
         self.die_area = 0.0
         self.excluded = 0
         self.areas = {}
 
     def add(self, other):
-        for name in ("cells", "slvt", "cell_area", "hold_cells", "hold_area", "hold_other", "macro_area", "excluded"):
+        for name in ("cells", "slvt", "cell_area", "hold_cells", "hold_area", "hold_other", "added_cells",
+                     "added_buffers", "added_area", "kept_cells", "macro_area", "excluded"):
             setattr(self, name, getattr(self, name) + getattr(other, name))
 
 
-def tally_layout(def_path, masters, hold_prefix, blocks):
-    """Return the tally of the layout with its blocks' cells and that of its own cells alone."""
+def tally_layout(def_path, masters, hold_prefix, blocks, base=None):
+    """Return the tally of the layout with its blocks' cells and that of its own cells alone.
+
+    With base, the instance names of the layout that this one was changed
+    from, every standard cell not named for hold repair that base lacks is
+    counted as added.
+    """
     print(f"reading {def_path}", flush=True)
     design = read_def(def_path)
     if design.die is None or not design.components:
@@ -72,12 +85,19 @@ def tally_layout(def_path, masters, hold_prefix, blocks):
         own.areas[name] = area
         if vt.group(1) == "SL":
             own.slvt += 1
+        if base is not None and name in base:
+            own.kept_cells += 1
         if name.startswith(hold_prefix):
             if HOLD_MASTER.match(master_name):
                 own.hold_cells += 1
                 own.hold_area += area
             else:
                 own.hold_other += 1
+        elif base is not None and name not in base:
+            own.added_cells += 1
+            own.added_area += area
+            if HOLD_MASTER.match(master_name):
+                own.added_buffers += 1
     if unknown:
         raise ValueError(f"{def_path}: no LEF for {', '.join(sorted(unknown)[:5])}")
     total = Tally()
@@ -87,7 +107,24 @@ def tally_layout(def_path, masters, hold_prefix, blocks):
     total.macro_area = own.macro_area
     print(f"{len(design.components)} instances: {own.cells} standard cells of its own, "
           f"{own.excluded} taps, fill and decap left out", flush=True)
+
+    # Reject a base that is not an earlier revision of this layout
+    if base is not None:
+        kept = 100.0 * own.kept_cells / own.cells if own.cells else 0.0
+        print(f"  {own.kept_cells} of its cells are in the base layout ({kept:.2f}%), {own.added_cells} added "
+              f"and not named {hold_prefix}*", flush=True)
+        if kept < BASE_KEPT_PCT:
+            raise ValueError(f"{def_path}: only {kept:.2f}% of its cells are in the base layout, "
+                             f"which cannot be the layout that it was changed from")
     return total, own
+
+
+def instance_names(def_path):
+    print(f"reading {def_path} as the base layout", flush=True)
+    design = read_def(def_path)
+    if not design.components:
+        raise ValueError(f"{def_path}: no components")
+    return set(design.components)
 
 
 def hold_buffers_in_logs(paths):
@@ -134,6 +171,10 @@ def main():
     parser.add_argument("--block", action="append", default=[], metavar="MASTER=DEF",
                         help="hardened block whose own cells count once for each instance")
     parser.add_argument("--hold-prefix", default="hold", help="instance name prefix of hold repair")
+    parser.add_argument("--base", help="DEF of the layout that this one was changed from; for hold-buffers, every "
+                        "standard cell added since then counts, whatever its name")
+    parser.add_argument("--block-base", action="append", default=[], metavar="MASTER=DEF",
+                        help="DEF that a hardened block was changed from, as --base")
     parser.add_argument("--flow-logs", nargs="*", default=[], help="logs whose hold buffer counts are printed beside")
     parser.add_argument("--limit", type=float, required=True, help="percent: the most for slvt and hold-buffers, "
                         "the target for utilization")
@@ -145,7 +186,8 @@ def main():
     lefs = sorted(glob.glob(os.path.join(platform, "*.lef")))
     tech = [lef for lef in lefs if "tech" in os.path.basename(lef)]
     lefs = tech + [lef for lef in lefs if lef not in tech] + args.lef
-    inputs = [args.def_file] + lefs + [item.partition("=")[2] for item in args.block + args.stage] + args.flow_logs
+    inputs = [args.def_file] + lefs + [item.partition("=")[2] for item in args.block + args.block_base + args.stage] \
+        + args.flow_logs + ([args.base] if args.base else [])
     missing = [path for path in inputs if not os.path.exists(path)]
     if missing or len(lefs) == len(args.lef):
         print(f"FAIL {args.name} {args.measure}: missing {missing or 'platform LEFs'}")
@@ -154,11 +196,18 @@ def main():
     try:
         print(f"reading {len(lefs)} LEF files", flush=True)
         masters, _ = read_lefs(lefs)
+        block_bases = {}
+        for item in args.block_base:
+            master, _, path = item.partition("=")
+            if master not in [block.partition("=")[0] for block in args.block]:
+                raise ValueError(f"--block-base {master} names no --block")
+            block_bases[master] = instance_names(path)
         blocks = {}
         for item in args.block:
             master, _, path = item.partition("=")
-            blocks[master] = tally_layout(path, masters, args.hold_prefix, {})[0]
-        tally, own = tally_layout(args.def_file, masters, args.hold_prefix, blocks)
+            blocks[master] = tally_layout(path, masters, args.hold_prefix, {}, block_bases.get(master))[0]
+        base = instance_names(args.base) if args.base else None
+        tally, own = tally_layout(args.def_file, masters, args.hold_prefix, blocks, base)
         logged = hold_buffers_in_logs(args.flow_logs) if args.flow_logs else None
         stages = later_stages(args.stage, masters, args.hold_prefix, args.label, own,
                               tally.die_area - tally.macro_area) if args.stage else []
@@ -181,15 +230,34 @@ def main():
             print(f"  {own.slvt} of {own.cells} cells of the level alone, {own_figure:.2f}%")
             lines.append(f"own_slvt_pct {own_figure:.2f} of {own.cells} cells")
     elif args.measure == "hold-buffers":
-        figure = 100.0 * tally.hold_area / tally.cell_area
+        compared = args.base or args.block_base
+        counted = tally.hold_area + tally.added_area
+        figure = 100.0 * counted / tally.cell_area
         ok = figure <= args.limit and tally.hold_other == 0
-        detail = f"{tally.hold_cells} cells named {args.hold_prefix}*, {tally.hold_area:.1f} of {tally.cell_area:.1f} um2"
+        if compared:
+            detail = (f"{tally.hold_cells} cells named {args.hold_prefix}* and {tally.added_cells} added since the base, "
+                      f"{counted:.1f} of {tally.cell_area:.1f} um2")
+        else:
+            detail = f"{tally.hold_cells} cells named {args.hold_prefix}*, {tally.hold_area:.1f} of {tally.cell_area:.1f} um2"
         if tally.hold_other:
             detail += f", and {tally.hold_other} named so that are no buffer or delay cell"
         lines += [f"hold_cells {tally.hold_cells}", f"hold_area_um2 {tally.hold_area:.1f}", f"hold_area_pct {figure:.2f}"]
+
+        # Count the cells that the ECO added
+        # The ECO's repair names a buffer for the step that made it, and its
+        # slew repair places delay cells too, so no name or master tells its
+        # hold buffers apart and every added cell counts.
+        if compared:
+            print(f"  {tally.added_cells} cells added since the base ({tally.added_buffers} buffers or delay cells), "
+                  f"{tally.added_area:.1f} um2, counted with the {tally.hold_cells} named {args.hold_prefix}* "
+                  f"({tally.hold_area:.1f} um2)")
+            lines += [f"added_cells {tally.added_cells}", f"added_buffers {tally.added_buffers}",
+                      f"added_area_um2 {tally.added_area:.1f}"]
         if blocks:
-            own_figure = 100.0 * own.hold_area / own.cell_area if own.cell_area else 0.0
-            print(f"  {own.hold_cells} of them in the level alone, {own.hold_area:.1f} of {own.cell_area:.1f} um2, "
+            own_counted = own.hold_area + own.added_area
+            own_figure = 100.0 * own_counted / own.cell_area if own.cell_area else 0.0
+            counted_alone = f"{own.hold_cells} named and {own.added_cells} added" if compared else f"{own.hold_cells}"
+            print(f"  {counted_alone} of them in the level alone, {own_counted:.1f} of {own.cell_area:.1f} um2, "
                   f"{own_figure:.2f}%")
             lines.append(f"own_hold_area_pct {own_figure:.2f} {own.hold_cells} cells")
         if logged is not None:
