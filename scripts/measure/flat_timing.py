@@ -14,11 +14,14 @@ FIGURES = {
 }
 # A clean read of routed parasitics leaves only constant nets without them.
 UNANNOTATED_LIMIT = 1000
+PATH_TYPE = re.compile(r"^Path Type: (min|max)$")
+UNCERTAINTY = re.compile(r"^(-?[\d.]+)\s+-?[\d.]+\s+clock uncertainty$")
 
 
 def read_report(path):
-    figures = {}
+    figures = {"hold_uncertainties_ps": []}
     setup_lines = []
+    path_type = None
     with open(path) as report:
         lines = report.read().splitlines()
     for line in lines:
@@ -29,6 +32,14 @@ def read_report(path):
         if line.startswith(("corner ", "mode ")):
             key, _, value = line.partition(" ")
             figures.setdefault(key, value)
+
+        # Keep the clock uncertainty of each hold path
+        match = PATH_TYPE.match(line.strip())
+        if match:
+            path_type = match.group(1)
+        match = UNCERTAINTY.match(line.strip())
+        if match and path_type == "min":
+            figures["hold_uncertainties_ps"].append(float(match.group(1)))
     missing = [key for key in list(FIGURES) + ["corner", "mode"] if key not in figures]
     if missing:
         raise ValueError(f"{path}: no {', '.join(missing)}")
@@ -42,6 +53,8 @@ def main():
     parser = argparse.ArgumentParser(description="Summarize and judge flat timing reports.")
     parser.add_argument("--reports", nargs="+", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--hold-uncertainty-ps", type=float,
+                        help="clock uncertainty that every reported hold path must carry")
     args = parser.parse_args()
 
     rows = []
@@ -59,6 +72,16 @@ def main():
             problems.append("hold")
         if figures["unannotated_drivers"] > UNANNOTATED_LIMIT:
             problems.append(f"{figures['unannotated_drivers']:.0f} drivers without parasitics")
+
+        # Check that the constraints gave the hold uncertainty asked for
+        # A session on the wrong constraints would pass with a smaller one.
+        uncertainties = sorted(set(figures["hold_uncertainties_ps"]))
+        if args.hold_uncertainty_ps is not None:
+            if not uncertainties:
+                problems.append("no hold path with a clock uncertainty")
+            elif any(abs(value - args.hold_uncertainty_ps) > 0.05 for value in uncertainties):
+                problems.append(f"hold uncertainty {', '.join(f'{value:g}' for value in uncertainties)} ps, "
+                                f"expected {args.hold_uncertainty_ps:g}")
         name = f"{figures['mode']} {figures['corner']}"
         verdict = "FAIL" if problems else "PASS"
         if problems:
@@ -66,6 +89,9 @@ def main():
         print(f"{verdict} flat {name}: setup {figures['setup_slack_ps']:.1f} ps (TNS {figures['setup_tns_ps']:.1f}), "
               f"hold {figures['hold_slack_ps']:.1f} ps (TNS {figures['hold_tns_ps']:.1f}), "
               f"{figures['unannotated_drivers']:.0f} drivers without parasitics")
+        if args.hold_uncertainty_ps is not None and uncertainties:
+            print(f"  hold uncertainty {', '.join(f'{value:g}' for value in uncertainties)} ps in "
+                  f"{len(figures['hold_uncertainties_ps'])} hold paths")
         for line in violated[:3]:
             print(f"  {line}")
         rows.append((figures, verdict, path))
