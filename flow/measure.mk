@@ -16,6 +16,10 @@ MEASURE_BANK ?= build/llc_bank/final/llc_bank
 MEASURE_SLICE ?= build/llc_slice/final/llc_slice
 MEASURE_BANK_VIEWS ?= build/llc_bank/views
 
+# Constraints that the sessions read
+MEASURE_BANK_SDC ?= constraints/llc_bank.sdc
+MEASURE_SLICE_SDC ?= constraints/llc_slice.sdc
+
 # The bank's databases of each stage, for its utilization
 MEASURE_BANK_PLACE ?= build/llc_bank/place
 MEASURE_BANK_ECO ?= build/llc_bank/eco
@@ -28,11 +32,11 @@ measure_bank_spefs := $(foreach bank,$(measure_banks),u_bank$(bank) $(measure_ba
 
 # Inputs of one timing session for each view: level alone or flat slice
 measure_llc_bank_env = MEASURE_TOP=llc_bank MEASURE_NETLISTS="$(measure_bank).v" \
-  MEASURE_SPEF=$(measure_bank).spef MEASURE_SDC=constraints/llc_bank.sdc
+  MEASURE_SPEF=$(measure_bank).spef MEASURE_SDC=$(MEASURE_BANK_SDC)
 measure_llc_slice_env = MEASURE_TOP=llc_slice MEASURE_NETLISTS="$(measure_slice).v" \
-  MEASURE_SPEF=$(measure_slice).spef MEASURE_SDC=constraints/llc_slice.sdc
+  MEASURE_SPEF=$(measure_slice).spef MEASURE_SDC=$(MEASURE_SLICE_SDC)
 measure_flat_env = MEASURE_TOP=llc_slice MEASURE_NETLISTS="$(measure_slice).v $(measure_bank).v" \
-  MEASURE_SPEF=$(measure_slice).spef MEASURE_BLOCK_SPEFS="$(measure_bank_spefs)" MEASURE_SDC=constraints/llc_slice.sdc
+  MEASURE_SPEF=$(measure_slice).spef MEASURE_BLOCK_SPEFS="$(measure_bank_spefs)" MEASURE_SDC=$(MEASURE_SLICE_SDC)
 
 .PHONY: measure-skew-llc_bank measure-skew-llc_slice measure-slvt-llc_bank measure-slvt-llc_slice
 .PHONY: measure-hold-buffers-llc_bank measure-hold-buffers-llc_slice measure-utilization-llc_bank
@@ -95,11 +99,19 @@ measure-clock-transition:
 	-$(call measure_clock_network,llc_bank,FF)
 	-$(call measure_clock_network,flat,FF)
 	python3 $(MEASURE_SCRIPTS)/clock_transition.py --limit-ps $(CLOCK_SLEW_LIMIT_PS) \
-	  --sdc constraints/llc_bank.sdc constraints/llc_slice.sdc --report $(MEASURE_DIR)/clock_transition.rpt \
+	  --sdc $(MEASURE_BANK_SDC) $(MEASURE_SLICE_SDC) --report $(MEASURE_DIR)/clock_transition.rpt \
 	  --networks llc_bank=$(call measure_clock_table,llc_bank,SS) llc_slice_flat=$(call measure_clock_table,flat,SS) \
 	  --noted llc_bank_FF=$(call measure_clock_table,llc_bank,FF) llc_slice_flat_FF=$(call measure_clock_table,flat,FF)
 
 # Threshold mix and hold buffers of each level; the slice counts its banks' cells too
+# A base layout, named without its extension, is one that the measured
+# layout was changed from by an ECO, and every cell added since then counts
+# as a hold buffer. The flow logs give the number of hold buffers inserted.
+MEASURE_BANK_BASE ?=
+MEASURE_SLICE_BASE ?=
+MEASURE_BANK_HOLD_LOGS ?= $(wildcard build/llc_bank/place/logs/[45]_*.log)
+MEASURE_SLICE_HOLD_LOGS ?= $(wildcard build/llc_slice/place/logs/[45]_*.log)
+
 measure-slvt-llc_bank:
 	@mkdir -p $(MEASURE_DIR)/llc_bank
 	python3 $(MEASURE_SCRIPTS)/cell_mix.py slvt --name llc_bank --def $(measure_bank).def --limit $(SLVT_LIMIT_PCT) \
@@ -114,13 +126,14 @@ measure-hold-buffers-llc_bank:
 	@mkdir -p $(MEASURE_DIR)/llc_bank
 	python3 $(MEASURE_SCRIPTS)/cell_mix.py hold-buffers --name llc_bank --def $(measure_bank).def \
 	  --limit $(HOLD_BUFFER_LIMIT_PCT) --report $(MEASURE_DIR)/llc_bank/hold_buffers.rpt \
-	  --flow-logs $(wildcard build/llc_bank/place/logs/[45]_*.log)
+	  $(if $(MEASURE_BANK_BASE),--base $(MEASURE_BANK_BASE).def) --flow-logs $(MEASURE_BANK_HOLD_LOGS)
 
 measure-hold-buffers-llc_slice:
 	@mkdir -p $(MEASURE_DIR)/llc_slice
 	python3 $(MEASURE_SCRIPTS)/cell_mix.py hold-buffers --name llc_slice --def $(measure_slice).def --lef $(measure_bank_lef) \
 	  --block llc_bank=$(measure_bank).def --limit $(HOLD_BUFFER_LIMIT_PCT) --report $(MEASURE_DIR)/llc_slice/hold_buffers.rpt \
-	  --flow-logs $(wildcard build/llc_slice/place/logs/[45]_*.log)
+	  $(if $(MEASURE_SLICE_BASE),--base $(MEASURE_SLICE_BASE).def) \
+	  $(if $(MEASURE_BANK_BASE),--block-base llc_bank=$(MEASURE_BANK_BASE).def) --flow-logs $(MEASURE_SLICE_HOLD_LOGS)
 
 # Bank utilization as the floorplan check counts it, with its tolerance
 # The placed and repaired layout is judged, before the clock tree. The
@@ -145,7 +158,10 @@ measure-utilization-llc_bank:
 	  --limit $(UTILIZATION_TARGET_PCT) --tolerance $(UTILIZATION_TOLERANCE_PCT) --report $(MEASURE_DIR)/llc_bank/utilization.rpt
 
 # Flat timing in every mode at the slow and fast corners, one session each
+# With MEASURE_HOLD_UNCERTAINTY_PS set, every reported hold path must carry
+# that uncertainty, which shows that the constraints asked for were read.
 measure_flat_runs := func_SS func_FF shift_SS shift_FF
+MEASURE_HOLD_UNCERTAINTY_PS ?=
 
 flat-timing:
 	mkdir -p $(MEASURE_DIR)/flat
@@ -158,6 +174,7 @@ flat-timing:
 	  echo "flat timing $$run: $$(tail -n 1 $(MEASURE_DIR)/flat/timing_$$run.log)"; \
 	done; \
 	python3 $(MEASURE_SCRIPTS)/flat_timing.py --report $(MEASURE_DIR)/flat/timing_summary.rpt \
+	  $(if $(MEASURE_HOLD_UNCERTAINTY_PS),--hold-uncertainty-ps $(MEASURE_HOLD_UNCERTAINTY_PS)) \
 	  --reports $(foreach run,$(measure_flat_runs),$(MEASURE_DIR)/flat/timing_$(run).rpt) || status=1; \
 	exit $$status
 
@@ -165,6 +182,7 @@ flat-timing:
 # The trace is SAIF, whose toggle counts and high times are all that power
 # needs; underscored names are kept because the RTL's own names carry them.
 MEASURE_BENCH := $(MEASURE_DIR)/bench/Vpower_trace
+MEASURE_TRACE_DIR ?= $(MEASURE_DIR)/power
 
 $(MEASURE_BENCH): $(BENCH_FILES) $(MEASURE_SCRIPTS)/power_trace.sv
 	@mkdir -p $(@D)
@@ -173,7 +191,7 @@ $(MEASURE_BENCH): $(BENCH_FILES) $(MEASURE_SCRIPTS)/power_trace.sv
 	  $(MEASURE_SCRIPTS)/power_trace.sv > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 
 # Untraced run for the verdict and window, then the traced run of that window
-$(MEASURE_DIR)/power/%.saif: $(MEASURE_BENCH)
+$(MEASURE_TRACE_DIR)/%.saif: $(MEASURE_BENCH)
 	@mkdir -p $(@D)
 	rm -f $@
 	failed=""; log=$(@D)/$*.log; \
@@ -191,13 +209,13 @@ $(MEASURE_DIR)/power/%.saif: $(MEASURE_BENCH)
 # its own scope of the slice's trace, then power at the slow corner in one
 # session, summed by level
 measure_saif_scope := power_trace.bench.dut
-measure_activity = python3 $(MEASURE_SCRIPTS)/saif_activity.py --saif $(MEASURE_DIR)/power/$(1).saif \
-  --start-ns $$(cat $(MEASURE_DIR)/power/$(1).start_ns) --period-ns $(BENCH_PERIOD_NS) --clock $(measure_saif_scope).clk \
+measure_activity = python3 $(MEASURE_SCRIPTS)/saif_activity.py --saif $(MEASURE_TRACE_DIR)/$(1).saif \
+  --start-ns $$(cat $(MEASURE_TRACE_DIR)/$(1).start_ns) --period-ns $(BENCH_PERIOD_NS) --clock $(measure_saif_scope).clk \
   --output $(MEASURE_DIR)/power/activity/$(1)_slice.tcl --summary $(MEASURE_DIR)/power/activity/$(1)_levels.json \
   --map $(measure_slice).v,$(measure_saif_scope), --ports $(measure_slice).v,$(measure_saif_scope) \
   $(foreach bank,$(measure_banks),--map $(measure_bank).v,$(measure_saif_scope).u_bank$(bank),u_bank$(bank)/)
 
-measure-idle-power: $(MEASURE_DIR)/power/idle.saif $(MEASURE_DIR)/power/workload.saif
+measure-idle-power: $(MEASURE_TRACE_DIR)/idle.saif $(MEASURE_TRACE_DIR)/workload.saif
 	rm -rf $(MEASURE_DIR)/power/activity $(MEASURE_DIR)/power/*_power.rpt $(MEASURE_DIR)/power/idle_power.rpt
 	mkdir -p $(MEASURE_DIR)/power/activity
 	status=0; \
