@@ -163,5 +163,6 @@ counts and the way count), ``placement.rst`` (floorplans, placed timing and
 the spine's congestion), ``function.rst`` (bench, models and mutants) and
 ``signoff.rst`` (the sign-off runs of the routed levels) and
 ``own_checks.rst`` (skew, threshold mix, hold buffers, utilization, idle
-power, flat timing, scan and reset simulation of the routed levels).
+power, flat timing, scan and reset simulation of the routed levels), with
+``own_checks_revb.rst`` for the same checks on the Revision B layouts.
 ``rebuilds.rst`` shows the stages redone by content instead of dates.
