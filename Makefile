@@ -92,6 +92,7 @@ signoff-own:
 include flow/measure.mk
 include flow/handoff.mk
 include flow/revb.mk
+include flow/measure_revb.mk
 include eco/eco.mk
 include eco/count.mk
 include tools/sim.mk
