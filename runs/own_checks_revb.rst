@@ -7,14 +7,12 @@ or 0.05 points at most. Flat setup slack is 1 ps less, and flat hold, which
 now carries 10 ps of uncertainty, keeps 5.8 ps of slack at SS and 4.4 ps at
 FF.
 
-The figures come from the ``signoff-own-revb`` target of
-``flow/measure_revb.mk``, with the scripts of commit e61e6b5, run on the
-Revision B bank (its ECO, views and constraints) and the Revision B slice
-(its ECO and constraints), each with the Revision A layout that its ECO
-started from as the base. ``MEASURE_REVB_*`` pointed at those layouts,
-``SIM_BANK_CHAINS`` and ``SIM_SLICE_CHAINS`` at the chain tables of Revision
-A's placement, and ``MEASURE_REVB_TRACE_DIR`` at traces built by the same
-target from the frozen RTL. The router sessions ran on one or two threads.
+The figures come from ``make signoff-own-revb`` (``flow/measure_revb.mk``),
+run once all its parts were in place, on the Revision B layouts of the slice's
+repair 5 and the bank's repair (``revb.rst``), each with the Revision A
+layout that its repair started from as the base. The scan chain tables are
+Revision A's placement's, and the power traces were built from the frozen
+RTL by the same target. The router sessions ran on two threads.
 The Revision A figures are those of ``own_checks.rst``.
 
 .. list-table::
@@ -53,7 +51,7 @@ The Revision A figures are those of ``own_checks.rst``.
      - 10%
      - pass
    * - ``measure-idle-power``
-     - 12.11% at SS (10.970 mW idle, 90.595 mW at full load)
+     - 12.11% at SS (10.970 mW idle, 90.589 mW at full load)
      - 12.13% (10.957, 90.351)
      - 15%
      - pass
