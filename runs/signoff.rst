@@ -378,3 +378,36 @@ The last row differs from the row above it only in the bank's layout (one
 register moved by a site and 86 nets routed again, run 6) and so in its
 views. The flow's slack moves by tens of picoseconds with such small
 changes, and sign-off judges the last row (run 4).
+
+Revision B
+----------
+
+The Revision B configurations (``signoff/llc_bank_revb.toml`` and
+``signoff/llc_slice_revb.toml``) include the same locked limits, read
+``constraints/revb.sdc`` after each level's constraints in both modes, name
+``clk`` (and at the slice ``reg_clk``) with 10 ps of hold uncertainty, and
+compare the layout with Revision A's routed DEF under ``[frozen]``: ports,
+logic, clock tree, pins, pin order and outline at both levels, and placement
+at the bank. The slice's placement is left out, because upsized buffers in
+the full strips move their neighbours (163 cells, counted by ``make
+eco-count``). The slice's configuration takes the Revision B bank's views,
+GDS and sign-off report.
+
+The slice's first Revision B run took the frozen, equivalence and timing
+checks on the layouts of repair 5 (``revb.rst``), with 4 threads beside
+Revision A's slice run 7. Nine passed and electrical failed
+(``signoff_llc_slice_revb_partial.txt``). Its slew items show that the 90 ps
+of ``constraints/revb.sdc`` binds, since the locked limits' 120 ps would pass
+every one of these pins::
+
+  PASS  equiv        6 of 6 items passed, 174 s
+  PASS  frozen       6 of 6 items passed, 391 s
+  FAIL  electrical   7 of 13 items passed, 998 s
+          fail slew/func/SS: 25 pins over; worst input349/A 0.1231 ns (at most 0.09), rebuffer52297/A 0.1099 ns (at most 0.09)
+          fail slew/func/FF: 17 pins over; worst input349/A 0.1166 ns (at most 0.09), rebuffer52297/A 0.103 ns (at most 0.09)
+  PASS  slack        36 of 36 items passed, 1014 s
+  figures: period_ns=1.111 setup_slack_ns=0.030162 hold_slack_ns=0.005147 timed_endpoints=99162
+
+Sign-off's extraction read the same 25 pins at SS as the repair's own
+(``revb.rst``), and setup (+30.2 ps) and hold (+5.1 ps with 10 ps of
+uncertainty) within 0.1 ps of it.
