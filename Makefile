@@ -13,7 +13,7 @@ include model/model.mk
 SIGNOFF ?= signoff
 LEVELS := llc_bank llc_slice
 
-.PHONY: help ci signoff-function signoff-early model-selftest equiv-gplace-llc_bank signoff signoff-own handoff
+.PHONY: help ci ci-function ci-layout release signoff-function signoff-early model-selftest equiv-gplace-llc_bank signoff signoff-own handoff
 
 help:
 	@echo "make ci               checks that run on every landing"
@@ -22,7 +22,9 @@ help:
 	@echo "make synth-LEVEL      synthesis of llc_bank or llc_slice"
 	@echo "make place-LEVEL      floorplan and placement"
 	@echo "make final-LEVEL      clock tree, routing, fill and GDS"
-	@echo "make signoff          both levels to GDS, the whole sign-off of each, and the own checks"
+	@echo "make signoff          both revisions of both levels to GDS, the whole sign-off of each, and the own checks"
+	@echo "make release          the release bars on each sign-off configuration"
+	@echo "make final-revb-LEVEL Revision B repair of a routed level"
 	@echo "make handoff          hand-off views of both levels in build/handoff/"
 	@echo "make measure          own measurements of skew, threshold mix, hold buffers, utilization and power"
 	@echo "make scan-sim-LEVEL   scan shift of a final netlist"
@@ -30,8 +32,8 @@ help:
 
 # Run the function checks of both levels; coverage joined them at RTL freeze
 signoff-function:
-	$(SIGNOFF) run signoff/llc_bank.toml --only lock,design,bench,coverage
-	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run signoff/llc_bank.toml --only lock,design,bench,coverage --out build/signoff/function/llc_bank
+	$(SIGNOFF) run signoff/llc_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/function/llc_slice
 
 # Hold both levels' constraints to their limits before routing
 signoff-early: gplace-llc_bank views-llc_bank synth-llc_slice
@@ -46,14 +48,37 @@ equiv-gplace-llc_bank: gplace-llc_bank
 model-selftest:
 	python3 model/test_llc_model.py
 
-ci: model-selftest signoff-function gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
+# CI runs the function checks beside the bank's layout flow, which runs its
+# steps one at a time in its own folder
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
+ci-function: model-selftest test-eco-count signoff-function
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
 
-# Build both levels to GDS and sign each off whole, the bank first, since the
-# slice's run reads the bank's; then the checks that the command does not make
-signoff: final-llc_bank views-llc_bank final-llc_slice power-sources-llc_bank
-	$(SIGNOFF) run signoff/llc_bank.toml --record
-	$(SIGNOFF) run signoff/llc_slice.toml --record
-	$(MAKE) --no-print-directory signoff-own
+# Build both revisions of both levels to GDS and sign each off whole, the
+# bank before the slice, since the slice's run reads the bank's; then the
+# checks that the command does not make. Every step runs, and the target
+# fails after the last if any step failed.
+signoff_configs := llc_bank llc_slice llc_bank_revb llc_slice_revb
+signoff: final-llc_bank views-llc_bank final-llc_slice power-sources-llc_bank \
+  final-revb-llc_bank views-revb-llc_bank final-revb-llc_slice
+	@failed=""; \
+	for config in $(signoff_configs); do \
+	  $(SIGNOFF) run signoff/$$config.toml --record || failed="$$failed $$config"; \
+	done; \
+	for target in signoff-own signoff-own-revb eco-count equiv-revb-llc_bank equiv-revb-llc_slice; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failing:$$failed"; exit 1; fi
+
+# Release bars on each configuration, on the layouts that make signoff built
+release:
+	@failed=""; \
+	for config in $(signoff_configs); do \
+	  $(SIGNOFF) run signoff/$$config.toml --release --out build/signoff/release/$$config || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failing the release bars:$$failed"; exit 1; fi
 
 # Own checks of the final layouts; each one runs, and the first failure
 # ends the target after all have run
@@ -64,18 +89,12 @@ signoff-own:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failing:$$failed"; exit 1; fi
 
-# Hand-off views: GDS, abstract, timing views, netlist, parasitics and
-# constraints of the bank, and GDS, netlist, parasitics and constraints of
-# the slice
-handoff_dir := build/handoff
-handoff: final-llc_bank views-llc_bank final-llc_slice
-	mkdir -p $(handoff_dir)
-	cp $(llc_bank_final)/llc_bank.{gds,v,spef,sdc,def} $(handoff_dir)/
-	cp $(llc_bank_views)/llc_bank.lef $(llc_bank_views)/llc_bank_{SS,TT,FF}.lib $(handoff_dir)/
-	cp $(llc_slice_final)/llc_slice.{gds,v,spef,sdc,def} $(handoff_dir)/
-	ls -l $(handoff_dir)
 include flow/measure.mk
+include flow/handoff.mk
 include flow/revb.mk
+include flow/measure_revb.mk
+include eco/eco.mk
+include eco/count.mk
 include tools/sim.mk
 
 # Compare the stage keys with their inputs

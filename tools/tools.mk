@@ -7,8 +7,9 @@ EQCHECK ?= eqcheck
 LAYPNR ?= laypnr
 POPPY ?= poppy
 
-# Router of the layout flow
+# Router of the layout flow, and its options for the Revision B repair
 PNR_EXE ?= $(LAYPNR)
+ECO_HOOKS := tools/eco_hooks.tcl
 
 SYNTH_THREADS ?= 4
 EQCHECK_THREADS ?= 4
@@ -96,3 +97,6 @@ bench-four-state: $(BENCH_FILES)
 	  $(call bench_judge,$$log,$$run); \
 	done; \
 	if [ -n "$$failed" ]; then echo "failing runs:$$failed"; exit 1; fi
+
+# Equivalence of Revision B with Revision A
+include tools/equiv_revb.mk
