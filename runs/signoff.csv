@@ -16,6 +16,23 @@ llc_bank-reva,setup_slack_ns,0.061638
 llc_bank-reva,synth_cells,31936
 llc_bank-reva,timed_endpoints,45480
 llc_bank-reva,wire_length_um,667925
+llc_bank-revb,bench_cycles_per_line,1.85
+llc_bank-revb,bench_cycles_per_request,1.53
+llc_bank-revb,bench_hit_latency_max,8
+llc_bank-revb,bench_workload_end_ns,12876
+llc_bank-revb,bench_workload_start_ns,8432
+llc_bank-revb,cell_area_um2,7322.92
+llc_bank-revb,core_area_um2,40121.8
+llc_bank-revb,die_area_um2,40236.1
+llc_bank-revb,excepted_endpoints,0
+llc_bank-revb,exceptions,1
+llc_bank-revb,hold_slack_ns,0.004323
+llc_bank-revb,period_ns,1.111
+llc_bank-revb,power_mw,100.391
+llc_bank-revb,setup_slack_ns,0.061638
+llc_bank-revb,synth_cells,31936
+llc_bank-revb,timed_endpoints,45480
+llc_bank-revb,wire_length_um,667756
 llc_slice-reva,bench_cycles_per_line,1.85
 llc_slice-reva,bench_cycles_per_request,1.53
 llc_slice-reva,bench_hit_latency_max,8

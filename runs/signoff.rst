@@ -393,10 +393,10 @@ the full strips move their neighbours (163 cells, counted by ``make
 eco-count``). The slice's configuration takes the Revision B bank's views,
 GDS and sign-off report.
 
-The slice's first Revision B run took the frozen, equivalence and timing
+The slice's Revision B run 1 took the frozen, equivalence and timing
 checks on the layouts of repair 5 (``revb.rst``), with 4 threads beside
 Revision A's slice run 7. Nine passed and electrical failed
-(``signoff_llc_slice_revb_partial.txt``). Its slew items show that the 90 ps
+(``signoff_llc_slice_revb_run1.txt``). Its slew items show that the 90 ps
 of ``constraints/revb.sdc`` binds, since the locked limits' 120 ps would pass
 every one of these pins::
 
@@ -411,3 +411,36 @@ every one of these pins::
 Sign-off's extraction read the same 25 pins at SS as the repair's own
 (``revb.rst``), and setup (+30.2 ps) and hold (+5.1 ps with 10 ps of
 uncertainty) within 0.1 ps of it.
+
+Slice run 7 is the slice's whole run on the closure layouts of commit
+ca98522, with 12 threads, the first to finish its design-rule deck (864
+windows, about 2 h 20 min beside other runs) and routing check on these
+layouts. It ended ``SIGNOFF PASS`` with 29 checks passed
+(``signoff_llc_slice_run7.txt``): setup +31.1 ps, hold +6.1 ps at FF, IR
+1.02%, power 828.3 mW with the banks, skew 79.8 ps. The routing check's
+markers of its first tiling (17 um) matched none of its second (21.3 um),
+and it judged none::
+
+  PASS  ir           2 of 2 items passed, 4563 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF PASS llc_slice-reva: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The bank's Revision B run 1, a whole run on the layouts of the Revision B
+repair with 14 threads, took 29 minutes and ended ``SIGNOFF PASS`` with 29
+checks passed, frozen among them (``signoff_llc_bank_revb_run1.txt``): setup
++61.6 ps, hold +4.3 ps at FF with 10 ps of uncertainty, no data pin over
+90 ps, IR 0.85%::
+
+  PASS  frozen       7 of 7 items passed, 320 s
+  PASS  electrical   13 of 13 items passed, 222 s
+  SIGNOFF PASS llc_bank-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The slice's Revision B run 2 took the other checks but the deck and the
+routing check, with 6 threads, beside Revision A's run 7 and before the
+bank's Revision B run existed (``signoff_llc_slice_revb_run2.txt``). Thirteen
+passed. LVS found 9 shorts between nets that the repair routed again, which
+the router had not marked, and power and IR could not run without the bank's
+Revision B report. The shorts were not traced before this record::
+
+  FAIL  lvs          6 of 7 items passed, 1754 s
+          fail shorts: 9 shorts: clknet_0__027135_ to net14180 to net17584 to net35348, net17377 to net17542 to net20093 to net28296, ...
