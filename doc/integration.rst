@@ -278,9 +278,7 @@ The figures of Revision A come from the layouts of the layout scripts of
 commit ca98522, on RTL frozen at commit a8a5467, unless a cell names other
 layouts. Sign-off runs are named by level and number as in the run records,
 and the other checks by their make target. The SRAM views are typical only,
-so each slack and power figure that involves an SRAM is an estimate. The
-slice is not signed off, because its design-rule deck and routing check have
-not run to the end on these layouts. Revision B's figures so far are the
+so each slack and power figure that involves an SRAM is an estimate. Both levels of Revision A are signed off (bank run 7, slice run 7). Revision B's figures so far are the
 repair's own timing on its extraction, built with the repair scripts of this
 commit; cells that read "not yet run" are open.
 
@@ -308,8 +306,8 @@ commit; cells that read "not yet run" are open.
      - 48.5 ps and 35.8 ps (``make measure-skew-llc_bank``, ca98522)
      - Top alone 79.8 ps and 44.4 ps, flat 79.8 ps and 51.4 ps (``make
        measure-skew-llc_slice``, ca98522)
-     - not yet run
-     - not yet run
+     - 48.4 ps and 35.8 ps (``make signoff-own-revb``, 620d4a2)
+     - Top alone 79.7 ps and 44.5 ps, flat 79.7 ps and 51.4 ps (same run)
    * - Worst data transition at SS
      - 106.2 ps (bank run 7, ca98522)
      - No pin over the limit (slice run 6, ca98522)
@@ -319,26 +317,26 @@ commit; cells that read "not yet run" are open.
      - 68.2 ps at the input of an SRAM feed buffer (``make
        measure-clock-transition``, ca98522)
      - Flat, the same pin in a bank (same run)
-     - not yet run
-     - not yet run
+     - 68.2 ps at the same pin (same run)
+     - Flat, the same pin in a bank (same run)
    * - Static IR drop
      - 0.85% on VDD (bank run 7, ca98522)
      - 1.01% on VDD, 1.02% on VSS (slice run of the IR, levels and goals
        checks alone, ca98522)
-     - not yet run
-     - not yet run
+     - 0.85% on VDD (bank Revision B run 1)
+     - not run (slice Revision B run 2 had no bank report)
    * - Power at full load at SS, SRAMs included
      - 100.39 mW (bank run 7, ca98522)
      - 825.5 mW with the banks (slice run 4, bf44a37)
-     - not yet run
-     - not yet run
+     - 100.39 mW (bank Revision B run 1)
+     - not run (same reason)
    * - Idle standard-cell power over full load at SS
      - 0.519 mW of leakage, 0.57 points of the slice figure (``make
        measure-idle-power``, ca98522)
      - 12.13%, 10.957 mW against 90.351 mW, the top 6.801 mW and 7.53
        points (same run)
-     - not yet run
-     - not yet run
+     - counted in the slice figure
+     - 12.11%, 10.970 mW against 90.589 mW (``make signoff-own-revb``, 620d4a2)
 
 Hand-off views
 --------------
