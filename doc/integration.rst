@@ -278,9 +278,9 @@ The figures of Revision A come from the layouts of the layout scripts of
 commit ca98522, on RTL frozen at commit a8a5467, unless a cell names other
 layouts. Sign-off runs are named by level and number as in the run records,
 and the other checks by their make target. The SRAM views are typical only,
-so each slack and power figure that involves an SRAM is an estimate. Both levels of Revision A are signed off (bank run 7, slice run 7). Revision B's figures so far are the
-repair's own timing on its extraction, built with the repair scripts of this
-commit; cells that read "not yet run" are open.
+so each slack and power figure that involves an SRAM is an estimate. Both levels of Revision A are signed off (bank run 7, slice run 7). Revision B's bank is signed off (its run 1). Revision B's slice is not: its
+runs 1 and 2 failed slew and LVS, and its timing figures are the repair's own
+on its extraction, built with the repair scripts of commit 620d4a2.
 
 .. list-table:: Timing, IR and power by level and revision
    :header-rows: 1
