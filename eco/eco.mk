@@ -15,7 +15,21 @@ revb_levels := llc_bank llc_slice
 revb_llc_bank_inputs :=
 revb_llc_slice_inputs := LLC_BANK_VIEWS=$(abspath $(llc_bank_revb_views)) LLC_BANK_FINAL=$(abspath $(llc_bank_revb))/final
 revb_llc_slice_prerequisites := $(llc_bank_revb_views)/llc_bank_SS.lib $(llc_bank_revb_views)/llc_bank_FF.lib \
-  $(llc_bank_revb_views)/llc_bank.lef $(llc_bank_revb)/final/llc_bank.gds
+  $(llc_bank_revb_views)/llc_bank.lef $(llc_bank_revb)/final/llc_bank.gds \
+  $(llc_bank_revb_views)/llc_bank_revb.lef $(llc_bank_revb_views)/llc_bank_revb_SS.lib \
+  $(llc_bank_revb_views)/llc_bank_revb_FF.lib
+
+# The bank's Revision B abstract and slow and fast views renamed llc_bank_revb,
+# which the slice's repair routes against in place of the Revision A abstract
+# that its database holds (eco/revb.tcl)
+$(llc_bank_revb_views)/llc_bank_revb.lef: $(llc_bank_revb_views)/llc_bank.lef
+	sed -e 's/^MACRO llc_bank$$/MACRO llc_bank_revb/' -e 's/^END llc_bank$$/END llc_bank_revb/' $< > $@.tmp
+	test "$$(grep -c -e '^MACRO llc_bank_revb$$' -e '^END llc_bank_revb$$' $@.tmp)" = 2
+	mv $@.tmp $@
+$(llc_bank_revb_views)/llc_bank_revb_%.lib: $(llc_bank_revb_views)/llc_bank_%.lib
+	sed -e 's/^library (llc_bank_\(.*\)) {$$/library (llc_bank_revb_\1) {/' -e 's/^  cell ("llc_bank") {$$/  cell ("llc_bank_revb") {/' $< > $@.tmp
+	test "$$(grep -c -e '^library (llc_bank_revb_' -e '^  cell ("llc_bank_revb") {$$' $@.tmp)" = 2
+	mv $@.tmp $@
 
 .PHONY: final-revb-llc_bank final-revb-llc_slice views-revb-llc_bank picture-revb
 

@@ -11,4 +11,10 @@ set ::env(ECO_HOLD_MARGIN) 5
 # each was routed again with a detour of 48 to 140 um, and its far end read
 # 122 to 254 ps where Revision A's route had read under 120 ps.
 set ::env(ECO_HELD_DRIVER_NETS) "net59869 net59884 net62253 net63968"
+# The banks are routed against their Revision B abstract, a renamed copy of
+# it and of their slow and fast views (eco/eco.mk)
+set ::env(ECO_BLOCK_MASTER) llc_bank
+set ::env(ECO_BLOCK_LEF) $::env(LLC_BANK_VIEWS)/llc_bank_revb.lef
+set ::env(ECO_BLOCK_LIB_SLOW) $::env(LLC_BANK_VIEWS)/llc_bank_revb_SS.lib
+set ::env(ECO_BLOCK_LIB_FAST) $::env(LLC_BANK_VIEWS)/llc_bank_revb_FF.lib
 source [file join [file dirname [info script]] revb.tcl]

@@ -15,6 +15,39 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set report_file [open $::env(ECO_REPORT) w]
 
+# Route against the hardened blocks' Revision B abstracts
+# The level's database holds its blocks' Revision A abstracts, and their
+# Revision B repair routed nets at their edges again, so a route of the
+# level that kept clear of Revision A's shapes could touch Revision B's
+# (9 shorts at the banks' pins in the slice's sign-off run 2). Each block
+# takes a renamed copy of its Revision B abstract and slow and fast views
+# for the whole repair, so that the router meets Revision B's shapes and
+# reports every wire of the level that touches them, and gets its own
+# master back before the database is written.
+set block_instances {}
+if {[env_var_exists_and_non_empty ECO_BLOCK_MASTER]} {
+  set block_master [[ord::get_db] findMaster $::env(ECO_BLOCK_MASTER)]
+  if {$block_master eq "NULL"} {
+    error "revb: no block master $::env(ECO_BLOCK_MASTER)"
+  }
+  read_lef $::env(ECO_BLOCK_LEF)
+  read_liberty -corner slow $::env(ECO_BLOCK_LIB_SLOW)
+  read_liberty -corner fast $::env(ECO_BLOCK_LIB_FAST)
+  set revb_master [[ord::get_db] findMaster $::env(ECO_BLOCK_MASTER)_revb]
+  if {$revb_master eq "NULL"} {
+    error "revb: no master $::env(ECO_BLOCK_MASTER)_revb in $::env(ECO_BLOCK_LEF)"
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $block_master} {
+      if {![$inst swapMaster $revb_master]} {
+        error "revb: [$inst getName] does not take the master [$revb_master getName]"
+      }
+      lappend block_instances $inst
+    }
+  }
+  puts $report_file "blocks routed against their Revision B abstract: [llength $block_instances]"
+}
+
 # Time the routed layout under Revision B's constraints
 # The parasitics come before the constraints, because the port budgets
 # count from the register nearest the mean clock arrival.
@@ -305,5 +338,13 @@ foreach inst [$block getInsts] {
 }
 puts $report_file "cells added $added, resized $resized, moved $moved"
 close $report_file
+
+# The blocks take their own master again, under which the netlist, the DEF
+# and the GDS name them
+foreach inst $block_instances {
+  if {![$inst swapMaster $block_master]} {
+    error "revb: [$inst getName] does not take its master back"
+  }
+}
 orfs_write_db $::env(ECO_DIR)/6_1_fill.odb
 puts "revb: wrote $::env(ECO_DIR)/6_1_fill.odb"
