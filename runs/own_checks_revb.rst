@@ -4,13 +4,18 @@ Own checks of the Revision B layouts
 Every own check passes on the Revision B layouts. Against Revision A, the
 skew, transition, threshold mix, hold buffer and power figures move by 0.1 ps
 or 0.05 points at most. Flat setup slack is 1 ps less, and flat hold, which
-now carries 10 ps of uncertainty, keeps 5.8 ps of slack at SS and 4.4 ps at
+now carries 10 ps of uncertainty, keeps 7.8 ps of slack at SS and 4.4 ps at
 FF.
 
-The figures come from ``make signoff-own-revb`` (``flow/measure_revb.mk``),
-run once all its parts were in place, on the Revision B layouts of the slice's
-repair 5 and the bank's repair (``revb.rst``), each with the Revision A
-layout that its repair started from as the base. The scan chain tables are
+The figures come from ``make signoff-own-revb`` (``flow/measure_revb.mk``)
+on the Revision B layouts that make rebuilt from an empty build folder at
+commit 9a0ba03: the bank's repair and the slice's repair 5, routed against
+the bank's Revision B abstract (``revb.rst``), each with the Revision A
+layout that its repair started from as the base. The target took 44 minutes
+on two threads beside a sign-off run, and ended with every check passing.
+On the earlier slice layout, routed against the bank's Revision A abstract
+(repair scripts of commit 620d4a2), the same target gave the same figures
+but flat hold at SS, 5.8 ps at the same endpoint. The scan chain tables are
 Revision A's placement's, and the power traces were built from the frozen
 RTL by the same target. The router sessions ran on two threads.
 The Revision A figures are those of ``own_checks.rst``.
@@ -56,7 +61,7 @@ The Revision A figures are those of ``own_checks.rst``.
      - 15%
      - pass
    * - ``flat-timing``
-     - setup +30.2 ps, hold +5.8 ps at SS and +4.4 ps at FF, both modes,
+     - setup +30.2 ps, hold +7.8 ps at SS and +4.4 ps at FF, both modes,
        10 ps of hold uncertainty in every reported hold path
      - setup +31.2, hold +6.3 and +5.8 with 5 ps
      - 0 ps
@@ -105,7 +110,9 @@ Flat timing
 -----------
 
 The worst hold endpoints at SS are the top's write steering beat registers
-(``u_write_steering.u_beats.entry[506]`` at 5.82 ps), and at FF the scan
+(``u_write_steering.u_beats.entry[506]`` at 7.82 ps, an input path whose
+budget counts from the register nearest the mean clock arrival), and at FF
+the scan
 inputs of ``u_lookup.s2_scaled[3]`` in every bank (4.36 ps). Each session
 also found 209 drivers without parasitics, all of them without a load.
 

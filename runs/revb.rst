@@ -103,6 +103,68 @@ in the north and south strips that gave way to upsized drivers beside them.
   held nets routed over a fifth longer: 0
   slew violations 25, capacitance violations 0, worst hold 5.16 ps, worst setup 30.22 ps
 
+Trial: a wide M7 on the 25 nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 25 nets that stay over 90 ps carry 3.1 to 4.5 kOhm and 18 to 23 fF in
+the flow's extraction (``eco_split_net93909``, the worst: 4,472 Ohm, 16.1 fF
+to ground and 6.3 fF of coupling, 184 um of M7 and 39 um of M6), so their
+wires' resistance binds, and the M7 width table offers 0.16 um, five times
+the default width. One trial repair gave those 25 nets a rule of 0.16 um
+width and 0.16 um spacing on M7 and took their wires off before the
+incremental route. It ran from a copy of ``eco/revb.tcl`` outside the
+repository with this block ahead of the incremental route, on the rebuilt
+layouts of commit 9a0ba03, and is not part of the build::
+
+  create_ndr -name cross_bank_wide -spacing {M7 0.16} -width {M7 0.16}
+  foreach name $::env(ECO_WIDE_NETS) {
+    set net [$block findNet $name]
+    $net setNonDefaultRule [$block findNonDefaultRule cross_bank_wide]
+    odb::dbWire_destroy [$net getWire]
+  }
+
+The router ended with no marker after one pass of rerouting (61 markers,
+74 nets), unlike the Revision A trial of the width, but the wide wires did
+not fit the channels beside the held crossings: 20 held nets came back over a
+fifth longer, up to 366.7 um for a route of 196.0 um, and the flow's
+extraction then read 46 pins over 90 ps, the worst 316.6 ps
+(``hold82594/A``), and setup +10.9 ps. The trial was not built; the 25 pins
+stay open.
+
+Shorts at the banks' edges
+--------------------------
+
+The slice's Revision B sign-off run 2 found 9 shorts in LVS, between top
+nets that the repair had routed again and the banks' own nets: the clock and
+reset of ``u_bank2`` (``clknet_0__027135_`` to ``net14180``), write-data nets
+and channel nets near y = 280 um (``signoff.rst``). The router reported no
+marker, because it routed against the wrong shapes. The slice's database
+holds the banks' Revision A abstract, and the bank's own Revision B repair
+had routed nets along its edges again: Revision B's abstract has 54 shapes
+that Revision A's lacks and lacks 61 of Revision A's, obstructions on M1 to
+M6 (and a few on the threshold layers) in the 2 um band that the abstract
+keeps exact, and the M5 shape of the ``rst_n`` pin (a comparison of the
+``RECT`` lines of the two LEF files of the rebuilt views). Top wires that
+kept clear of Revision A's shapes could land on Revision B's, which the
+merged GDS then joined.
+
+The repair now swaps each bank to a renamed copy of the bank's Revision B
+abstract and slow and fast views (``llc_bank_revb``, built by
+``eco/eco.mk``) before it times and routes, and back to ``llc_bank`` before
+the database is written, so that the netlist, DEF and GDS keep the bank's
+name. Nothing else changed: the rebuilt slice repair reports the same
+figures as before, cell for cell (added 140, resized 585, moved 163, no
+held net routed over a fifth longer), and its detailed route starts from
+677 violations and ends with none::
+
+  blocks routed against their Revision B abstract: 8
+  revb: legalized      slew   21  capacitance   0  hold     5.09 ps  setup    31.20 ps
+  route markers left: 0
+  cells added 140, resized 585, moved 163
+
+Sign-off's LVS on these layouts is the check of the fix (``signoff.rst``,
+the slice's Revision B run 3).
+
 Change count and equivalence
 ----------------------------
 

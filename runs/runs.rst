@@ -153,6 +153,78 @@ tracks. Area is the standard-cell area without taps and fill.
      - 0 (router)
      - not read
      - not read
+   * - ``llc_slice``
+     - Closure layouts: whole sign-off (run 7), ``SIGNOFF PASS``
+     - ca98522
+     - +31.1
+     - 0
+     - +6.1 (FF)
+     - not read
+     - 0 (deck and routing check)
+     - not read
+     - not read
+   * - ``llc_bank`` Revision B
+     - Repair of the closure layout, whole sign-off (run 1), ``SIGNOFF PASS``
+     - 620d4a2
+     - +61.6
+     - 0
+     - +4.3 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck)
+     - 54,772
+     - 7,322.9
+   * - ``llc_slice`` Revision B
+     - Repair 5, sign-off of frozen, equivalence and timing (run 1)
+     - 620d4a2
+     - +30.2
+     - 0
+     - +5.1
+     - not run
+     - not run
+     - not read
+     - not read
+   * - ``llc_slice`` Revision B
+     - Repair 5, sign-off but the deck and routing check (run 2), 9 LVS shorts
+     - 620d4a2
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
+   * - ``llc_bank`` Revision B
+     - Rebuilt from an empty build folder, whole sign-off (run 2), ``SIGNOFF
+       PASS``
+     - 9a0ba03
+     - +61.6
+     - 0
+     - +4.3 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck)
+     - 54,772
+     - 7,322.9
+   * - ``llc_slice`` Revision B
+     - Rebuilt, whole sign-off (run 3), electrical open on 25 slew pins, LVS,
+       power and IR failing on stale pending rows
+     - 9a0ba03
+     - +30.2
+     - 0
+     - +5.1 (10 ps uncertainty)
+     - not run
+     - 0 (deck and routing check)
+     - not read
+     - 17,114.2
+   * - ``llc_slice`` Revision B
+     - Rebuilt, LVS, power and IR alone (run 4), all three passing
+     - 9a0ba03
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not read
+     - not read
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted
@@ -166,3 +238,5 @@ the spine's congestion), ``function.rst`` (bench, models and mutants) and
 power, flat timing, scan and reset simulation of the routed levels), with
 ``own_checks_revb.rst`` for the same checks on the Revision B layouts.
 ``rebuilds.rst`` shows the stages redone by content instead of dates.
+Revision B rows come from ``revb.rst`` and ``signoff.rst``; their hold
+slack carries Revision B's 10 ps of hold uncertainty.

@@ -440,7 +440,54 @@ routing check, with 6 threads, beside Revision A's run 7 and before the
 bank's Revision B run existed (``signoff_llc_slice_revb_run2.txt``). Thirteen
 passed. LVS found 9 shorts between nets that the repair routed again, which
 the router had not marked, and power and IR could not run without the bank's
-Revision B report. The shorts were not traced before this record::
+Revision B report. The shorts are traced in ``revb.rst`` (section Shorts at
+the banks' edges)::
 
   FAIL  lvs          6 of 7 items passed, 1754 s
           fail shorts: 9 shorts: clknet_0__027135_ to net14180 to net17584 to net35348, net17377 to net17542 to net20093 to net28296, ...
+
+Make rebuilt every layout from an empty build folder at commit 9a0ba03, the
+slice's Revision B repair now routed against the bank's Revision B abstract
+(``revb.rst``). The build took 32 minutes, and each repair's report gives
+the figures of the earlier build.
+
+The bank's Revision B run 2, a whole run on the rebuilt layouts with 14
+threads, took 24 minutes and ended ``SIGNOFF PASS`` with 29 checks passed
+and the same figures as its run 1: setup +61.6 ps, hold +4.3 ps at FF with
+10 ps of uncertainty, 100.39 mW (``signoff_llc_bank_revb_run2.txt``)::
+
+  PASS  frozen       7 of 7 items passed, 194 s
+  SIGNOFF PASS llc_bank-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The slice's Revision B run 3 is a whole run on the rebuilt layouts with 12
+threads, which took 2 h 11 min (``signoff_llc_slice_revb_run3.txt``). Its LVS
+found no short. LVS, power and IR failed only because the pending list still
+held their rows, which the command asks to remove, and electrical stayed open
+on the 25 pins of its pending row. The design-rule deck (864 windows) and the
+routing check passed, and so did the other 24 checks: setup +30.2 ps, hold
++5.1 ps with 10 ps of uncertainty::
+
+  OPEN  electrical   7 of 13 items passed, 641 s
+          fail slew/func/SS: 25 pins over; worst input349/A 0.1231 ns (at most 0.09), rebuffer52297/A 0.1099 ns (at most 0.09) [open: ...]
+  FAIL  lvs          7 of 8 items passed, 1712 s
+          fail pending/shorts: nothing fails under the pending row llc_slice_revb:lvs:shorts: remove the row
+  FAIL  power        4 of 5 items passed, 1768 s
+          fail pending/*: nothing fails under the pending row llc_slice_revb:power:*: remove the row
+  FAIL  ir           2 of 3 items passed, 2303 s
+          fail pending/*: nothing fails under the pending row llc_slice_revb:ir:*: remove the row
+  PASS  drc          3 of 3 items passed, 5915 s
+  PASS  routing      6 of 6 items passed, 7521 s
+  SIGNOFF FAIL llc_slice-revb (not signed off): 26 passed; failed: power, ir, lvs; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+Run 4 took LVS, power and IR alone beside run 3, with 3 threads, from a
+checkout whose pending list no longer held those three rows. All three
+passed: IR 1.02% on VSS and 1.01% on VDD, 828.5 mW
+(``signoff_llc_slice_revb_run4.txt``)::
+
+  PASS  power        4 of 4 items passed, 522 s
+  PASS  lvs          7 of 7 items passed, 744 s
+  PASS  ir           2 of 2 items passed, 1211 s
+
+The three rows are now out of the pending list, which keeps the slew row of
+the 25 pins, so the slice's Revision B stands at one open check. It is not
+signed off.
