@@ -278,9 +278,10 @@ The figures of Revision A come from the layouts of the layout scripts of
 commit ca98522, on RTL frozen at commit a8a5467, unless a cell names other
 layouts. Sign-off runs are named by level and number as in the run records,
 and the other checks by their make target. The SRAM views are typical only,
-so each slack and power figure that involves an SRAM is an estimate. Both levels of Revision A are signed off (bank run 7, slice run 7). Revision B's bank is signed off (its run 1). Revision B's slice is not: its
-runs 1 and 2 failed slew and LVS, and its timing figures are the repair's own
-on its extraction, built with the repair scripts of commit 620d4a2.
+so each slack and power figure that involves an SRAM is an estimate. Both levels of Revision A are signed off (bank run 7, slice run 7). Revision B's bank is signed off (its runs 1 and 2). Revision B's slice is
+not: its whole run 3, on the layouts that make rebuilt at commit 9a0ba03,
+leaves electrical open on 25 slew pins, and its run 4 passed LVS, power and
+IR on the same layouts.
 
 .. list-table:: Timing, IR and power by level and revision
    :header-rows: 1
@@ -294,49 +295,52 @@ on its extraction, built with the repair scripts of commit 620d4a2.
      - +61.6 ps (bank run 7, ca98522)
      - +31.1 ps (slice run 6, ca98522), flat +31.2 ps (``make
        flat-timing``, ca98522)
-     - +62.13 ps in the repair's own timing (the run record Revision B repair)
-     - +30.22 ps in the repair's own timing (same record)
+     - +61.6 ps (bank Revision B runs 1 and 2)
+     - +30.2 ps (slice Revision B run 3, 9a0ba03)
    * - Hold slack, worst of func and shift at SS, TT and FF
      - +9.3 ps (bank run 7, ca98522)
      - +6.1 ps at FF, +8.3 ps at SS (slice run 6, ca98522), flat +5.8 ps
        at FF, +6.3 ps at SS (``make flat-timing``, ca98522)
-     - +4.36 ps with 10 ps of uncertainty (same record)
-     - +5.16 ps with 10 ps of uncertainty (same record)
+     - +4.3 ps with 10 ps of uncertainty (bank Revision B runs 1 and 2)
+     - +5.1 ps with 10 ps of uncertainty (slice Revision B run 3, 9a0ba03),
+       flat +7.8 ps at SS and +4.4 ps at FF (``make signoff-own-revb``,
+       9a0ba03)
    * - Core clock skew at SS and FF
      - 48.5 ps and 35.8 ps (``make measure-skew-llc_bank``, ca98522)
      - Top alone 79.8 ps and 44.4 ps, flat 79.8 ps and 51.4 ps (``make
        measure-skew-llc_slice``, ca98522)
-     - 48.4 ps and 35.8 ps (``make signoff-own-revb``, 620d4a2)
+     - 48.4 ps and 35.8 ps (``make signoff-own-revb``, 9a0ba03)
      - Top alone 79.7 ps and 44.5 ps, flat 79.7 ps and 51.4 ps (same run)
    * - Worst data transition at SS
      - 106.2 ps (bank run 7, ca98522)
      - No pin over the limit (slice run 6, ca98522)
-     - No pin over 81 ps in the repair's own extraction (same record)
-     - 25 pins over the 90 ps limit, the worst 123.1 ps, all on nets across a bank row (same record)
+     - No pin over 90 ps (bank Revision B runs 1 and 2)
+     - 25 pins over the 90 ps limit, the worst 123.1 ps, all on nets across
+       a bank row (slice Revision B run 3, 9a0ba03)
    * - Worst clock network transition at SS
      - 68.2 ps at the input of an SRAM feed buffer (``make
        measure-clock-transition``, ca98522)
      - Flat, the same pin in a bank (same run)
-     - 68.2 ps at the same pin (same run)
+     - 68.2 ps at the same pin (``make signoff-own-revb``, 9a0ba03)
      - Flat, the same pin in a bank (same run)
    * - Static IR drop
      - 0.85% on VDD (bank run 7, ca98522)
      - 1.01% on VDD, 1.02% on VSS (slice run of the IR, levels and goals
        checks alone, ca98522)
-     - 0.85% on VDD (bank Revision B run 1)
-     - not run (slice Revision B run 2 had no bank report)
+     - 0.85% on VDD (bank Revision B runs 1 and 2)
+     - 1.01% on VDD, 1.02% on VSS (slice Revision B run 4, 9a0ba03)
    * - Power at full load at SS, SRAMs included
      - 100.39 mW (bank run 7, ca98522)
      - 825.5 mW with the banks (slice run 4, bf44a37)
-     - 100.39 mW (bank Revision B run 1)
-     - not run (same reason)
+     - 100.39 mW (bank Revision B runs 1 and 2)
+     - 828.5 mW with the banks (slice Revision B run 4, 9a0ba03)
    * - Idle standard-cell power over full load at SS
      - 0.519 mW of leakage, 0.57 points of the slice figure (``make
        measure-idle-power``, ca98522)
      - 12.13%, 10.957 mW against 90.351 mW, the top 6.801 mW and 7.53
        points (same run)
      - counted in the slice figure
-     - 12.11%, 10.970 mW against 90.589 mW (``make signoff-own-revb``, 620d4a2)
+     - 12.11%, 10.970 mW against 90.590 mW (``make signoff-own-revb``, 9a0ba03)
 
 Hand-off views
 --------------
