@@ -371,4 +371,7 @@ parasitics once for each instance.
      - Constraints of the func and the shift mode, with the guard band in
        Revision B's folder
    * - Routed database
-     - The router's database of the routed level, from which an ECO starts
+     - The router's database of the routed level, from which an ECO starts.
+       The slice's Revision B database also holds an unplaced copy of the
+       bank's Revision B abstract named ``llc_bank_revb``, which its repair
+       routed against; nothing instantiates it

@@ -163,7 +163,16 @@ held net routed over a fifth longer), and its detailed route starts from
   cells added 140, resized 585, moved 163
 
 Sign-off's LVS on these layouts is the check of the fix (``signoff.rst``,
-the slice's Revision B run 3).
+the slice's Revision B runs 3 and 4).
+
+The repaired database keeps the library of the renamed abstract, which
+nothing places. ``make handoff`` stopped on it (``handoff: block
+llc_bank_revb has no timing view``), since its check took every block master
+in the database. The check now takes the masters that the layout places:
+``make handoff`` then built both revisions on the rebuilt layouts in 2 min
+22 s on two threads, and the slice's Revision B view without the bank's
+timing view still stops with ``handoff: block llc_bank has no timing
+view``.
 
 Change count and equivalence
 ----------------------------

@@ -64,12 +64,17 @@ handoff_require $odb
 read_db $odb
 puts "handoff: read $odb"
 
-# Stop on a block without a timing view
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isBlock] && [llength [get_lib_cells -quiet */[$master getName]]] == 0} {
-      error "handoff: block [$master getName] has no timing view"
-    }
+# Stop on a placed block without a timing view
+# Only the masters that the layout places count: the slice's Revision B
+# database also holds the renamed bank abstract that its repair routed
+# against (eco/revb.tcl), which nothing places.
+set placed_masters [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set placed_masters [[$inst getMaster] getName] [$inst getMaster]
+}
+dict for {name master} $placed_masters {
+  if {[$master isBlock] && [llength [get_lib_cells -quiet */$name]] == 0} {
+    error "handoff: block $name has no timing view"
   }
 }
 
