@@ -279,9 +279,9 @@ commit ca98522, on RTL frozen at commit a8a5467, unless a cell names other
 layouts. Sign-off runs are named by level and number as in the run records,
 and the other checks by their make target. The SRAM views are typical only,
 so each slack and power figure that involves an SRAM is an estimate. Both levels of Revision A are signed off (bank run 7, slice run 7). Revision B's bank is signed off (its runs 1 and 2). Revision B's slice is
-not: its whole run 3, on the layouts that make rebuilt at commit 9a0ba03,
-leaves electrical open on 25 slew pins, and its run 4 passed LVS, power and
-IR on the same layouts.
+not: its whole run 5, on the layouts that make rebuilt at commit 9a0ba03,
+ended ``SIGNOFF OPEN`` with electrical open on 25 slew pins and 29 checks
+passed.
 
 .. list-table:: Timing, IR and power by level and revision
    :header-rows: 1
@@ -296,13 +296,13 @@ IR on the same layouts.
      - +31.1 ps (slice run 6, ca98522), flat +31.2 ps (``make
        flat-timing``, ca98522)
      - +61.6 ps (bank Revision B runs 1 and 2)
-     - +30.2 ps (slice Revision B run 3, 9a0ba03)
+     - +30.2 ps (slice Revision B runs 3 and 5, 9a0ba03)
    * - Hold slack, worst of func and shift at SS, TT and FF
      - +9.3 ps (bank run 7, ca98522)
      - +6.1 ps at FF, +8.3 ps at SS (slice run 6, ca98522), flat +5.8 ps
        at FF, +6.3 ps at SS (``make flat-timing``, ca98522)
      - +4.3 ps with 10 ps of uncertainty (bank Revision B runs 1 and 2)
-     - +5.1 ps with 10 ps of uncertainty (slice Revision B run 3, 9a0ba03),
+     - +5.1 ps with 10 ps of uncertainty (slice Revision B runs 3 and 5, 9a0ba03),
        flat +7.8 ps at SS and +4.4 ps at FF (``make signoff-own-revb``,
        9a0ba03)
    * - Core clock skew at SS and FF
@@ -316,7 +316,7 @@ IR on the same layouts.
      - No pin over the limit (slice run 6, ca98522)
      - No pin over 90 ps (bank Revision B runs 1 and 2)
      - 25 pins over the 90 ps limit, the worst 123.1 ps, all on nets across
-       a bank row (slice Revision B run 3, 9a0ba03)
+       a bank row (slice Revision B runs 3 and 5, 9a0ba03)
    * - Worst clock network transition at SS
      - 68.2 ps at the input of an SRAM feed buffer (``make
        measure-clock-transition``, ca98522)

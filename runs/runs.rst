@@ -225,6 +225,17 @@ tracks. Area is the standard-cell area without taps and fill.
      - not run
      - not read
      - not read
+   * - ``llc_slice`` Revision B
+     - Rebuilt, whole sign-off (run 5), ``SIGNOFF OPEN``: 29 passed,
+       electrical open on 25 slew pins
+     - 9a0ba03
+     - +30.2
+     - 0
+     - +5.1 (10 ps uncertainty)
+     - not run
+     - 0 (deck and routing check)
+     - not read
+     - 17,114.2
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted

@@ -489,5 +489,14 @@ passed: IR 1.02% on VSS and 1.01% on VDD, 828.5 mW
   PASS  ir           2 of 2 items passed, 1211 s
 
 The three rows are now out of the pending list, which keeps the slew row of
-the 25 pins, so the slice's Revision B stands at one open check. It is not
-signed off.
+the 25 pins. Run 5, a whole run on the same layouts with that list and 12
+threads, took 2 h 3 min and ended ``SIGNOFF OPEN`` with 29 checks passed and
+electrical open alone (``signoff_llc_slice_revb_run5.txt``): setup +30.2 ps,
+hold +5.1 ps with 10 ps of uncertainty, IR and power as in run 4. The
+slice's Revision B is not signed off::
+
+  OPEN  electrical   7 of 13 items passed, 732 s
+  PASS  lvs          7 of 7 items passed, 2069 s
+  PASS  drc          3 of 3 items passed, 5592 s
+  PASS  routing      6 of 6 items passed, 7212 s
+  SIGNOFF OPEN llc_slice-revb (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
