@@ -57,20 +57,38 @@ ci-layout:
 	$(MAKE) --no-print-directory -j 1 gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
 
 # Build both revisions of both levels to GDS and sign each off whole, the
-# bank before the slice, since the slice's run reads the bank's; then the
-# checks that the command does not make. Every step runs, and the target
-# fails after the last if any step failed.
+# bank before the slice, since the slice's run reads the bank's; the checks
+# that the command does not make run beside them, on their own threads, with
+# their log in build/signoff/own_checks.log. A configuration whose last whole
+# run ended with exit 0 and read nothing that has changed since is not run
+# again (scripts/signoff_current.py), so that the target can take up where an
+# earlier one stopped. Every step runs, and the target fails after the last
+# if any step failed.
 signoff_configs := llc_bank llc_slice llc_bank_revb llc_slice_revb
+SIGNOFF_JOBS ?= 11
 signoff: final-llc_bank views-llc_bank final-llc_slice power-sources-llc_bank \
   final-revb-llc_bank views-revb-llc_bank final-revb-llc_slice
-	@failed=""; \
+	@mkdir -p build/signoff; failed=""; \
+	echo "own checks: started beside the sign-off runs, log build/signoff/own_checks.log"; \
+	$(MAKE) --no-print-directory signoff-own-all > build/signoff/own_checks.log 2>&1 & own=$$!; \
 	for config in $(signoff_configs); do \
-	  $(SIGNOFF) run signoff/$$config.toml --record || failed="$$failed $$config"; \
+	  python3 scripts/signoff_current.py check $$config && continue; \
+	  if $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --record; then \
+	    python3 scripts/signoff_current.py write $$config || failed="$$failed $$config"; \
+	  else failed="$$failed $$config"; fi; \
 	done; \
+	wait $$own || failed="$$failed own-checks"; \
+	grep -E "^(own checks|Revision B own checks|failing)" build/signoff/own_checks.log; \
+	if [ -n "$$failed" ]; then echo "failing:$$failed"; exit 1; fi
+
+.PHONY: signoff-own-all
+signoff-own-all:
+	@failed=""; \
 	for target in signoff-own signoff-own-revb eco-count equiv-revb-llc_bank equiv-revb-llc_slice; do \
 	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failing:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "failing:$$failed"; exit 1; fi; \
+	echo "own checks passing: signoff-own signoff-own-revb eco-count equiv-revb-llc_bank equiv-revb-llc_slice"
 
 # Release bars on each configuration, on the layouts that make signoff built
 release:
