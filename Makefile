@@ -52,7 +52,7 @@ model-selftest:
 # steps one at a time in its own folder
 ci:
 	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout
-ci-function: model-selftest test-eco-count signoff-function
+ci-function: model-selftest test-eco-count test-signoff-current signoff-function
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 gplace-llc_bank check-floorplan-llc_bank equiv-gplace-llc_bank signoff-early
 
@@ -90,13 +90,24 @@ signoff-own-all:
 	if [ -n "$$failed" ]; then echo "failing:$$failed"; exit 1; fi; \
 	echo "own checks passing: signoff-own signoff-own-revb eco-count equiv-revb-llc_bank equiv-revb-llc_slice"
 
-# Release bars on each configuration, on the layouts that make signoff built
+# Release bars on each configuration, on the layouts that make signoff built;
+# like make signoff, a configuration whose release run ended with exit 0 and
+# read nothing that has changed since is not run again
 release:
 	@failed=""; \
 	for config in $(signoff_configs); do \
-	  $(SIGNOFF) run signoff/$$config.toml --release --out build/signoff/release/$$config || failed="$$failed $$config"; \
+	  out=build/signoff/release/$$config; \
+	  python3 scripts/signoff_current.py check $$config --release --out $$out && continue; \
+	  if $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out $$out; then \
+	    python3 scripts/signoff_current.py write $$config --release --out $$out || failed="$$failed $$config"; \
+	  else failed="$$failed $$config"; fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failing the release bars:$$failed"; exit 1; fi
+
+# Cases of the key that lets make signoff and make release take up again
+.PHONY: test-signoff-current
+test-signoff-current:
+	python3 scripts/test_signoff_current.py
 
 # Own checks of the final layouts; each one runs, and the first failure
 # ends the target after all have run

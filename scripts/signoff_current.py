@@ -6,10 +6,16 @@ than one sitting on an 11-core machine. This key lets it take up again
 where it stopped: a configuration's run is skipped only when nothing that it
 read has changed since it ended with exit 0.
 
-  signoff_current.py write CONFIG   after a run that ended with exit 0
-  signoff_current.py check CONFIG   exit 0 if that run is current, else 1
+  signoff_current.py write CONFIG [--out DIR] [--release]
+      after a run that ended with exit 0
+  signoff_current.py check CONFIG [--out DIR] [--release]
+      exit 0 if that run is current, else 1
 
-The key (build/signoff/current/CONFIG.json) holds the sign-off command's
+--out names the run's folder when it is not the default
+build/signoff/NAME; --release keeps the key of a run with the release bars
+apart from that of a whole run.
+
+The key (build/signoff/current/[release-]CONFIG.json) holds the sign-off command's
 version, the digests of the configuration and the files it includes, the
 pending rows that name the configuration, and the digest of the run's
 report.json. The report lists every other file that the run read with its
@@ -25,8 +31,8 @@ import subprocess
 import sys
 import tomllib
 
-KEY_DIR = "build/signoff/current"
-PENDING = "signoff/pending"
+KEY_DIR = os.environ.get("SIGNOFF_CURRENT_KEYS", "build/signoff/current")
+PENDING = os.environ.get("SIGNOFF_CURRENT_PENDING", "signoff/pending")
 
 
 def digest(path):
@@ -87,11 +93,12 @@ def version():
     return out.stdout.strip()
 
 
-def state(config):
+def state(config, out, release):
     path = f"signoff/{config}.toml"
     stem, name = run_name(path)
-    report = f"build/signoff/{name}/report.json"
+    report = f"{out or 'build/signoff/' + name}/report.json"
     return {
+        "release": release,
         "version": version(),
         "config": {p: digest(p) for p in config_files(path)},
         "pending": pending_rows(stem, name),
@@ -99,8 +106,12 @@ def state(config):
     }
 
 
-def write(config):
-    now = state(config)
+def key_path(config, release):
+    return f"{KEY_DIR}/{'release-' if release else ''}{config}.json"
+
+
+def write(config, out, release):
+    now = state(config, out, release)
     report = now["report"]
     with open(report) as f:
         data = json.load(f)
@@ -109,19 +120,19 @@ def write(config):
     now["report_digest"] = digest(report)
     now["verdict"] = data.get("verdict")
     os.makedirs(KEY_DIR, exist_ok=True)
-    with open(f"{KEY_DIR}/{config}.json", "w") as f:
+    with open(key_path(config, release), "w") as f:
         json.dump(now, f, indent=1, sort_keys=True)
     print(f"{config}: key written ({now['verdict']})")
 
 
-def check(config):
-    key = f"{KEY_DIR}/{config}.json"
+def check(config, out, release):
+    key = key_path(config, release)
     if not os.path.exists(key):
         return "no key of an earlier run"
     with open(key) as f:
         old = json.load(f)
-    now = state(config)
-    for field in ("version", "config", "pending", "report"):
+    now = state(config, out, release)
+    for field in ("release", "version", "config", "pending", "report"):
         if old.get(field) != now[field]:
             return f"{field} changed"
     report = now["report"]
@@ -142,13 +153,23 @@ def check(config):
 
 
 def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("check", "write"):
+    args = sys.argv[1:]
+    release = "--release" in args
+    args = [a for a in args if a != "--release"]
+    out = None
+    if "--out" in args:
+        i = args.index("--out")
+        if i + 1 >= len(args):
+            raise SystemExit(__doc__)
+        out = args[i + 1].rstrip("/")
+        del args[i:i + 2]
+    if len(args) != 2 or args[0] not in ("check", "write"):
         raise SystemExit(__doc__)
-    action, config = sys.argv[1:]
+    action, config = args
     if action == "write":
-        write(config)
+        write(config, out, release)
         return 0
-    reason = check(config)
+    reason = check(config, out, release)
     if reason:
         print(f"{config}: to run ({reason})")
         return 1
