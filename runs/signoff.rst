@@ -500,3 +500,33 @@ slice's Revision B is not signed off::
   PASS  drc          3 of 3 items passed, 5592 s
   PASS  routing      6 of 6 items passed, 7212 s
   SIGNOFF OPEN llc_slice-revb (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+Release runs (make signoff)
+---------------------------
+
+``make signoff`` ran at commit 4705171 on the layouts that make had built
+from an empty build folder at commit 9a0ba03 (no stage's key had changed
+since, so nothing was built again). It ran the four whole sign-offs one
+after another with 11 threads each, with ``--record``, and the project's own
+checks of both revisions beside them (``own_checks.rst``). A stray dry run
+of the target had emptied the report folders of the earlier runs first, so
+every configuration ran again. The figures that ``--record`` wrote equal
+those already in ``signoff.csv`` to the last digit.
+
+The bank's run 8 took 17 minutes and ended ``SIGNOFF PASS`` with 28 checks
+passed: setup +61.6 ps, hold +9.3 ps at FF, 100.39 mW, IR 0.85%
+(``signoff_llc_bank_run8.txt``)::
+
+  PASS  electrical   13 of 13 items passed, 146 s
+  PASS  slack        36 of 36 items passed, 148 s
+  SIGNOFF PASS llc_bank-reva: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice's run 8 took 2 h 0 min and ended ``SIGNOFF PASS`` with 29 checks
+passed: setup +31.1 ps, hold +6.1 ps at FF and +8.3 ps at SS, 828.3 mW with
+the banks, IR 1.02%, skew 79.8 ps, the deck judging no marker in its 864
+windows (``signoff_llc_slice_run8.txt``)::
+
+  PASS  lvs          7 of 7 items passed, 1386 s
+  PASS  drc          3 of 3 items passed, 5939 s
+  PASS  routing      6 of 6 items passed, 7032 s
+  SIGNOFF PASS llc_slice-reva: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
