@@ -335,3 +335,19 @@ fails the target before any figure is printed.
 
 Not run here: the other own checks on these layouts, and a repair of the
 eleven clock pins, which belongs to the clock tree step.
+
+Release 1.0
+-----------
+
+``make signoff``, started at commit 4705171 on the layouts that make built
+from an empty build folder at commit 9a0ba03, ran every own check of both
+revisions beside the sign-off runs (``make signoff-own``, ``make
+signoff-own-revb``, ``make eco-count`` and the equivalence of each
+Revision B netlist with Revision A's). All passed in 27 minutes, with the
+figures above and in ``own_checks_revb.rst`` to the last digit: skew
+48.5/35.8 ps in the bank and 79.8/51.4 ps flat, SLVT 8.09% and 9.35%, hold
+buffers 5.78% and 6.46%, placed utilization 52.43%, idle power 12.13%, flat
+setup +31.2 ps and hold +6.3/+5.8 ps, and every scan chain and reset check;
+in Revision B, flat setup +30.2 ps and hold +7.8/+4.4 ps with 10 ps of
+uncertainty, idle power 12.11%, and the change counts of 19 and 303
+instances. The pass lines are in ``own_checks_release.txt``.

@@ -508,7 +508,8 @@ Release runs (make signoff)
 from an empty build folder at commit 9a0ba03 (no stage's key had changed
 since, so nothing was built again). It ran the four whole sign-offs one
 after another with 11 threads each, with ``--record``, and the project's own
-checks of both revisions beside them (``own_checks.rst``). A stray dry run
+checks of both revisions beside them (``own_checks.rst``, section
+Release 1.0). A stray dry run
 of the target had emptied the report folders of the earlier runs first, so
 every configuration ran again. The figures that ``--record`` wrote equal
 those already in ``signoff.csv`` to the last digit.
