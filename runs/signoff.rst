@@ -531,3 +531,12 @@ windows (``signoff_llc_slice_run8.txt``)::
   PASS  drc          3 of 3 items passed, 5939 s
   PASS  routing      6 of 6 items passed, 7032 s
   SIGNOFF PASS llc_slice-reva: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The bank's Revision B run 3 took 17 minutes and ended ``SIGNOFF PASS`` with
+29 checks passed, the frozen table among them: setup +61.6 ps, hold +4.3 ps
+at FF with 10 ps of uncertainty, the worst data pin 80.9 ps against 90 ps,
+IR 0.85% (``signoff_llc_bank_revb_run3.txt``)::
+
+  PASS  electrical   13 of 13 items passed, 150 s
+  PASS  frozen       7 of 7 items passed, 189 s
+  SIGNOFF PASS llc_bank-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
