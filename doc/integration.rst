@@ -274,14 +274,17 @@ B's room).
 Figures
 -------
 
-The figures of Revision A come from the layouts of the layout scripts of
-commit ca98522, on RTL frozen at commit a8a5467, unless a cell names other
-layouts. Sign-off runs are named by level and number as in the run records,
-and the other checks by their make target. The SRAM views are typical only,
-so each slack and power figure that involves an SRAM is an estimate. Both levels of Revision A are signed off (bank run 7, slice run 7). Revision B's bank is signed off (its runs 1 and 2). Revision B's slice is
-not: its whole run 5, on the layouts that make rebuilt at commit 9a0ba03,
-ended ``SIGNOFF OPEN`` with electrical open on 25 slew pins and 29 checks
-passed.
+The figures are those of release 1.0: ``make signoff`` started at commit
+4705171, on the layouts that make built from an empty build folder at commit
+9a0ba03 (Revision A from the layout scripts of commit ca98522, on RTL frozen
+at commit a8a5467; Revision B from the repair scripts of 9a0ba03). Sign-off
+runs are named by level and number as in the run records, and the other
+checks by their make target, all from that run of ``make signoff``. The SRAM
+views are typical only, so each slack and power figure that involves an SRAM
+is an estimate. Both levels of Revision A are signed off (bank run 8, slice
+run 8, as runs 7 before them), and so is Revision B's bank (its run 3).
+Revision B's slice is not: its whole run 6 ended ``SIGNOFF OPEN`` with
+electrical open on 25 slew pins and 29 checks passed.
 
 .. list-table:: Timing, IR and power by level and revision
    :header-rows: 1
@@ -292,55 +295,54 @@ passed.
      - Revision B, ``llc_bank``
      - Revision B, ``llc_slice``
    * - Setup slack, worst of func and shift at SS, TT and FF
-     - +61.6 ps (bank run 7, ca98522)
-     - +31.1 ps (slice run 6, ca98522), flat +31.2 ps (``make
-       flat-timing``, ca98522)
-     - +61.6 ps (bank Revision B runs 1 and 2)
-     - +30.2 ps (slice Revision B runs 3 and 5, 9a0ba03)
+     - +61.6 ps (bank run 8)
+     - +31.1 ps (slice run 8), flat +31.2 ps (``make flat-timing``)
+     - +61.6 ps (bank Revision B run 3)
+     - +30.2 ps (slice Revision B run 6), flat +30.2 ps (``make
+       signoff-own-revb``)
    * - Hold slack, worst of func and shift at SS, TT and FF
-     - +9.3 ps (bank run 7, ca98522)
-     - +6.1 ps at FF, +8.3 ps at SS (slice run 6, ca98522), flat +5.8 ps
-       at FF, +6.3 ps at SS (``make flat-timing``, ca98522)
-     - +4.3 ps with 10 ps of uncertainty (bank Revision B runs 1 and 2)
-     - +5.1 ps with 10 ps of uncertainty (slice Revision B runs 3 and 5, 9a0ba03),
-       flat +7.8 ps at SS and +4.4 ps at FF (``make signoff-own-revb``,
-       9a0ba03)
+     - +9.3 ps (bank run 8)
+     - +6.1 ps at FF, +8.3 ps at SS (slice run 8), flat +5.8 ps at FF,
+       +6.3 ps at SS (``make flat-timing``)
+     - +4.3 ps with 10 ps of uncertainty (bank Revision B run 3)
+     - +5.1 ps with 10 ps of uncertainty (slice Revision B run 6), flat
+       +7.8 ps at SS and +4.4 ps at FF (``make signoff-own-revb``)
    * - Core clock skew at SS and FF
-     - 48.5 ps and 35.8 ps (``make measure-skew-llc_bank``, ca98522)
+     - 48.5 ps and 35.8 ps (``make measure-skew-llc_bank``)
      - Top alone 79.8 ps and 44.4 ps, flat 79.8 ps and 51.4 ps (``make
-       measure-skew-llc_slice``, ca98522)
-     - 48.4 ps and 35.8 ps (``make signoff-own-revb``, 9a0ba03)
+       measure-skew-llc_slice``)
+     - 48.4 ps and 35.8 ps (``make signoff-own-revb``)
      - Top alone 79.7 ps and 44.5 ps, flat 79.7 ps and 51.4 ps (same run)
    * - Worst data transition at SS
-     - 106.2 ps (bank run 7, ca98522)
-     - No pin over the limit (slice run 6, ca98522)
-     - No pin over 90 ps (bank Revision B runs 1 and 2)
+     - 106.2 ps against 120 ps (bank run 8)
+     - 119.8 ps against 120 ps at ``input349/A``, a net across a bank row
+       (slice run 8)
+     - 80.9 ps against 90 ps (bank Revision B run 3)
      - 25 pins over the 90 ps limit, the worst 123.1 ps, all on nets across
-       a bank row (slice Revision B runs 3 and 5, 9a0ba03)
+       a bank row (slice Revision B run 6)
    * - Worst clock network transition at SS
      - 68.2 ps at the input of an SRAM feed buffer (``make
-       measure-clock-transition``, ca98522)
+       measure-clock-transition``)
      - Flat, the same pin in a bank (same run)
-     - 68.2 ps at the same pin (``make signoff-own-revb``, 9a0ba03)
+     - 68.2 ps at the same pin (``make signoff-own-revb``)
      - Flat, the same pin in a bank (same run)
    * - Static IR drop
-     - 0.85% on VDD (bank run 7, ca98522)
-     - 1.01% on VDD, 1.02% on VSS (slice run of the IR, levels and goals
-       checks alone, ca98522)
-     - 0.85% on VDD (bank Revision B runs 1 and 2)
-     - 1.01% on VDD, 1.02% on VSS (slice Revision B run 4, 9a0ba03)
+     - 0.85% on VDD (bank run 8)
+     - 1.01% on VDD, 1.02% on VSS (slice run 8)
+     - 0.85% on VDD (bank Revision B run 3)
+     - 1.01% on VDD, 1.02% on VSS (slice Revision B run 6)
    * - Power at full load at SS, SRAMs included
-     - 100.39 mW (bank run 7, ca98522)
-     - 825.5 mW with the banks (slice run 4, bf44a37)
-     - 100.39 mW (bank Revision B runs 1 and 2)
-     - 828.5 mW with the banks (slice Revision B run 4, 9a0ba03)
+     - 100.39 mW (bank run 8)
+     - 828.3 mW with the banks (slice run 8)
+     - 100.39 mW (bank Revision B run 3)
+     - 828.5 mW with the banks (slice Revision B run 6)
    * - Idle standard-cell power over full load at SS
      - 0.519 mW of leakage, 0.57 points of the slice figure (``make
-       measure-idle-power``, ca98522)
+       measure-idle-power``)
      - 12.13%, 10.957 mW against 90.351 mW, the top 6.801 mW and 7.53
        points (same run)
      - counted in the slice figure
-     - 12.11%, 10.970 mW against 90.590 mW (``make signoff-own-revb``, 9a0ba03)
+     - 12.11%, 10.970 mW against 90.590 mW (``make signoff-own-revb``)
 
 Hand-off views
 --------------

@@ -236,6 +236,47 @@ tracks. Area is the standard-cell area without taps and fill.
      - 0 (deck and routing check)
      - not read
      - 17,114.2
+   * - ``llc_bank``
+     - Release 1.0, ``make signoff``: whole sign-off (run 8), ``SIGNOFF PASS``
+     - 4705171
+     - +61.6
+     - 0
+     - +9.3
+     - not run
+     - 0 (deck)
+     - 54,753
+     - 7,321.9
+   * - ``llc_slice``
+     - Release 1.0, ``make signoff``: whole sign-off (run 8), ``SIGNOFF PASS``
+     - 4705171
+     - +31.1
+     - 0
+     - +6.1 (FF)
+     - not run
+     - 0 (deck and routing check)
+     - not read
+     - 17,016.6
+   * - ``llc_bank`` Revision B
+     - Release 1.0, ``make signoff``: whole sign-off (run 3), ``SIGNOFF PASS``
+     - 4705171
+     - +61.6
+     - 0
+     - +4.3 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck)
+     - 54,772
+     - 7,322.9
+   * - ``llc_slice`` Revision B
+     - Release 1.0, ``make signoff``: whole sign-off (run 6), ``SIGNOFF
+       OPEN``: 29 passed, electrical open on 25 slew pins
+     - 4705171
+     - +30.2
+     - 0
+     - +5.1 (10 ps uncertainty)
+     - not run
+     - 0 (deck and routing check)
+     - not read
+     - 17,114.2
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted

@@ -540,3 +540,18 @@ IR 0.85% (``signoff_llc_bank_revb_run3.txt``)::
   PASS  electrical   13 of 13 items passed, 150 s
   PASS  frozen       7 of 7 items passed, 189 s
   SIGNOFF PASS llc_bank-revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The slice's Revision B run 6 took 2 h 3 min and ended ``SIGNOFF OPEN`` with
+29 checks passed and electrical open alone, as run 5 on the same layouts:
+25 pins over 90 ps at SS and 17 at TT and FF, the worst ``input349/A`` at
+123.1 ps, setup +30.2 ps, hold +5.1 ps with 10 ps of uncertainty, IR 1.02%,
+828.5 mW (``signoff_llc_slice_revb_run6.txt``). The slice's Revision B is
+not signed off. The four runs took 4 h 38 min together::
+
+  PASS  frozen       6 of 6 items passed, 444 s
+  OPEN  electrical   7 of 13 items passed, 714 s
+          fail slew/func/SS: 25 pins over; worst input349/A 0.1231 ns (at most 0.09), rebuffer52297/A 0.1099 ns (at most 0.09) [open: ...]
+  PASS  lvs          7 of 7 items passed, 2109 s
+  PASS  drc          3 of 3 items passed, 6412 s
+  PASS  routing      6 of 6 items passed, 7371 s
+  SIGNOFF OPEN llc_slice-revb (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
