@@ -128,8 +128,90 @@ The router ended with no marker after one pass of rerouting (61 markers,
 not fit the channels beside the held crossings: 20 held nets came back over a
 fifth longer, up to 366.7 um for a route of 196.0 um, and the flow's
 extraction then read 46 pins over 90 ps, the worst 316.6 ps
-(``hold82594/A``), and setup +10.9 ps. The trial was not built; the 25 pins
+(``hold82594/A``), and setup +10.9 ps. In that extraction the widened
+``eco_split_net93909`` carried 4,240 Ohm against 4,472 Ohm before, so the
+width bought little resistance there. The trial was not built; the 25 pins
 stay open.
+
+Routes of the crossing nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later look at the routed Revision B slice (the rebuilt layout of commit
+9a0ba03, timed at SS on the flow's extraction under Revision B's
+constraints, with each ruled net's wire decoded layer by layer) found that
+the 25 nets are not limited by the straight wire's resistance but by their
+routes. Of the 1,121 ruled nets with a ``BUFx16f`` driver and at least
+185 um of M7, the 733 that run straight (under 2 um of M6, at most 16 vias)
+read 54.6 to 79.6 ps at their far ends. The 25 pins over 90 ps sit on
+routes with 27.6 um of M6 and 56 vias on average, against 3.1 um and 14 for
+the 1,251 crossings at or under 90 ps. ``eco_split_net93909``, the worst,
+changes M7 track 88 times over the bank row between x = 666 and 671 um,
+stepping across on M6 (38.9 um of M6, 176 vias), which gives its 4,472 Ohm.
+
+They all cross the north or south bank row near the middle of the slice,
+where the ports' handshakes and their registers stand. At y = 370 um, in the
+middle of the north bank row, the 8.1 um of M7 between the supply strap
+pairs at x = 661 and 672 um hold 26 ruled nets at 0.32 um pitch, which is as
+close as the router set the 5x spacing rule's wires anywhere, while the
+columns 10 to 20 um to either side hold 10 to 16 nets in their 9.4 um. A net
+routed again in the repair finds no straight track there and zigzags.
+
+Five trials ran from copies of ``eco/revb.tcl`` and ``eco/llc_slice.tcl``
+outside the repository, on the same rebuilt layouts, each with the four
+held drivers upsized like the rest (the level's list of held driver nets
+emptied), and then the flow's extraction and the repair's timing report.
+None was built; the counts are of pins over 90 ps at SS in that report, with
+the committed repair's 25 (worst 123.1 ps) to compare:
+
+.. list-table:: Trials on the routes of the crossing nets
+   :header-rows: 1
+
+   * - Trial
+     - What changed in the repair
+     - Pins over 90 ps
+     - Worst
+   * - A
+     - M7 capacity of the incremental global route set to 0.6 of its tracks,
+       since the ruled wires sit five tracks apart where the global router
+       counts three
+     - 22
+     - 121.5 ps
+   * - B
+     - A, and the wires taken off all 145 ruled nets with a pin in x = 650
+       to 690 um, so that they are routed together
+     - 28
+     - 143.5 ps
+   * - C
+     - The row-side buffer of each of the 157 ruled nets with a strip pin in
+       x = 640 to 700 um moved under that pin (157 more cells moved) and
+       the nets routed again
+     - 20
+     - 261.8 ps
+   * - D
+     - C for all 1,279 two-pin ruled nets between a strip and a row (1,212
+       cells moved in all)
+     - 23
+     - 137.4 ps
+   * - E
+     - M6 closed over both bank rows before the global route, like M3 and
+       M5 in Revision A, and the wires taken off the 60 nets that ran on M6
+       there
+     - the global route stopped: the middle column at up to 200% of its
+       capacity near (666.9, 449.2) um
+     -
+   * - F
+     - E's closure after the global route, before the detailed route (45
+       nets lose their wires)
+     - 19, and hold +1.25 ps
+     - 275.8 ps
+
+In every trial the nets that were routed again found M7 full in the middle
+columns and detoured 30 to 100 um sideways, on M4 and M6 in the strips and
+the spine or over the banks; the nets of the four drivers that the repair
+holds as built read 125 to 276 ps once upsized and routed again, against
+89.7 to 107.5 ps on their Revision A routes. The cause is the number of crossings that
+Revision A's placement brings to the middle of each bank row, which the
+frozen floorplan and placement keep; the 25 pins stay open.
 
 Shorts at the banks' edges
 --------------------------
