@@ -156,7 +156,7 @@ close as the router set the 5x spacing rule's wires anywhere, while the
 columns 10 to 20 um to either side hold 10 to 16 nets in their 9.4 um. A net
 routed again in the repair finds no straight track there and zigzags.
 
-Five trials ran from copies of ``eco/revb.tcl`` and ``eco/llc_slice.tcl``
+Seven trials ran from copies of ``eco/revb.tcl`` and ``eco/llc_slice.tcl``
 outside the repository, on the same rebuilt layouts, each with the four
 held drivers upsized like the rest (the level's list of held driver nets
 emptied), and then the flow's extraction and the repair's timing report.
@@ -204,14 +204,22 @@ the committed repair's 25 (worst 123.1 ps) to compare:
        nets lose their wires)
      - 19, and hold +1.25 ps
      - 275.8 ps
+   * - G
+     - The 158 ruled nets with a pin in x = 645 to 695 um that the repair
+       leaves alone set aside (wires off) while the repair's nets are routed
+       on a fresh global route, and then routed after them
+     - 318, setup -76.8 ps
+     - 492.6 ps
 
-In every trial the nets that were routed again found M7 full in the middle
+In trials A to F the nets that were routed again found M7 full in the middle
 columns and detoured 30 to 100 um sideways, on M4 and M6 in the strips and
 the spine or over the banks; the nets of the four drivers that the repair
 holds as built read 125 to 276 ps once upsized and routed again, against
 89.7 to 107.5 ps on their Revision A routes. The cause is the number of crossings that
 Revision A's placement brings to the middle of each bank row, which the
-frozen floorplan and placement keep; the 25 pins stay open.
+frozen floorplan and placement keep: trial G, which gave the repair's nets
+the middle columns first, left the nets it set aside up to 250 um of
+sideways wire. The 25 pins stay open.
 
 Shorts at the banks' edges
 --------------------------
