@@ -566,8 +566,8 @@ item that is open and adds the release-only checks, into
 another with 11 threads each: the first three from commit 8a5b823, the
 slice's Revision B from commit d7119a3, whose only change that the sign-off
 reads is the text of the slice's Revision B rows in ``signoff/pending``.
-The ``record`` check, which compares a run's figures with ``signoff.csv``,
-passed in each of the first three runs.
+The ``record`` check, which holds a run's main figures within 2% of
+``signoff.csv``, passed in each of the first three runs.
 
 The bank's Revision A release run took 18 minutes and ended ``SIGNOFF PASS``
 with 29 checks passed (``release_llc_bank.txt``)::
