@@ -277,6 +277,39 @@ tracks. Area is the standard-cell area without taps and fill.
      - 0 (deck and routing check)
      - not read
      - 17,114.2
+   * - ``llc_bank``
+     - Release bars, ``make release``: whole run with ``--release``,
+       ``SIGNOFF PASS``
+     - 8a5b823
+     - +61.6
+     - 0
+     - +9.3
+     - not run
+     - 0 (deck)
+     - 54,753
+     - 7,321.9
+   * - ``llc_slice``
+     - Release bars, ``make release``: whole run with ``--release``,
+       ``SIGNOFF PASS``
+     - 8a5b823
+     - +31.1
+     - 0
+     - +6.1 (FF)
+     - not run
+     - 0 (deck and routing check)
+     - not read
+     - 17,016.6
+   * - ``llc_bank`` Revision B
+     - Release bars, ``make release``: whole run with ``--release``,
+       ``SIGNOFF PASS``
+     - 8a5b823
+     - +61.6
+     - 0
+     - +4.3 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck)
+     - 54,772
+     - 7,322.9
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted
