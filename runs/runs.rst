@@ -310,6 +310,18 @@ tracks. Area is the standard-cell area without taps and fill.
      - 0 (deck)
      - 54,772
      - 7,322.9
+   * - ``llc_slice`` Revision B
+     - Release bars, ``make release``: whole run with ``--release``,
+       ``SIGNOFF FAIL``: 30 passed, electrical failed on its 25 open slew
+       pins
+     - d7119a3
+     - +30.2
+     - 0
+     - +5.1 (10 ps uncertainty)
+     - not run
+     - 0 (deck and routing check)
+     - not read
+     - 17,114.2
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted

@@ -595,3 +595,23 @@ with 30 checks passed, the frozen table among them
 
 None of the three configurations lists a fault for its release run, so
 faults is not applicable in each.
+
+The slice's Revision B release run took 1 h 51 min and ended ``SIGNOFF
+FAIL``, as it must while its slew rows are open: 30 checks passed and
+electrical failed on the same 25 pins at SS and 17 at TT and FF as whole
+run 6, the worst ``input349/A`` at 123.1 ps, with setup +30.2 ps, hold
++5.1 ps with 10 ps of uncertainty and 828.5 mW (``release_llc_slice_revb.txt``).
+``make release`` therefore ends with ``failing the release bars:
+llc_slice_revb``::
+
+  FAIL  electrical   7 of 13 items passed, 788 s
+          fail slew/func/SS: 25 pins over; worst input349/A 0.1231 ns (at most 0.09), rebuffer52297/A 0.1099 ns (at most 0.09) [open: ...]
+  PASS  lvs          7 of 7 items passed, 1494 s
+  PASS  drc          3 of 3 items passed, 5677 s
+  PASS  routing      6 of 6 items passed, 6665 s
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF FAIL llc_slice-revb (not signed off): 30 passed; failed: electrical; not applicable: antenna, rebuilt, faults
+
+The new text of the slice's Revision B rows changes that configuration's
+run key, so a later ``make signoff`` runs its whole sign-off again; the other
+three keys stand.
