@@ -156,7 +156,7 @@ close as the router set the 5x spacing rule's wires anywhere, while the
 columns 10 to 20 um to either side hold 10 to 16 nets in their 9.4 um. A net
 routed again in the repair finds no straight track there and zigzags.
 
-Seven trials ran from copies of ``eco/revb.tcl`` and ``eco/llc_slice.tcl``
+Eight trials ran from copies of ``eco/revb.tcl`` and ``eco/llc_slice.tcl``
 outside the repository, on the same rebuilt layouts, each with the four
 held drivers upsized like the rest (the level's list of held driver nets
 emptied), and then the flow's extraction and the repair's timing report.
@@ -210,16 +210,24 @@ the committed repair's 25 (worst 123.1 ps) to compare:
        on a fresh global route, and then routed after them
      - 318, setup -76.8 ps
      - 492.6 ps
+   * - H
+     - The 106 ruled nets with a pin in x = 645 to 695 um that read under
+       70 ps in Revision A's timing given a 3x M7 spacing in place of 5x,
+       and all 176 ruled nets there routed again
+     - 17
+     - 123.1 ps
 
-In trials A to F the nets that were routed again found M7 full in the middle
-columns and detoured 30 to 100 um sideways, on M4 and M6 in the strips and
-the spine or over the banks; the nets of the four drivers that the repair
-holds as built read 125 to 276 ps once upsized and routed again, against
-89.7 to 107.5 ps on their Revision A routes. The cause is the number of crossings that
-Revision A's placement brings to the middle of each bank row, which the
-frozen floorplan and placement keep: trial G, which gave the repair's nets
-the middle columns first, left the nets it set aside up to 250 um of
-sideways wire. The 25 pins stay open.
+In trials A to F and H the nets that were routed again found M7 full in
+the middle columns and detoured 30 to 100 um sideways, on M4 and M6 in the
+strips and the spine or over the banks; in trials A to F the nets of the
+four drivers that the repair holds as built read 125 to 276 ps once upsized
+and routed again, against 89.7 to 107.5 ps on their Revision A routes. The
+cause is the number of crossings that Revision A's placement brings to the
+middle of each bank row, which the frozen floorplan and the registers'
+places keep: trial G, which gave the repair's nets the middle columns
+first, left the nets it set aside up to 250 um of sideways wire, and trial
+H, which made room by a closer spacing, still left 17 pins over. The 25
+pins stay open.
 
 Shorts at the banks' edges
 --------------------------
