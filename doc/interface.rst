@@ -219,7 +219,9 @@ stays low while no accepted write is waiting for beats, so you cannot send a
 beat ahead of its request. You can send the beats at any time after the
 request, and requests to other lines can go on meanwhile, but a write and
 every later request to the same bank wait in that bank until both beats have
-arrived.
+arrived. The slice takes up to five later requests to that bank. The next
+holds ``core_req_ready`` low, for every bank, until the beats arrive, so send
+the beats without waiting for a response or a later request.
 
 Responses
 ---------
@@ -227,13 +229,16 @@ Responses
 Every request gets exactly one response. Responses to requests of one line
 come back in the order in which the requests were accepted. Responses to
 different lines can come back in any order. The beats of one response are
-contiguous on ``core_rsp``.
+contiguous on ``core_rsp``. You must take responses on ``core_rsp`` without
+waiting for a request or a write beat to be taken.
 
 ``core_rsp_error`` is high on a reserved opcode, and on a request that misses
 in a set in which the tag lookup found a way with a parity error whose state
 field does not read Exclusive. Such a way may have held a Modified copy of the
 requested line, so its data may be lost. The request is still carried out as a
-miss, and a read returns the memory's data.
+miss, and a read returns the memory's data. An install can remove a way with a
+parity error that no lookup has found, and then no response reports it.
+PARITY_ERRORS counts every removal.
 
 Ordering and collisions
 -----------------------
@@ -281,8 +286,8 @@ Memory side
 -----------
 
 Each miss request gets exactly one fill of two beats, beat 0 first, with the
-same fill tag on both. The two beats of one fill must be contiguous on
-``mem_fill``. Fills can return in any order. The slice sustains one line every
+same fill tag on both. ``mem_fill_valid`` can be low between the two beats
+of one fill, but no beat of another fill may come between them. Fills can return in any order. The slice sustains one line every
 two cycles in each direction for a memory round trip of up to 100 cycles from
 ``mem_req`` to the first fill beat.
 
@@ -302,8 +307,13 @@ four until ``reg_ack`` rises. The slice performs the access in the ``clk``
 domain and raises ``reg_ack``. After a read, ``reg_rdata`` is valid and stable
 while ``reg_ack`` is high. You then lower ``reg_req``, and the slice lowers
 ``reg_ack``. You must not raise ``reg_req`` again until ``reg_ack`` is low.
-An access takes about four ``reg_clk`` cycles and a few ``clk`` cycles each
-way.
+``reg_ack`` rises within five ``reg_clk`` edges after ``reg_req`` rises, and
+falls within five after ``reg_req`` falls. Each way, ``reg_req`` is
+registered on ``reg_clk``, passes two synchronizer stages and two registers
+on ``clk``, which take less than one ``reg_clk`` cycle, and returns through
+two synchronizer stages and the ``reg_ack`` register on ``reg_clk``.
+``reg_clk`` must run while ``reg_rst_n`` is low, and can stop between
+accesses while ``reg_req`` and ``reg_ack`` are low.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -334,7 +344,11 @@ way.
      - 0
      - Writing 1 to arm makes the next tag write in that bank that installs
        a line or makes it Modified store the way entry with its parity bit
-       inverted. Arm reads 1 until that write has happened.
+       inverted. Arm reads 1 until that write has happened. Every write,
+       hit or miss, uses a pending arming, even on a line that is already
+       Modified. Each bank keeps its own arming, and writing 0 to arm
+       cancels none. The bank field reads the bank last written, and arm
+       shows that bank's arming.
    * - 0x040 + 4c
      - TARGET[c]
      - [13:0]
@@ -365,9 +379,16 @@ the register handshake: the banks, the queues, the feedback and the register
 file. While ``rst_n`` is low and until every bank has swept its tags,
 ``core_req_ready``, ``core_wd_ready`` and ``mem_fill_ready`` are low, and
 ``core_rsp_valid``, ``mem_req_valid`` and ``mem_wb_valid`` are low. The sweep
-takes 64 cycles and ends about 70 cycles after ``rst_n`` rises. A register
-access that is in progress when ``rst_n`` falls completes normally, and an
-access that has not started in the ``clk`` domain waits until ``rst_n`` rises.
+takes 64 cycles. ``core_req_ready`` and ``mem_fill_ready`` rise at the 72nd
+rising edge of ``clk`` after ``rst_n`` rises, so the first request can
+transfer at the 73rd: two synchronizer stages, the reset distribution
+register and the bank's reset register take four edges, the sweep 64, and
+the bank's sweep flag, the top's two registers of it and the ready register
+the last four. A register access that is in progress when ``rst_n`` falls
+completes normally, and an access that has not started in the ``clk`` domain
+waits until ``rst_n`` rises. A register write that is in progress when
+``rst_n`` falls may be lost to the reset values, so repeat it after the
+reset.
 
 When you assert ``rst_n``, the core side and the memory side must drop every
 transfer in flight: the core forgets its outstanding requests and write beats,
@@ -378,7 +399,9 @@ from before the reset.
 ``reg_rst_n`` resets the ``reg_clk`` side of the register handshake and, through
 a synchronizer, the ``clk`` side of it. An access in progress is abandoned:
 ``reg_ack`` falls and no register changes after the reset reaches the ``clk``
-side. The register file keeps its contents.
+side. ``reg_ack`` falls within three ``reg_clk`` edges after ``reg_rst_n``
+falls, and stays low while ``reg_rst_n`` is low. The register file keeps its
+contents.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1

@@ -181,7 +181,8 @@ p + 8, and each SRAM holds half of a 256-bit beat. The SRAM address is
 moves one line every two cycles. Read responses also need response credits:
 a bank holds four, one per beat of the top's buffer, and their loop through
 the top takes five cycles, so one bank alone returns read lines at one every
-2.5 cycles, and the slice reaches one line every two cycles across banks.
+3 cycles, because it holds two credits before a read's first beat. The slice
+reaches one line every two cycles across banks.
 
 B4 queues data commands, one per beat, in a four-line command queue that
 runs one beat a cycle: read to response, read to writeback buffer, write from
@@ -271,8 +272,10 @@ first response beat is valid at ``core_rsp``, a hit passes eight registers:
 the input register in the north strip, the bank queue in the spine, the bank
 input buffer (B0), the tag SRAM (B1), the data SRAM (D0, addressed from the
 B2 compare), D1, the column's response head register in the spine and the
-output register in the north strip. The first captures at the transfer edge, so the
-hit latency is 7 cycles, against the limit of 8.
+output register in the north strip. The first captures at the transfer edge
+and the output register at the seventh rising edge after it. The first beat
+can transfer at the eighth rising edge after the request's transfer edge, a
+hit latency of 8 cycles against the limit of 8.
 
 Top
 ---
@@ -343,7 +346,8 @@ EPOCH_LENGTH it restarts at 0, and each factor steps once toward its target:
    * - Rule
      - If OCCUPANCY[c] > TARGET[c] the factor rises by the step, if it is
        lower it falls by the step, else it stays. The result is clamped to
-       the bounds.
+       the bounds. The step compares the occupancy that includes the fill
+       and the eviction of the epoch's last install.
 
 A class above its target gets a larger factor, so its lines look older and
 are evicted sooner. After a step the top broadcasts the 16 factors to every
@@ -686,7 +690,7 @@ The choice in B0 and the row read in B1 take one cycle. The chosen operation
 presents its set to the tag SRAMs and the rank register files in the cycle in
 which it is chosen, the rows are read at the end of that cycle, and the B2
 compare works on the SRAM outputs in the next cycle, which keeps the hit
-latency at 7 cycles. An operation therefore writes its rows three edges after
+latency at 8 cycles. An operation therefore writes its rows three edges after
 it reads them, not four as in the pipeline model, which gives B1 a cycle of
 its own. The older operations that have read their rows and not yet written
 them are those in B2 to B4, and the line check, the set interlock and the
