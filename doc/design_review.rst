@@ -157,7 +157,7 @@ configuration of ``llc_slice``.
        counter wraps.
      - high
      - Reads never write the tag row. The next install in the set removes the
-       entry, once. Occupancy counters saturate at 0 and 8,191.
+       entry, once. Occupancy counters saturate at 0 and 8,192.
      - Bank pipeline model. Run ``parity``.
    * - C1
      - The buffers ahead of a bank's clock pin are chosen on the extraction of

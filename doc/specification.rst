@@ -323,8 +323,9 @@ Feedback
 The 16 occupancy counters are 14 bits wide. In each cycle counter c adds the
 number of banks that report a fill event of class c and subtracts the number
 that report an eviction event of class c. The result saturates at 0 and at
-8,191, because a corrupt class field in a removed entry could otherwise make a
-counter wrap.
+8,192, the slice's line count, so a class that holds every line counts all of
+them, and a corrupt class field in a removed entry cannot make a counter
+wrap.
 
 The epoch counter counts fill events from all banks, that is installs by
 read fills and by write misses. When it reaches

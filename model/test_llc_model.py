@@ -158,8 +158,11 @@ def test_occupancy_bounds():
     for bank in range(8):
         for set_index in range(64):
             fill_set(model, bank, set_index, [0] * 16)
-    check("class 0 saturates at 8191", model.reg_read(OCCUPANCY_BASE), 8191)
-    model.flush(address(0, 0, 1))
+    check("class 0 counts all 8192 lines", model.reg_read(OCCUPANCY_BASE), 8192)
+    model.write(address(0, 0, 17), line_data(17), 1)
+    occupancy = [model.reg_read(OCCUPANCY_BASE + 4 * line_class) for line_class in (0, 1)]
+    check("a class 1 install evicts one line of class 0", occupancy, [8191, 1])
+    model.flush(address(0, 0, 2))
     check("flush counts down from 8191", model.reg_read(OCCUPANCY_BASE), 8190)
 
 

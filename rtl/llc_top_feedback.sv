@@ -19,7 +19,7 @@ module llc_top_feedback (
   output logic              fac_commit
 );
 
-  localparam logic [12:0] OCCUPANCY_MAX = 13'd8191;
+  localparam logic [13:0] OCCUPANCY_MAX = 14'd8192;
   localparam logic [7:0]  FACTOR_RESET = 8'd64;
   localparam logic [7:0]  FACTOR_STEP = 8'd8;
   localparam logic [7:0]  FACTOR_MIN = 8'd1;
@@ -35,9 +35,9 @@ module llc_top_feedback (
   logic [15:0][3:0]      evict_count_next;
   logic [3:0]            fill_total;
   logic [3:0]            fill_total_next;
-  logic [15:0][12:0]     count;
+  logic [15:0][13:0]     count;
   logic [15:0][14:0]     occupancy_sum;
-  logic [15:0][12:0]     occupancy_next;
+  logic [15:0][13:0]     occupancy_next;
   logic [16:0]           epoch_count;
   logic [16:0]           epoch_sum;
   logic [16:0]           epoch_limit;
@@ -103,15 +103,15 @@ module llc_top_feedback (
   // Update the occupancy counters, saturating at both ends
   always_comb begin
     for (int class_index = 0; class_index < 16; class_index++) begin
-      occupancy_sum[class_index] = {2'b00, count[class_index]}
+      occupancy_sum[class_index] = {1'b0, count[class_index]}
                                  + {11'd0, fill_count[class_index]}
                                  - {11'd0, evict_count[class_index]};
       if (occupancy_sum[class_index][14]) begin
         occupancy_next[class_index] = '0;
-      end else if (occupancy_sum[class_index][13]) begin
+      end else if (occupancy_sum[class_index][13:0] > OCCUPANCY_MAX) begin
         occupancy_next[class_index] = OCCUPANCY_MAX;
       end else begin
-        occupancy_next[class_index] = occupancy_sum[class_index][12:0];
+        occupancy_next[class_index] = occupancy_sum[class_index][13:0];
       end
     end
   end
@@ -135,12 +135,8 @@ module llc_top_feedback (
     end
   end
 
-  // The counters stop at 8191, so the top bit of the 14-bit registers is 0
-  always_comb begin
-    for (int class_index = 0; class_index < 16; class_index++) begin
-      occupancy[class_index] = {1'b0, count[class_index]};
-    end
-  end
+  // The counters stop at 8192, the slice's line count
+  assign occupancy = count;
 
   // Step each factor toward its target
   always_comb begin

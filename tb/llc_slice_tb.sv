@@ -2575,10 +2575,13 @@ module llc_slice_tb;
     check_feedback("after the factor 1 victims");
   endtask
 
-  // Specification, Feedback: the occupancy counters saturate at 8,191. After rst_n every line of
-  // the slice is written in class 7, which makes 8,192 lines of one class, and then one leaves.
+  // Specification, Feedback: the occupancy counters saturate at 8,192, the slice's line count.
+  // After rst_n every line of the slice is written in class 7. A write miss of class 1 then
+  // evicts one of them, and a flush removes another.
   task automatic check_occupancy_limit();
     line_t line;
+    line_t other_line;
+    longint writebacks_before;
 
     core_reset(16);
     wait_ports_open("rst_n");
@@ -2594,6 +2597,20 @@ module llc_slice_tb;
         end
     drain("writes of every line");
     check_feedback("with every line in class 7");
+
+    // Evict a class 7 line with a write miss of class 1
+    note("write miss of class 1 into bank 0, set 0");
+    writebacks_before = count_writebacks;
+    other_line = fresh_line(0, 0);
+    class_choice[other_line] = 4'd1;
+    void'(send(OP_WRITE, other_line, 1'b0, 0));
+    drain("write miss of class 1");
+    model_install(1, 7);
+    if (count_writebacks - writebacks_before != 1)
+      fail($sformatf("%0d writebacks after the write miss of class 1, expected one of class 7", count_writebacks - writebacks_before));
+    check_feedback("after a class 1 line replaced a class 7 line");
+
+    // Flush one line of class 7
     wait_request(send(OP_FLUSH, line, 1'b0, 0));
     model_evict(7);
     check_feedback("after one line of class 7 left");

@@ -28,7 +28,7 @@ package llc_tb_pkg;
   localparam int FACTOR_MAX = 255;
   localparam int TARGET_RESET = 512;
   localparam int EPOCH_LENGTH_RESET = 1024;
-  localparam int OCCUPANCY_MAX = 8191;
+  localparam int OCCUPANCY_MAX = 8192;
 
   // Error expectation of a response
   localparam int ERROR_NO = 0;
