@@ -126,9 +126,11 @@ set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] [expr {$reg_rst_
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # The rst_n pin also forces the valid and ready outputs low without waiting
-# for its synchronizer. Those paths get one core cycle between the outside
-# delays at both ends.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to [all_outputs] [expr {$rst_reference + $rst_in + $core_out + $core_cycle}]
+# for its synchronizer. Those paths get one core cycle between the input
+# delay of rst_n and the output delay of each port, so each side's bound
+# adds that side's own output delay.
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $core_outputs [expr {$rst_reference + $rst_in + $core_out + $core_cycle}]
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] -to $mem_outputs [expr {$rst_reference + $rst_in + $mem_out + $core_cycle}]
 
 # Register port crossings
 # The request, address and write data cross into clk behind a two-flop
