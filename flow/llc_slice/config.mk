@@ -49,7 +49,7 @@ export PLACE_DENSITY = 0.6
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LLC_SLICE_FLOW)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(LLC_ROOT)/flow/common/port_buffers.tcl
+export POST_RESIZE_TCL = $(LLC_SLICE_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(LLC_ROOT)/flow/common/repair_placed.tcl
 
 # Timing in the layout flow: the functional clocks with scan_en free, at
