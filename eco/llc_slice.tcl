@@ -8,9 +8,10 @@ set ::env(ECO_SETUP_MARGIN) 5
 set ::env(ECO_HOLD_MARGIN) 5
 
 # Nets across a bank row whose drivers stay as built. Upsized to BUFx16f,
-# each was routed again with a detour of 48 to 140 um, and its far end read
-# 122 to 254 ps where Revision A's route had read under 120 ps.
-set ::env(ECO_HELD_DRIVER_NETS) "net59869 net59884 net62253 net63968"
+# each was routed again with a detour of 50 to 116 um, and its far end read
+# 108 to 200 ps in the flow's extraction, against 102 to 106 ps when held.
+set ::env(ECO_HELD_DRIVER_NETS) "net475 net48427 net52826 net61606 net61724"
+
 # The banks are routed against their Revision B abstract, a renamed copy of
 # it and of their slow and fast views (eco/eco.mk)
 set ::env(ECO_BLOCK_MASTER) llc_bank
