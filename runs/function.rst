@@ -581,3 +581,39 @@ open branches. With ``test=basic``, ``test=parity`` and ``test=victims``
 added to the bank's bench in a copy of its design description
 (``--out build/bench_coverage/bank2_more_runs``), every line and every
 branch of the bank was reached.
+
+Occupancy of a full class
+-------------------------
+
+The occupancy counters were 13 bits and stopped at 8,191, so a class that
+held all 8,192 lines of the slice read one short and stayed one low until it
+reached 0. The counters are now 14 bits and saturate at 8,192 (commit
+44cf566). The feedback run writes every line of the slice in class 7 after
+``rst_n``, then one write miss of class 1 into bank 0, set 0, whose victim
+must be a class 7 line, then flushes one class 7 line. It expects 8,192, then
+8,191 with class 1 at 1, then 8,190. The reference model's self-test runs
+the same sequence.
+
+.. list-table:: Feedback run, ``+test=feedback``, Verilator
+   :header-rows: 1
+
+   * - RTL
+     - Result
+   * - Counters of commit 99166b0 (13 bits)
+     - ``BENCH FAIL``: ``OCCUPANCY[7] with every line in class 7 (address
+       00dc) reads 00001fff, expected 00002000``; with
+       ``+max_failures=10`` the two later checks read 00001ffe and
+       00001ffd, each one low
+   * - Counters of commit 44cf566 (14 bits)
+     - ``BENCH PASS``, 138,136 cycles in 1.5 s; also with ``+monitors``
+
+The model's self-test with its bound set back to 8,191 failed its three
+checks of the sequence (8,191 for 8,192, 8,190 for 8,191, 8,189 for 8,190).
+
+The saturation at 8,192 is now reached by no input, because the slice holds
+8,192 lines and the fill and eviction events of one install reach the
+counters in the same cycle. The guard stays against a corrupt class field,
+and its branch is left open in coverage, within the bar. The runs do not
+check which line of the full set left, only that exactly one writeback of
+class 7 came back with its data, and no run has a fill and an eviction of the
+full class in the same cycle at 8,192.
