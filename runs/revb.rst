@@ -312,3 +312,118 @@ left free, so that the chains are compared too (``make equiv-revb-llc_bank``
 in 6 s, ``make equiv-revb-llc_slice`` in 9 s, both exit 0). Its failure on a
 bad input is shown by ``make test-equiv-revb-bad``, which changes one NAND2 of
 the bank to a NOR2.
+
+New Revision A layout
+---------------------
+
+The slice's Revision A was laid out again for two repairs of its top: the
+occupancy counters grew to 14 bits, and ``rst_n``'s bound to the
+memory-side outputs takes the memory side's output delay. The slice's port
+buffers are now held through the setup repair after placement, which had
+removed the one ahead of ``reg_rst_n`` on the first try. The bank did not
+change. Make built both revisions of the slice at commit b31c4fe, and the
+repair scripts here are those of that commit.
+
+Revision A's routed slice had 653 pins over 90 ps in the flow's extraction,
+setup +22.1 ps and hold +1.57 ps under Revision B's constraints. The held
+drivers of the old layout (``eco/retired/llc_slice_held_drivers.tcl``, for
+the layouts of commit 9a0ba03) name nets that the new layout does not have.
+The repair was run first with no driver held, then with the drivers of the
+five nets that it had detoured held as built:
+
+.. list-table:: Slice repair on the new layout, flow's extraction at SS
+   :header-rows: 1
+
+   * - Repair
+     - Data pins over 90 ps
+     - Worst
+     - Clock pins over 70 ps
+     - Hold, setup
+   * - No driver held (five nets upsized and detoured: net475 201.5 to
+       317.8 um, net48427 202.3 to 298.8, net52826 198.3 to 249.1,
+       net61606 202.7 to 252.4, net61724 203.7 to 312.2)
+     - 12
+     - 200.1 ps (``rebuffer2030/A``)
+     - 1 (72.3 ps)
+     - +4.60 ps, +30.86 ps
+   * - Those five drivers held (``eco/llc_slice.tcl``)
+     - 15
+     - 119.1 ps (``load_slew92242/A``)
+     - 1 (70.4 ps)
+     - +4.28 ps, +30.93 ps
+
+The repair's own log for the second::
+
+  revb: revision_a     slew  653  capacitance   0  hold     1.57 ps  setup    22.11 ps
+  revb: repair_design  slew  503  capacitance   0  hold     1.57 ps  setup    22.11 ps
+  buffers upsized on pins over the limit: 505
+  revb: upsize         slew    9  capacitance   0  hold     1.57 ps  setup    22.11 ps
+  revb: hold           slew    8  capacitance   0  hold     5.08 ps  setup    22.11 ps
+  revb: legalized      slew    8  capacitance   0  hold     5.08 ps  setup    22.11 ps
+  cells new or resized: 1266, nets unrouted: 1654
+  route markers left: 0
+  cells added 379, resized 887, moved 113
+
+Sign-off's electrical check (``signoff run signoff/llc_slice_revb.toml
+--only electrical,slack``, 2 threads, a partial run) read the same 15 pins
+at SS, 5 at TT and 3 at FF, and passed its capacitance and port buffer
+items. Its slack check
+passed with setup +30.9 ps and hold +4.2 ps. The 15 pins at SS, traced
+through the routed database:
+
+.. list-table:: Data pins over 90 ps at SS
+   :header-rows: 1
+
+   * - Pins
+     - Nets
+     - Reading
+   * - ``rebuffer48662/A``, ``input251/A``, ``rebuffer67355/A``,
+       ``rebuffer2030/A``, ``rebuffer52830/A``
+     - Crossings of about 195 um behind the held ``BUFx4`` drivers, routed
+       as in Revision A
+     - 101.6 to 105.6 ps
+   * - ``rebuffer48423/A``, ``rebuffer53738/A``, ``rebuffer30248/A``,
+       ``rebuffer53363/A``, ``rebuffer29962/A``
+     - Crossings behind ``BUFx16f``, four of them at x = 672 um, routed 232
+       to 239 um for 195 um of distance
+     - 92.2 to 105.3 ps
+   * - ``load_slew92242/A``, ``rebuffer51808/Y``, ``load_slew58729/A``,
+       ``load_slew92398/Y``, ``rebuffer5131/A``
+     - Three short nets in the spine behind ``BUFx2`` buffers (net51805,
+       net91409, net5130), routed 96, 82 and 94 um for 24, 23 and 60 um of
+       distance
+     - 94.9 to 119.2 ps
+
+Not tried on this layout: holding fewer drivers with a stronger size, the
+spacing trials of the old layout, and an upsize of the repair's own short
+nets after routing. The short nets' detours come from the incremental
+route, whose estimate before routing had them under the limit.
+
+.. list-table:: Change count, layouts of commit b31c4fe (``make eco-count``)
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Added
+     - Resized
+     - Threshold swaps
+     - Moved
+     - Added and moved, budget
+   * - ``llc_bank``
+     - 54,774
+     - 19
+     - 14
+     - 39
+     - 0
+     - 19 (0.03%), 1,643
+   * - ``llc_slice``
+     - 114,721
+     - 379
+     - 796
+     - 91
+     - 113
+     - 492 (0.43%), 3,441
+
+No instance was removed. ``make equiv-revb-llc_bank`` and ``make
+equiv-revb-llc_slice`` proved each Revision B netlist equal to its Revision
+A netlist again (exit 0, 3 s each).
