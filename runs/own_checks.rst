@@ -351,3 +351,59 @@ setup +31.2 ps and hold +6.3/+5.8 ps, and every scan chain and reset check;
 in Revision B, flat setup +30.2 ps and hold +7.8/+4.4 ps with 10 ps of
 uncertainty, idle power 12.11%, and the change counts of 19 and 303
 instances. The pass lines are in ``own_checks_release.txt``.
+
+Layouts of commit b31c4fe
+-------------------------
+
+After the slice was laid out again for its occupancy counters and its reset
+bound, ``make signoff-own``, ``make signoff-own-revb``, ``make eco-count``
+and ``make equiv-revb-LEVEL`` ran one after another on the layouts that make
+built at commit b31c4fe, beside the sign-off runs. The bank's figures equal
+those of release 1.0. The lines are in ``own_checks_b31c4fe.txt``.
+
+.. list-table:: Own checks of both revisions
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - Skew at SS and FF, bank
+     - 48.5 and 35.8 ps
+     - 48.4 and 35.8 ps
+   * - Skew at SS and FF, top alone and flat
+     - 57.1 and 35.2 ps; 68.5 and 53.5 ps
+     - 57.3 and 35.3 ps; 68.8 and 53.8 ps
+   * - Clock network transition, worst at SS (70 ps)
+     - 68.2 ps, a bank's SRAM feed buffer, no pin over
+     - **fails**: 70.4 ps at ``clkbuf_leaf_2__027377_/A``, 1 of 145,756
+       pins over
+   * - SLVT share, bank and slice (28%)
+     - 8.09% and 8.95%
+     - 8.14% and 9.02%
+   * - Hold buffers over cell area, bank and slice (10%)
+     - 5.78% and 6.28%
+     - 5.79% and 6.32%
+   * - Idle standard-cell power over full load (15%)
+     - 11.70% (10.444 of 89.295 mW)
+     - 11.68% (10.464 of 89.559 mW)
+   * - Flat setup and hold, func at SS and FF
+     - +21.7 ps; +12.7 ps at SS, +6.6 ps at FF
+     - +22.5 ps; +8.0 ps at SS, +4.3 ps at FF (10 ps of uncertainty)
+   * - Scan shift and reset simulations of the routed netlists
+     - pass
+     - pass
+   * - Change count, added and moved (3%)
+     - n/a
+     - bank 19 of 54,774; slice 492 of 114,721 (0.43%)
+   * - Equivalence with Revision A
+     - n/a
+     - proved at both levels
+
+The one miss is the clock pin of Revision B. No clock cell moved or changed
+size, but the repair's incremental route rerouted the net that feeds it,
+``clknet_0__027377_``, from 204.9 um to 205.6 um, and the pin's transition
+rose past 70 ps in the flow's extraction. The repair holds the clock network
+against resizing, not its wires. Sign-off's partial run 7 read no slew
+violation on that pin, and its clocks check has not run on this layout.
+The pin stands as an own row in ``signoff/pending``. Placed utilization of
+the bank (52.43%) was measured only for Revision A, as before.
