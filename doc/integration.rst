@@ -80,9 +80,9 @@ pin of the clock network.
 Inside, ``clk`` feeds the registers of the top through a tree and each bank
 through a root clock gate. Where needed, buffers beside a bank clock pin bring
 the mean arrival at the bank registers within half a buffer of the mean at
-the top registers. In the routed repair of the layouts of ca98522 the top mean was
-675.6 ps after the ``clk`` pin at SS, and each bank lay within 8.0 ps of it
-(the run record Closure of Revision A, section Flat skew and flat hold). The
+the top registers. In the routed repair of the layouts of commit b31c4fe the
+top mean was 688.2 ps after the ``clk`` pin at SS, and each bank lay within
+9.2 ps of it (the run record Sign-off, section Occupancy and reset bound). The
 port budgets count from this mean arrival, so your clock tree must bring
 ``clk`` to the slice that much earlier than to the registers of the mesh stop
 and the memory controller.
@@ -99,7 +99,8 @@ While ``rst_n`` is low the slice holds its readies and valids low. The reset
 forces them low straight from the pin, without waiting for its synchronizer,
 and those paths are timed to one core cycle between the input delay of
 ``rst_n`` and the output delay of the port. After ``rst_n`` rises each bank
-sweeps its tags, and the readies rise about 70 cycles later. When you assert
+sweeps its tags, and the readies rise when the sweep ends (the LLC slice
+interface, section Resets). When you assert
 ``rst_n``, the core side and the memory side must drop the transfers in
 flight (the LLC slice interface, section Resets).
 
@@ -215,7 +216,7 @@ each clock gate, the root gates included, passes the clock while ``scan_en``
 is high. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. Each bank holds
 two chains of 4,376 stages, which the RTL strings into chains 2 and 3.
 
-.. list-table:: Scan chains on the layouts of ca98522
+.. list-table:: Scan chains on the layouts of b31c4fe
    :header-rows: 1
 
    * - Chain
@@ -225,7 +226,7 @@ two chains of 4,376 stages, which the RTL strings into chains 2 and 3.
    * - 0
      - ``clk``
      - The top's ``clk`` registers
-     - 21,687
+     - 21,703
    * - 1
      - ``reg_clk``
      - The register port's ``reg_clk`` registers
@@ -274,17 +275,16 @@ B's room).
 Figures
 -------
 
-The figures are those of release 1.0: ``make signoff`` started at commit
-4705171, on the layouts that make built from an empty build folder at commit
-9a0ba03 (Revision A from the layout scripts of commit ca98522, on RTL frozen
-at commit a8a5467; Revision B from the repair scripts of 9a0ba03). Sign-off
-runs are named by level and number as in the run records, and the other
-checks by their make target, all from that run of ``make signoff``. The SRAM
-views are typical only, so each slack and power figure that involves an SRAM
-is an estimate. Both levels of Revision A are signed off (bank run 8, slice
-run 8, as runs 7 before them), and so is Revision B's bank (its run 3).
-Revision B's slice is not: its whole run 6 ended ``SIGNOFF OPEN`` with
-electrical open on 25 slew pins and 29 checks passed.
+The figures are those of the layouts that make built at commit b31c4fe
+(Revision A's slice with 14-bit occupancy counters and its reset bound per
+side; the bank as in release 1.0; Revision B from the repair scripts of that
+commit). Sign-off runs are named by level and number as in the run records,
+and the other checks by their make target, run on that build folder. The
+SRAM views are typical only, so each slack and power figure that involves an
+SRAM is an estimate. Both levels of Revision A are signed off (bank run 9,
+slice run 9), and so is Revision B's bank (its run 4). Revision B's slice is
+not: a partial run of its electrical and slack checks (run 7) reads 15 data
+pins over 90 ps, and no whole run has read its layout.
 
 .. list-table:: Timing, IR and power by level and revision
    :header-rows: 1
@@ -295,54 +295,53 @@ electrical open on 25 slew pins and 29 checks passed.
      - Revision B, ``llc_bank``
      - Revision B, ``llc_slice``
    * - Setup slack, worst of func and shift at SS, TT and FF
-     - +61.6 ps (bank run 8)
-     - +31.1 ps (slice run 8), flat +31.2 ps (``make flat-timing``)
-     - +61.6 ps (bank Revision B run 3)
-     - +30.2 ps (slice Revision B run 6), flat +30.2 ps (``make
-       signoff-own-revb``)
+     - +61.6 ps (bank run 9)
+     - +28.7 ps (slice run 9), flat +21.7 ps (``make flat-timing``)
+     - +61.6 ps (bank Revision B run 4)
+     - +30.9 ps (slice Revision B run 7, partial), flat +22.5 ps
+       (``make signoff-own-revb``)
    * - Hold slack, worst of func and shift at SS, TT and FF
-     - +9.3 ps (bank run 8)
-     - +6.1 ps at FF, +8.3 ps at SS (slice run 8), flat +5.8 ps at FF,
-       +6.3 ps at SS (``make flat-timing``)
-     - +4.3 ps with 10 ps of uncertainty (bank Revision B run 3)
-     - +5.1 ps with 10 ps of uncertainty (slice Revision B run 6), flat
-       +7.8 ps at SS and +4.4 ps at FF (``make signoff-own-revb``)
+     - +9.3 ps (bank run 9)
+     - +6.5 ps at FF, +14.3 ps at SS (slice run 9), flat +6.6 ps at FF, +12.7 ps at SS
+       (``make flat-timing``)
+     - +4.3 ps with 10 ps of uncertainty (bank Revision B run 4)
+     - +4.2 ps with 10 ps of uncertainty (slice Revision B run 7, partial),
+       flat +8.0 ps at SS and +4.3 ps at FF (``make signoff-own-revb``)
    * - Core clock skew at SS and FF
      - 48.5 ps and 35.8 ps (``make measure-skew-llc_bank``)
-     - Top alone 79.8 ps and 44.4 ps, flat 79.8 ps and 51.4 ps (``make
+     - Top alone 57.1 ps and 35.2 ps, flat 68.5 ps and 53.5 ps (``make
        measure-skew-llc_slice``)
      - 48.4 ps and 35.8 ps (``make signoff-own-revb``)
-     - Top alone 79.7 ps and 44.5 ps, flat 79.7 ps and 51.4 ps (same run)
+     - Top alone 57.3 ps and 35.3 ps, flat 68.8 ps and 53.8 ps (same run)
    * - Worst data transition at SS
-     - 106.2 ps against 120 ps (bank run 8)
-     - 119.8 ps against 120 ps at ``input349/A``, a net across a bank row
-       (slice run 8)
-     - 80.9 ps against 90 ps (bank Revision B run 3)
-     - 25 pins over the 90 ps limit, the worst 123.1 ps, all on nets across
-       a bank row (slice Revision B run 6)
+     - 106.2 ps against 120 ps (bank run 9)
+     - 107.9 ps against 120 ps at ``rebuffer1984/A`` (slice run 9)
+     - 80.9 ps against 90 ps (bank Revision B run 4)
+     - 15 pins over the 90 ps limit, the worst 119.2 ps (slice Revision B
+       run 7, partial)
    * - Worst clock network transition at SS
      - 68.2 ps at the input of an SRAM feed buffer (``make
        measure-clock-transition``)
      - Flat, the same pin in a bank (same run)
      - 68.2 ps at the same pin (``make signoff-own-revb``)
-     - Flat, the same pin in a bank (same run)
+     - Flat, 70.4 ps against 70 ps at a top clock buffer, one pin over (same run)
    * - Static IR drop
-     - 0.85% on VDD (bank run 8)
-     - 1.01% on VDD, 1.02% on VSS (slice run 8)
-     - 0.85% on VDD (bank Revision B run 3)
-     - 1.01% on VDD, 1.02% on VSS (slice Revision B run 6)
+     - 0.85% on VDD (bank run 9)
+     - 1.01% on VDD, 1.02% on VSS (slice run 9)
+     - 0.85% on VDD (bank Revision B run 4)
+     - not run on this layout
    * - Power at full load at SS, SRAMs included
-     - 100.39 mW (bank run 8)
-     - 828.3 mW with the banks (slice run 8)
-     - 100.39 mW (bank Revision B run 3)
-     - 828.5 mW with the banks (slice Revision B run 6)
+     - 100.39 mW (bank run 9)
+     - 827.7 mW with the banks (slice run 9)
+     - 100.39 mW (bank Revision B run 4)
+     - not run on this layout
    * - Idle standard-cell power over full load at SS
-     - 0.519 mW of leakage, 0.57 points of the slice figure (``make
+     - 0.519 mW of leakage, 0.58 points of the slice figure (``make
        measure-idle-power``)
-     - 12.13%, 10.957 mW against 90.351 mW, the top 6.801 mW and 7.53
+     - 11.70%, 10.444 mW against 89.295 mW, the top 6.288 mW and 7.04
        points (same run)
      - counted in the slice figure
-     - 12.11%, 10.970 mW against 90.590 mW (``make signoff-own-revb``)
+     - 11.68%, 10.464 mW against 89.559 mW (``make signoff-own-revb``)
 
 Hand-off views
 --------------

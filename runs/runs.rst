@@ -322,6 +322,67 @@ tracks. Area is the standard-cell area without taps and fill.
      - 0 (deck and routing check)
      - not read
      - 17,114.2
+   * - ``llc_slice``
+     - Synthesis, 14-bit occupancy counters
+     - b31c4fe
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - not run
+     - 46,496
+     - n/a
+   * - ``llc_slice``
+     - Routed repair, flow's extraction, layouts of make at b31c4fe
+     - b31c4fe
+     - +22.1
+     - 0
+     - +6.57
+     - not read
+     - 0 markers
+     - not read
+     - not read
+   * - ``llc_bank``
+     - Whole sign-off (run 9), ``SIGNOFF PASS``
+     - b31c4fe
+     - +61.6
+     - 0
+     - +9.3
+     - not run
+     - 0 (deck)
+     - 54,753
+     - 7,321.9
+   * - ``llc_bank`` Revision B
+     - Whole sign-off (run 4), ``SIGNOFF PASS``
+     - b31c4fe
+     - +61.6
+     - 0
+     - +4.3 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck)
+     - 54,772
+     - 7,322.9
+   * - ``llc_slice``
+     - Whole sign-off (run 9), ``SIGNOFF PASS``
+     - b31c4fe
+     - +28.7
+     - 0
+     - +6.5 (FF)
+     - not run
+     - 0 (deck and routing check)
+     - not read
+     - 16,812.8
+   * - ``llc_slice`` Revision B
+     - Electrical and slack alone (run 7), ``SIGNOFF PARTIAL``: 15 slew pins
+       open at SS
+     - b31c4fe
+     - +30.9
+     - 0
+     - +4.2 (10 ps uncertainty)
+     - not run
+     - not run
+     - not read
+     - not read
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted

@@ -38,19 +38,19 @@ llc_slice-reva,bench_cycles_per_request,1.53
 llc_slice-reva,bench_hit_latency_max,8
 llc_slice-reva,bench_workload_end_ns,12876
 llc_slice-reva,bench_workload_start_ns,8432
-llc_slice-reva,cell_area_um2,17016.6
+llc_slice-reva,cell_area_um2,16812.8
 llc_slice-reva,core_area_um2,422953
 llc_slice-reva,die_area_um2,423916
 llc_slice-reva,excepted_endpoints,256
-llc_slice-reva,exceptions,10
-llc_slice-reva,hold_slack_ns,0.006139
-llc_slice-reva,max_delays_ns,20.5952
+llc_slice-reva,exceptions,11
+llc_slice-reva,hold_slack_ns,0.006543
+llc_slice-reva,max_delays_ns,23.076
 llc_slice-reva,period_ns,1.111
-llc_slice-reva,power_mw,828.276
-llc_slice-reva,setup_slack_ns,0.031124
-llc_slice-reva,synth_cells,45218
-llc_slice-reva,timed_endpoints,99162
-llc_slice-reva,wire_length_um,2.32195e+06
+llc_slice-reva,power_mw,827.704
+llc_slice-reva,setup_slack_ns,0.028718
+llc_slice-reva,synth_cells,46496
+llc_slice-reva,timed_endpoints,99228
+llc_slice-reva,wire_length_um,2.35445e+06
 llc_slice-revb,bench_cycles_per_line,1.85
 llc_slice-revb,bench_cycles_per_request,1.53
 llc_slice-revb,bench_hit_latency_max,8

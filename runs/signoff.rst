@@ -615,3 +615,85 @@ llc_slice_revb``::
 The new text of the slice's Revision B rows changes that configuration's
 run key, so a later ``make signoff`` runs its whole sign-off again; the other
 three keys stand.
+
+Occupancy and reset bound
+-------------------------
+
+The slice's top took two repairs: the class occupancy counters grew from 13
+to 14 bits and saturate at 8,192 (commit 44cf566), and the bound from
+``rst_n`` to the outputs became one per side, so that ``mem_req_valid``,
+``mem_wb_valid`` and ``mem_fill_ready`` get one core cycle with the memory
+side's output delay of 450 ps instead of 1,211 ps built with the core side's
+550 ps (commit 25eacb8). The bank did not change. Synthesis of the slice's
+top gave 46,496 cells and 21,758 registers.
+
+The first layout of the new RTL lost the buffer ahead of ``reg_rst_n``: the
+setup repair after detailed placement removed it, and a whole run started on
+that layout failed electrical on ``port_buffers`` (``reg_rst_n`` meets logic
+with no buffer) after 10 minutes; it was stopped, since the layout had to
+change. The slice's port step now holds its buffers (commit bcc4efa), and
+make built both revisions of the slice again at commit b31c4fe. In the
+flow's extraction of that Revision A layout, setup is +22.1 ps, hold
++6.57 ps, no pin is over a limit, and the bound from ``rst_n`` is met with
+442 ps to spare on the memory side (``mem_fill_ready``, bound 2,471.9 ps
+with the reference register's arrival) and 440 ps on the core side
+(``core_wd_ready``, bound 2,571.9 ps), at SS in the flow mode. The top
+registers' mean clock arrival is 688.2 ps at SS, and each bank's lies
+within 9.2 ps of it.
+
+Each run used 10 or 11 threads, one whole run at a time, with ``--record``.
+
+.. list-table:: Runs on the layouts of commit b31c4fe
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup
+     - Hold
+     - Time
+   * - Bank run 9
+     - ``SIGNOFF PASS``, 28 passed
+     - +61.6 ps
+     - +9.3 ps
+     - 18 min
+   * - Bank Revision B run 4
+     - ``SIGNOFF PASS``, 29 passed, frozen among them
+     - +61.6 ps
+     - +4.3 ps (10 ps uncertainty)
+     - 18 min
+   * - Slice run 9
+     - ``SIGNOFF PASS``, 29 passed
+     - +28.7 ps (func, SS)
+     - +6.5 ps (FF), +14.3 ps (SS)
+     - 1 h 55 min
+   * - Slice Revision B run 7, partial (electrical and slack, 2 threads)
+     - ``SIGNOFF PARTIAL``, electrical open on 15 pins at SS, 5 at TT, 3 at
+       FF, the worst 119.2 ps
+     - +30.9 ps
+     - +4.2 ps (10 ps uncertainty)
+     - 11 min
+
+The bank's runs read the changed bench and the top's feedback RTL, which
+its bench simulates, so both ran again; their figures equal those of runs 8
+and 3 to the last digit (``signoff_llc_bank_run9.txt``,
+``signoff_llc_bank_revb_run4.txt``). Slice run 9 is in
+``signoff_llc_slice_run9.txt``. It passed the design-rule deck, LVS and
+the routing check, with the worst data pin at 107.9 ps against 120 ps, IR
+drop 1.01% on VDD and 1.02% on VSS, and 827.7 mW at full load. The size
+check counted 46,469 cells against at most 48,000 (1.5 times the limits'
+32,000), and synthesis recorded 46,496. Its mutants caught 29 of 30 and 20
+of 20, and coverage passed with the occupancy saturation branch open::
+
+  PASS  size         2 of 2 items passed, 34 s
+  PASS  slack        36 of 36 items passed, 584 s
+  PASS  lvs          7 of 7 items passed, 1647 s
+  PASS  drc          3 of 3 items passed, 5596 s
+  PASS  routing      6 of 6 items passed, 6451 s
+  SIGNOFF PASS llc_slice-reva: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partial run 7 recorded nothing, so ``signoff.csv`` still holds the
+slice's Revision B figures of whole run 6 on release 1.0's layouts. No
+whole run of the slice's Revision B has read the new layout. It would
+take about 2 h after slice run 9, and with the 15 pins that run 7 reads
+(``revb.rst``, section New Revision A layout) it can end no better than
+``SIGNOFF OPEN``.
