@@ -286,10 +286,11 @@ Memory side
 -----------
 
 Each miss request gets exactly one fill of two beats, beat 0 first, with the
-same fill tag on both. ``mem_fill_valid`` can be low between the two beats
-of one fill, but no beat of another fill may come between them. Fills can return in any order. The slice sustains one line every
-two cycles in each direction for a memory round trip of up to 100 cycles from
-``mem_req`` to the first fill beat.
+same fill tag on both. ``mem_fill_valid`` can be low between the two beats of
+one fill, but no beat of another fill may come between them. Fills can return
+in any order. The slice sustains one line every two cycles in each direction
+for a memory round trip of up to 100 cycles from ``mem_req`` to the first fill
+beat.
 
 You must accept writebacks on ``mem_wb`` without waiting for any fill to be
 taken, and without waiting for ``mem_req``. The two beats of a writeback are
