@@ -383,6 +383,28 @@ tracks. Area is the standard-cell area without taps and fill.
      - not run
      - not read
      - not read
+   * - ``llc_bank``
+     - Release bars, ``make release``: whole run with ``--release``,
+       ``SIGNOFF PASS``
+     - 881a000
+     - +61.6
+     - 0
+     - +9.3
+     - not run
+     - 0 (deck)
+     - 54,753
+     - 7,321.9
+   * - ``llc_bank`` Revision B
+     - Release bars, ``make release``: whole run with ``--release``,
+       ``SIGNOFF PASS``
+     - 881a000
+     - +61.6
+     - 0
+     - +4.3 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck)
+     - 54,772
+     - 7,322.9
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted

@@ -697,3 +697,16 @@ whole run of the slice's Revision B has read the new layout. It would
 take about 2 h after slice run 9, and with the 15 pins that run 7 reads
 (``revb.rst``, section New Revision A layout) it can end no better than
 ``SIGNOFF OPEN``.
+
+The bank's release bars then ran again with these sources (``make release
+signoff_configs="llc_bank llc_bank_revb"``, 10 threads, 18 minutes each).
+Both end ``SIGNOFF PASS``, the record check holding every figure within 2%
+of ``signoff.csv`` (``release_llc_bank_b31c4fe.txt``,
+``release_llc_bank_revb_b31c4fe.txt``)::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS llc_bank-reva: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS llc_bank-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The slice's release runs were not made on the new layouts.
