@@ -104,6 +104,52 @@ while {[llength $clock_nets]} {
 }
 puts $report_file "clock network held: [dict size $seen] nets, $held_cells cells"
 
+# Swap the drivers over the slew limit to SLVT of the same size first, where
+# the level asks for it. The threshold flavours of a cell share its outline
+# and pins, so a swapped cell keeps its place and its nets keep their
+# routes: only the cells and nets that still miss are then buffered,
+# resized and routed again.
+set vt_masters [dict create]
+if {[env_var_exists_and_non_empty ECO_SWAP_VT_FIRST] && $::env(ECO_SWAP_VT_FIRST)} {
+  set_max_transition [expr {90.0 * (100 - $::env(ECO_SLEW_MARGIN)) / 100}] [current_design]
+  set vt_violators $::env(ECO_DIR)/slew_violators_vt.rpt
+  report_check_types -max_slew -violators -digits 2 > $vt_violators
+  source $::env(LLC_SDC_FILE)
+  set vt_drivers {}
+  set file [open $vt_violators]
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net ne "" && ![dict exists $seen [get_full_name $net]]} {
+        lappend vt_drivers {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction==output"]]
+      }
+    }
+  }
+  close $file
+  # Registers keep their flavour, since a faster clock-to-output takes the
+  # hold margin of the paths that they launch
+  set registers [dict create]
+  foreach cell [all_registers] {
+    dict set registers [get_full_name $cell] 1
+  }
+  set vt_held 0
+  foreach cell [lsort -unique $vt_drivers] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {[dict exists $registers $name] || ![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} slvt]} {
+      continue
+    }
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+      incr vt_held
+      continue
+    }
+    replace_cell $cell $slvt
+    dict set vt_masters $name $slvt
+  }
+  puts $report_file "drivers over the limit swapped to SLVT in place: [dict size $vt_masters], held by the layout: $vt_held"
+  revb_summary "swap_vt"
+}
+
 # Hold the signal nets that carry a routing rule, and the cells that they
 # load
 # These are the slice's nets across a bank row, where no repeater can stand.
@@ -206,7 +252,9 @@ if {[env_var_exists_and_non_empty PRE_GLOBAL_ROUTE_TCL]} {
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name] || ([dict get $masters $name] ne $master
+      && !([dict exists $vt_masters $name] && [dict get $vt_masters $name] eq $master))} {
     dict set changed $name 1
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus FIRM
