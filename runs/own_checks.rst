@@ -407,3 +407,48 @@ against resizing, not its wires. Sign-off's partial run 7 read no slew
 violation on that pin, and its clocks check has not run on this layout.
 The pin stands as an own row in ``signoff/pending``. Placed utilization of
 the bank (52.43%) was measured only for Revision A, as before.
+
+Revision B of commit 9ac6420
+----------------------------
+
+The slice's Revision B repair was changed to swap drivers to SLVT in place
+before any resize (``revb.rst``, section Threshold swaps first), and make
+built both levels' Revision B again at commit 9ac6420; the bank's database
+came out unchanged. ``make signoff-own-revb``, ``make eco-count`` and ``make
+equiv-revb-LEVEL`` then ran one after another beside the bank's Revision B
+sign-off run. Revision A did not change, so its column above stands. The
+lines are in ``own_checks_9ac6420.txt``.
+
+.. list-table:: Own checks of Revision B, layouts of commit 9ac6420
+   :header-rows: 1
+
+   * - Check
+     - Revision B
+   * - Skew at SS and FF, bank
+     - 48.4 and 35.8 ps
+   * - Skew at SS and FF, top alone and flat
+     - 57.2 and 35.3 ps; 68.5 and 53.5 ps
+   * - Clock network transition, worst at SS (70 ps)
+     - **fails**: 73.7 ps at ``clkbuf_leaf_2__027377_/A``, 1 of 145,756
+       pins over
+   * - SLVT share, bank and slice (28%)
+     - 8.14% and 9.13%
+   * - Hold buffers over cell area, bank and slice (10%)
+     - 5.79% and 6.30%
+   * - Idle standard-cell power over full load (15%)
+     - 11.86% (10.616 of 89.519 mW)
+   * - Flat setup and hold, func at SS and FF
+     - +29.5 ps; +6.9 ps at SS, +4.4 ps at FF (10 ps of uncertainty)
+   * - Scan shift and reset simulations of the routed netlists
+     - pass
+   * - Change count, added and moved (3%)
+     - bank 19 of 54,774; slice 171 of 114,721 (0.15%)
+   * - Equivalence with Revision A
+     - proved at both levels
+
+The one miss is still the clock pin, now at 73.7 ps. No clock cell moved or
+changed, but its net ``clknet_0__027377_`` was routed again beside the
+repair's nets (204.9 um in Revision A, 205.2 um after) and carries 31.8 fF
+of wire capacitance, against 31.1 fF in the repair of commit b31c4fe. The
+repair holds the clock network against resizing, not its wires. The pin
+stands as an own row in ``signoff/pending``.

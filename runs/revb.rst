@@ -427,3 +427,125 @@ route, whose estimate before routing had them under the limit.
 No instance was removed. ``make equiv-revb-llc_bank`` and ``make
 equiv-revb-llc_slice`` proved each Revision B netlist equal to its Revision
 A netlist again (exit 0, 3 s each).
+
+Threshold swaps first
+---------------------
+
+The repair of the new layout upsized 505 drivers and routed 1,654 nets
+again, and 15 pins stayed over 90 ps. The threshold flavours of an ASAP7
+cell share its outline and pins (the three cell LEFs differ only in the
+threshold layers), so a driver swapped to SLVT in place keeps its net's
+route. A timing of Revision A's routed slice (flow's extraction, Revision
+B's constraints, SS) with every driver of a pin over 81 ps swapped so in
+place, 834 of 928 (the others were SLVT already, or no standard cell), left
+33 pins over 90 ps, with setup and hold as before (+22.1 and +1.57 ps).
+
+The repair now does that first on the slice (``ECO_SWAP_VT_FIRST`` in
+``eco/llc_slice.tcl``; commit 9ac6420): the drivers of the pins over the
+repair's target take SLVT of the same size, except registers, and such
+cells are neither legalized nor routed again. Buffering, upsizing, setup
+and hold repair then work on what is left, as before. The bank's repair
+does not swap first, and make rebuilt its Revision B database unchanged
+(DEF, netlist and parasitics equal byte for byte; the GDS differs in its
+time stamp).
+
+Four repairs were routed and extracted on the slice's layouts of commit
+b31c4fe, each from Revision A's database, outside the build, and timed by
+the flow's report on the flow's extraction (SS):
+
+.. list-table:: Repairs with threshold swaps first (flow's extraction, SS)
+   :header-rows: 1
+
+   * - Repair
+     - Data pins over 90 ps
+     - Hold, setup
+     - Reading
+   * - 1. Swaps first, registers too; the five held drivers of commit
+       b31c4fe
+     - 7 (worst 243.1 ps)
+     - +1.69 ps, +22.08 ps
+     - 117 upsized; three of their nets came back 92 to 138 um longer
+       (``net52749``, ``net53012``, ``net53123``, far ends at 177.3 to
+       243.1 ps), and four crossings in the middle columns read 95.3 to
+       103.3 ps
+   * - 2. As 1, with those seven drivers held too
+     - 3 (worst 103.5 ps)
+     - +1.69 ps, +22.08 ps
+     - The worst hold path is a scan shift path from a register that the
+       swap had made SLVT: its faster clock-to-output took the margin
+       that the hold repair had left
+   * - 3. As 2, registers keep their flavour
+     - 4 (worst 103.5 ps)
+     - +3.39 ps, +22.09 ps
+     - Two more middle crossings, upsized and routed again, read 99.9 and
+       90.9 ps, against 95.7 and 90.5 ps on their Revision A routes
+   * - 4. As 3, with those two drivers held too (built)
+     - 4 (worst 103.2 ps)
+     - +3.39 ps, +22.09 ps
+     - The four pins of the pending list
+
+Make built repair 4 at commit 9ac6420 (``make final-revb-llc_slice``, 3 min
+24 s; the bank's Revision B at the same time). Its log::
+
+  revb: revision_a     slew  653  capacitance   0  hold     1.57 ps  setup    22.11 ps
+  drivers over the limit swapped to SLVT in place: 822, held by the layout: 0
+  revb: swap_vt        slew   48  capacitance   0  hold     1.57 ps  setup    22.11 ps
+  revb: repair_design  slew    4  capacitance   0  hold     1.57 ps  setup    20.70 ps
+  buffers upsized on pins over the limit: 108
+  revb: hold           slew    4  capacitance   0  hold     5.08 ps  setup    20.70 ps
+  cells new or resized: 345, nets unrouted: 355
+  route markers left: 0
+  held nets routed over a fifth longer: 0
+  cells added 144, resized 897, moved 27
+
+and the flow's report on its extraction::
+
+  slew violations 5, capacitance violations 0, worst hold 3.39 ps, worst setup 22.09 ps
+  rebuffer53738/A                        90.00  103.22  -13.22 (VIOLATED)
+  rebuffer53363/A                        90.00   97.11   -7.11 (VIOLATED)
+  rebuffer29962/A                        90.00   95.92   -5.92 (VIOLATED)
+  clkbuf_leaf_2__027377_/A               70.00   73.69   -3.69 (VIOLATED)
+  rebuffer30263/A                        90.00   90.49   -0.49 (VIOLATED)
+
+The four data pins are the far ends of crossings of the north bank row at
+x = 671 to 673 um, from the spine (y = 274 to 280 um) to the north strip
+(y = 471 to 472 um), which Revision A routed 220 to 239 um for 195 um of
+distance through the crowded middle columns (``net30301``, ``net62521``,
+``net62519``, ``net59102``). Their drivers are ``BUFx12f`` SLVT and keep their
+size. The clock pin is the one of the own checks' clock transition row: no
+clock cell changed, but its net ``clknet_0__027377_`` was routed again
+beside the repair's nets (204.9 um in Revision A, 205.2 um after) and
+carries 31.8 fF of wire capacitance, against 31.1 fF in the repair of
+commit b31c4fe, where the pin read 70.4 ps. Not tried: a threshold swap of
+its driver ``clkbuf_0__027377_``, which an in-memory timing of repair 2 put
+at 69.9 ps, too close to the limit to build on, and which would move the
+arrival of its branch.
+
+.. list-table:: Change count, layouts of commit 9ac6420 (``make eco-count``)
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Added
+     - Resized
+     - Threshold swaps
+     - Moved
+     - Added and moved, budget
+   * - ``llc_bank``
+     - 54,774
+     - 19
+     - 14
+     - 39
+     - 0
+     - 19 (0.03%), 1,643
+   * - ``llc_slice``
+     - 114,721
+     - 144
+     - 190
+     - 707
+     - 27
+     - 171 (0.15%), 3,441
+
+No instance was removed. ``make equiv-revb-llc_bank`` and ``make
+equiv-revb-llc_slice`` proved each Revision B netlist equal to its Revision
+A netlist (exit 0, 2 and 4 s).
