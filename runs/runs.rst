@@ -405,6 +405,38 @@ tracks. Area is the standard-cell area without taps and fill.
      - 0 (deck)
      - 54,772
      - 7,322.9
+   * - ``llc_slice`` Revision B
+     - Routed repair with threshold swaps first, flow's extraction: 4 data
+       pins over 90 ps at SS
+     - 9ac6420
+     - +22.1
+     - 0
+     - +3.39 (10 ps uncertainty)
+     - not read
+     - 0 markers
+     - not read
+     - not read
+   * - ``llc_bank`` Revision B
+     - Whole sign-off (run 5), ``SIGNOFF PASS``; database equal to run 4's
+     - 9ac6420
+     - +61.6
+     - 0
+     - +4.3 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck)
+     - 54,772
+     - 7,322.9
+   * - ``llc_slice`` Revision B
+     - Whole sign-off (run 9), ``SIGNOFF OPEN``: 4 slew pins open at SS,
+       the worst 103.2 ps
+     - 9ac6420
+     - +30.0
+     - 0
+     - +3.2 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck and routing check)
+     - not read
+     - 16,840.7
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted

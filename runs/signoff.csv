@@ -56,16 +56,16 @@ llc_slice-revb,bench_cycles_per_request,1.53
 llc_slice-revb,bench_hit_latency_max,8
 llc_slice-revb,bench_workload_end_ns,12876
 llc_slice-revb,bench_workload_start_ns,8432
-llc_slice-revb,cell_area_um2,17114.2
+llc_slice-revb,cell_area_um2,16840.7
 llc_slice-revb,core_area_um2,422953
 llc_slice-revb,die_area_um2,423916
 llc_slice-revb,excepted_endpoints,256
-llc_slice-revb,exceptions,10
-llc_slice-revb,hold_slack_ns,0.005147
-llc_slice-revb,max_delays_ns,20.5968
+llc_slice-revb,exceptions,11
+llc_slice-revb,hold_slack_ns,0.003196
+llc_slice-revb,max_delays_ns,23.0767
 llc_slice-revb,period_ns,1.111
-llc_slice-revb,power_mw,828.485
-llc_slice-revb,setup_slack_ns,0.030162
-llc_slice-revb,synth_cells,45218
-llc_slice-revb,timed_endpoints,99162
-llc_slice-revb,wire_length_um,2.32025e+06
+llc_slice-revb,power_mw,827.913
+llc_slice-revb,setup_slack_ns,0.030045
+llc_slice-revb,synth_cells,46496
+llc_slice-revb,timed_endpoints,99228
+llc_slice-revb,wire_length_um,2.35196e+06

@@ -691,12 +691,9 @@ of 20, and coverage passed with the occupancy saturation branch open::
   PASS  routing      6 of 6 items passed, 6451 s
   SIGNOFF PASS llc_slice-reva: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The partial run 7 recorded nothing, so ``signoff.csv`` still holds the
-slice's Revision B figures of whole run 6 on release 1.0's layouts. No
-whole run of the slice's Revision B has read the new layout. It would
-take about 2 h after slice run 9, and with the 15 pins that run 7 reads
-(``revb.rst``, section New Revision A layout) it can end no better than
-``SIGNOFF OPEN``.
+The partial run 7 recorded nothing, so ``signoff.csv`` kept the slice's
+Revision B figures of whole run 6 on release 1.0's layouts until run 9
+below. No whole run of the slice's Revision B read this layout.
 
 The bank's release bars then ran again with these sources (``make release
 signoff_configs="llc_bank llc_bank_revb"``, 10 threads, 18 minutes each).
@@ -710,3 +707,89 @@ of ``signoff.csv`` (``release_llc_bank_b31c4fe.txt``,
   SIGNOFF PASS llc_bank-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The slice's release runs were not made on the new layouts.
+
+Revision B with threshold swaps first
+-------------------------------------
+
+The slice's Revision B repair now swaps drivers to SLVT in place before it
+resizes any (``revb.rst``, section Threshold swaps first), and make built
+both levels' Revision B again at commit 9ac6420. A whole run of the slice's
+Revision B on the layout of commit b31c4fe (run 8, 11 threads) had passed
+every check up to LVS and left the slew rows open as run 7 read them; it was
+stopped after 25 minutes, before the deck and the routing check, since the
+layout was to change, and wrote no report.
+
+The bank's Revision B database came out equal to the one of run 4, but its
+GDS carries the time of its merge, so its run's key no longer matched and the
+bank's Revision B ran again (run 5). Both runs used 11 threads, one at a
+time, with ``--record``.
+
+.. list-table:: Runs on the Revision B layouts of commit 9ac6420
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup
+     - Hold
+     - Time
+   * - Bank Revision B run 5
+     - ``SIGNOFF PASS``, 29 passed, frozen among them
+     - +61.6 ps
+     - +4.3 ps (10 ps uncertainty)
+     - 19 min
+   * - Slice Revision B run 9
+     - ``SIGNOFF OPEN``, 29 passed, electrical open on 4 pins at SS, 3 at TT,
+       3 at FF, the worst 103.2 ps
+     - +30.0 ps (func, SS)
+     - +3.2 ps at FF, +8.9 ps at SS (10 ps uncertainty)
+     - 1 h 59 min
+
+Bank run 5's figures equal run 4's, and ``--record`` left ``signoff.csv``
+unchanged (``signoff_llc_bank_revb_run5.txt``). Slice run 9
+(``signoff_llc_slice_revb_run9.txt``) passed the design-rule deck with no
+marker, LVS, the routing check, the frozen table, IR drop (1.01% on VDD,
+1.02% on VSS) and power (827.9 mW at full load), and wrote its figures to
+``signoff.csv`` in place of run 6's. Its one open check is electrical, on
+the four crossings of the pending list:
+
+.. list-table:: Data pins over 90 ps, slice Revision B run 9
+   :header-rows: 1
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+   * - ``rebuffer53738/A``
+     - 103.2 ps
+     - 100.1 ps
+     - 99.2 ps
+   * - ``rebuffer53363/A``
+     - 97.1 ps
+     - 93.6 ps
+     - 92.0 ps
+   * - ``rebuffer29962/A``
+     - 95.9 ps
+     - 92.4 ps
+     - 90.9 ps
+   * - ``rebuffer30263/A``
+     - 90.5 ps
+     - under 90 ps
+     - under 90 ps
+
+The flow's extraction had read the same four pins at SS to 0.1 ps. Hold is
+3.2 ps at FF against the flow's 3.39 ps; the flat timing of the own checks
+reads +4.4 ps at FF with the banks (``own_checks.rst``)::
+
+  OPEN  electrical   7 of 13 items passed, 642 s
+          fail slew/func/SS: 4 pins over; worst rebuffer53738/A 0.1032 ns (at most 0.09), rebuffer53363/A 0.0971 ns (at most 0.09)
+  PASS  slack        36 of 36 items passed, 653 s
+  PASS  ir           2 of 2 items passed, 1483 s
+  PASS  lvs          7 of 7 items passed, 1587 s
+  PASS  drc          3 of 3 items passed, 5879 s
+  PASS  routing      6 of 6 items passed, 7108 s
+  SIGNOFF OPEN llc_slice-revb (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+After these runs the keys of all four configurations are current
+(``scripts/signoff_current.py check``), so ``make signoff`` runs none of
+them again until an input changes. The slice's release bars were not run on
+these layouts; with the slew rows open its Revision B release run must fail.
