@@ -11,8 +11,15 @@ llc_slice_revb ?= build/llc_slice/revb
 llc_bank_revb_views := $(llc_bank_revb)/views
 revb_levels := llc_bank llc_slice
 
+# The bank's repair keeps out of the slice's Revision A clock wires over its
+# instances, in the bank's own coordinates (eco/clock_keepouts.tcl), on the
+# layers up to the bank's top routing layer (its MAX_ROUTING_LAYER)
+llc_bank_revb_keepouts := $(llc_bank_revb)/clock_keepouts.txt
+LLC_BANK_TOP_LAYER ?= M6
+revb_llc_bank_inputs := ECO_KEEPOUT_SHAPES=$(abspath $(llc_bank_revb_keepouts))
+revb_llc_bank_prerequisites := $(llc_bank_revb_keepouts)
+
 # The slice reads the bank's Revision B views and GDS
-revb_llc_bank_inputs :=
 revb_llc_slice_inputs := LLC_BANK_VIEWS=$(abspath $(llc_bank_revb_views)) LLC_BANK_FINAL=$(abspath $(llc_bank_revb))/final
 revb_llc_slice_prerequisites := $(llc_bank_revb_views)/llc_bank_SS.lib $(llc_bank_revb_views)/llc_bank_FF.lib \
   $(llc_bank_revb_views)/llc_bank.lef $(llc_bank_revb)/final/llc_bank.gds \
@@ -36,6 +43,15 @@ $(llc_bank_revb_views)/llc_bank_revb_%.lib: $(llc_bank_revb_views)/llc_bank_%.li
 $(foreach level,$(revb_levels),\
   $(call stage_key,$(level),revb_constraints,constraints/$(level).sdc constraints/revb.sdc)\
   $(call stage_key,$(level),revb_eco,eco/revb.tcl eco/$(level).tcl $(ECO_HOOKS)))
+$(call stage_key,llc_bank,revb_keepouts,eco/clock_keepouts.tcl,LLC_BANK_TOP_LAYER)
+
+# Shapes of the slice's clock nets over the banks, on the bank's layers
+$(llc_bank_revb_keepouts): $(llc_slice_final)/llc_slice.def $(llc_bank_revb_keepouts_key)
+	mkdir -p $(@D)/logs
+	KEEPOUT_ODB=$(llc_slice_final)/llc_slice.odb KEEPOUT_MASTER=llc_bank KEEPOUT_TOP_LAYER=$(LLC_BANK_TOP_LAYER) KEEPOUT_FILE=$@ \
+	  $(PNR_EXE) -threads 1 -exit eco/clock_keepouts.tcl > $(@D)/logs/clock_keepouts.log 2>&1 || \
+	  { tail -n 5 $(@D)/logs/clock_keepouts.log; exit 1; }
+	tail -n 1 $(@D)/logs/clock_keepouts.log
 
 # $(call revb_eco,LEVEL)
 define revb_eco

@@ -3,9 +3,10 @@
 # Sourced by the level's own script, which sets the margins. The routed
 # Revision A database is timed under Revision B's constraints on its own
 # extracted parasitics, and hold, slew and setup are repaired by buffers,
-# sizes and threshold swaps alone. The clock network, the registers' places
-# and every cell that the repair leaves alone stay where they are, and only
-# the nets of new, resized and moved cells are routed again.
+# sizes and threshold swaps alone. The clock network, its wires included,
+# the registers' places and every cell that the repair leaves alone stay
+# where they are, and only the nets of new, resized and moved cells are
+# routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_HOOKS)
@@ -88,7 +89,7 @@ while {[llength $clock_nets]} {
   if {[dict exists $seen $name]} {
     continue
   }
-  dict set seen $name 1
+  dict set seen $name $net
   set_dont_touch $net
   foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
     set cell [get_cells -of_objects $pin]
@@ -103,6 +104,32 @@ while {[llength $clock_nets]} {
   }
 }
 puts $report_file "clock network held: [dict size $seen] nets, $held_cells cells"
+
+# Hold the clock network's wires as built
+# Both routers move sound wires to make way for new ones, and the global
+# router reroutes the nets around its overflow, so a clock net beside the
+# repair's nets would be routed again. Every held net's wire is marked
+# FIXED while the repair routes, which the routers leave as it is, and no
+# step below takes it off. Each net gets its own wire type back before the
+# database is written, and the repair stops if a clock net's wire then
+# differs from Revision A's.
+proc revb_wire_signature {wire} {
+  set data {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+set clock_wires [dict create]
+dict for {name sta_net} $seen {
+  set net [sta::sta_to_db_net $sta_net]
+  if {[$net getWire] eq "NULL"} {
+    continue
+  }
+  dict set clock_wires [$net getName] [list [$net getWireType] [revb_wire_signature [$net getWire]]]
+  $net setWireType FIXED
+}
+puts $report_file "clock nets whose wires are held: [dict size $clock_wires]"
 
 # Swap the drivers over the slew limit to SLVT of the same size first, where
 # the level asks for it. The threshold flavours of a cell share its outline
@@ -194,6 +221,40 @@ foreach name [dict keys $ruled_loads] {
 puts $report_file "signal nets with a routing rule held: $ruled, with [dict size $ruled_loads] cells that they load or that the level holds"
 revb_keep_logic
 
+# Keep out of the parent's clock wires over the level
+# Where the level is a block of a parent, the parent's Revision A clock
+# routes run over the block's edge band, and a wire that this repair routes
+# there would short them or break their spacing, so that the parent's
+# repair would have to route them again. The level names their shapes in
+# its own coordinates (eco/clock_keepouts.tcl); they are routing
+# obstructions while the repair routes, and are removed before the database
+# is written.
+set keepouts {}
+if {[env_var_exists_and_non_empty ECO_KEEPOUT_SHAPES]} {
+  set tech [[ord::get_db] getTech]
+  set file [open $::env(ECO_KEEPOUT_SHAPES)]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      error "revb: unparsed keep-out line: $line"
+    }
+    lassign $line layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "revb: keep-out on unknown layer $layer_name"
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+      [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]]
+  }
+  close $file
+  if {![llength $keepouts]} {
+    error "revb: no keep-out in $::env(ECO_KEEPOUT_SHAPES)"
+  }
+}
+puts $report_file "keep-outs of the parent's clock wires: [llength $keepouts]"
+
 # Free the rows and take the routes as the repair's wires
 remove_fillers
 global_route -start_incremental
@@ -268,12 +329,14 @@ foreach inst [$block getInsts] {
 }
 revb_summary "legalized"
 
-# Take the wires off every net of a new, resized or moved cell
+# Take the wires off every net of a new, resized or moved cell, but for the
+# held clock nets
 proc revb_unroute {inst} {
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
+        && ![dict exists $::clock_wires [$net getName]]} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
@@ -295,7 +358,7 @@ set drc_report $::env(ECO_DIR)/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # Route again the nets that a marker names and those of the cells under it,
-# up to three times
+# but for the held clock nets, up to three times
 proc revb_marked_nets {report} {
   set nets [dict create]
   set windows {}
@@ -323,7 +386,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set rerouted 0
   foreach net_name [dict keys $nets] {
     set net [$block findNet $net_name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $clock_wires $net_name]} {
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
@@ -357,6 +420,26 @@ dict for {name before} $ruled_lengths {
   }
 }
 puts $report_file "held nets routed over a fifth longer: $longer"
+
+# Take the keep-outs off, give the clock nets their own wire type back and
+# compare their wires with Revision A's
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+set clock_changed {}
+dict for {name held} $clock_wires {
+  lassign $held wire_type signature
+  set net [$block findNet $name]
+  $net setWireType $wire_type
+  if {[$net getWire] eq "NULL" || [revb_wire_signature [$net getWire]] ne $signature} {
+    lappend clock_changed $name
+  }
+}
+puts $report_file "clock nets whose wires differ from Revision A: [llength $clock_changed]"
+if {[llength $clock_changed]} {
+  close $report_file
+  error "revb: [llength $clock_changed] clock nets' wires differ from Revision A's (first: [lindex $clock_changed 0])"
+}
 
 # Fill the rows and join the supplies
 filler_placement $::env(FILL_CELLS)
