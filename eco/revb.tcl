@@ -337,6 +337,7 @@ proc revb_unroute {inst} {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"
         && ![dict exists $::clock_wires [$net getName]]} {
+      dict set ::revb_routed [$net getName] 1
       odb::dbWire_destroy [$net getWire]
       incr count
     }
@@ -344,6 +345,7 @@ proc revb_unroute {inst} {
   return $count
 }
 set unrouted 0
+set revb_routed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $changed $name] || [dict get $places $name] ne [$inst getLocation]} {
@@ -354,28 +356,231 @@ puts $report_file "cells new or resized: [dict size $changed], nets unrouted: $u
 
 # Route the changed nets again
 global_route -end_incremental
+
+# Keep the repair's wires off the tracks beside the clock wires
+# The clock nets carry a rule of double spacing, which the routers keep
+# around a clock wire that they route but not around a FIXED one, so that a
+# net that the repair routes again, or one that the router moves to make
+# way for it, could take the track next to a clock wire and add to the
+# clock net's coupling. Along every clock wire under the global routes of
+# the nets routed again, the track that the clock rule keeps free on each
+# side is blocked, in pieces of a micron, wherever no wire, via, supply or
+# block lies within spacing of the piece; the blockages stay until the
+# routes are final.
+proc revb_cells {x0 y0 x1 y1} {
+  set cells {}
+  set grid $::clock_track_grid
+  for {set ix [expr {$x0 / $grid}]} {$ix <= $x1 / $grid} {incr ix} {
+    for {set iy [expr {$y0 / $grid}]} {$iy <= $y1 / $grid} {incr iy} {
+      lappend cells "$ix,$iy"
+    }
+  }
+  return $cells
+}
+set clock_track_grid [expr {4 * $units}]
+set tech [[ord::get_db] getTech]
+
+# Cells of a 4 um grid under the global routes of the nets routed again, by
+# layer
+set guide_cells [dict create]
+foreach name [dict keys $revb_routed] {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set layer_name [[$guide getLayer] getName]
+    foreach cell [revb_cells [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      dict set guide_cells "$layer_name,$cell" 1
+    }
+  }
+}
+
+# Pieces of the free tracks beside the clock wires there
+set blocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set pieces [dict create]
+set piece_cells [dict create]
+set shape [odb::dbShape]
+proc revb_add_piece {layer_name x0 y0 x1 y1} {
+  foreach box $::blocks {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+      return
+    }
+  }
+  set key [list $layer_name $x0 $y0 $x1 $y1]
+  if {[dict exists $::pieces $key]} {
+    return
+  }
+  dict set ::pieces $key 1
+  foreach cell [revb_cells $x0 $y0 $x1 $y1] {
+    dict lappend ::piece_cells "$layer_name,$cell" $key
+  }
+}
+foreach name [dict keys $clock_wires] {
+  set net [$block findNet $name]
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [$shape getTechLayer]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer getRoutingLevel] < 2 || [$layer_rule getSpacing] <= [$layer getSpacing]} {
+      continue
+    }
+    set layer_name [$layer getName]
+    set space [$layer getSpacing]
+    set width [$layer getWidth]
+    lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+    if {![dict exists $guide_cells "$layer_name,[expr {(($x0 + $x1) / 2) / $clock_track_grid}],[expr {(($y0 + $y1) / 2) / $clock_track_grid}]"]} {
+      # the segment's middle is outside the routes; look at its ends too
+      set inside 0
+      foreach cell [revb_cells $x0 $y0 $x1 $y1] {
+        if {[dict exists $guide_cells "$layer_name,$cell"]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        continue
+      }
+    }
+    if {$x1 - $x0 >= $y1 - $y0} {
+      for {set px $x0} {$px < $x1} {incr px $units} {
+        set qx [expr {min($px + $units, $x1)}]
+        revb_add_piece $layer_name $px [expr {$y1 + $space}] $qx [expr {$y1 + $space + $width}]
+        revb_add_piece $layer_name $px [expr {$y0 - $space - $width}] $qx [expr {$y0 - $space}]
+      }
+    } else {
+      for {set py $y0} {$py < $y1} {incr py $units} {
+        set qy [expr {min($py + $units, $y1)}]
+        revb_add_piece $layer_name [expr {$x1 + $space}] $py [expr {$x1 + $space + $width}] $qy
+        revb_add_piece $layer_name [expr {$x0 - $space - $width}] $py [expr {$x0 - $space}] $qy
+      }
+    }
+  }
+}
+
+# Leave out every piece within spacing of a shape of the layout
+set dropped [dict create]
+proc revb_drop_near {layer x0 y0 x1 y1} {
+  set layer_name [$layer getName]
+  set reach [expr {[$layer getSpacing] - 1}]
+  set x0 [expr {$x0 - $reach}]
+  set y0 [expr {$y0 - $reach}]
+  set x1 [expr {$x1 + $reach}]
+  set y1 [expr {$y1 + $reach}]
+  foreach cell [revb_cells $x0 $y0 $x1 $y1] {
+    if {![dict exists $::piece_cells "$layer_name,$cell"]} {
+      continue
+    }
+    foreach key [dict get $::piece_cells "$layer_name,$cell"] {
+      lassign $key - px0 py0 px1 py1
+      if {$px0 < $x1 && $px1 > $x0 && $py0 < $y1 && $py1 > $y0} {
+        dict set ::dropped $key 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          foreach via_box [$box getViaBoxes] {
+            if {[[$via_box getTechLayer] getType] eq "ROUTING"} {
+              revb_drop_near [$via_box getTechLayer] [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]
+            }
+          }
+        } elseif {[[$box getTechLayer] getType] eq "ROUTING"} {
+          revb_drop_near [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] vx vy
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "ROUTING"} {
+          revb_drop_near [$box getTechLayer] [expr {$vx + [$box xMin]}] [expr {$vy + [$box yMin]}] \
+            [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]
+        }
+      }
+    } else {
+      revb_drop_near [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    }
+  }
+}
+set clock_tracks {}
+dict for {key -} $pieces {
+  if {![dict exists $dropped $key]} {
+    lassign $key layer_name x0 y0 x1 y1
+    lappend clock_tracks [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1]
+  }
+}
+puts $report_file "tracks beside clock wires blocked: [llength $clock_tracks] pieces, [dict size $dropped] left open beside other shapes"
+
 set drc_report $::env(ECO_DIR)/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # Route again the nets that a marker names and those of the cells under it,
-# but for the held clock nets, up to three times
+# but for the held clock nets, up to three times. A marker between a
+# blockage and held clock wires alone is left: neither can move, and it goes
+# with the blockage, which is removed before the database is written.
 proc revb_marked_nets {report} {
   set nets [dict create]
   set windows {}
+  set blockage_markers 0
   if {![file exists $report]} {
-    return [list $nets $windows]
+    return [list $nets $windows $blockage_markers]
   }
   set file [open $report]
+  set skip 0
   while {[gets $file line] >= 0} {
-    foreach name [regexp -all -inline {net:\S+} $line] {
-      dict set nets [string range $name 4 end] 1
+    if {[string match "*srcs:*" $line]} {
+      set names [lmap name [regexp -all -inline {net:\S+} $line] {string range $name 4 end}]
+      set skip [expr {[string match "*obstruction:*" $line] && [llength $names] > 0}]
+      foreach name $names {
+        if {![dict exists $::clock_wires $name]} {
+          set skip 0
+        }
+      }
+      if {$skip} {
+        incr blockage_markers
+        continue
+      }
+      foreach name $names {
+        dict set nets $name 1
+      }
     }
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+    if {!$skip && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
       lappend windows [list $x0 $y0 $x1 $y1]
     }
   }
   close $file
-  return [list $nets $windows]
+  return [list $nets $windows $blockage_markers]
 }
 for {set pass 1} {$pass <= 3} {incr pass} {
   lassign [revb_marked_nets $drc_report] nets windows
@@ -387,6 +592,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach net_name [dict keys $nets] {
     set net [$block findNet $net_name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $clock_wires $net_name]} {
+      dict set revb_routed $net_name 1
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
@@ -406,8 +612,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 1
 }
-lassign [revb_marked_nets $drc_report] nets windows
-puts $report_file "route markers left: [llength $windows]"
+lassign [revb_marked_nets $drc_report] nets windows blockage_markers
+puts $report_file "route markers left: [llength $windows], and $blockage_markers between blockages and held clock wires alone"
 
 # Report the held nets whose new route is over a fifth longer
 set longer 0
@@ -421,10 +627,11 @@ dict for {name before} $ruled_lengths {
 }
 puts $report_file "held nets routed over a fifth longer: $longer"
 
-# Take the keep-outs off, give the clock nets their own wire type back and
-# compare their wires with Revision A's
-foreach keepout $keepouts {
-  odb::dbObstruction_destroy $keepout
+# Take the keep-outs and the blockages beside the clock wires off, give the
+# clock nets their own wire type back and compare their wires with
+# Revision A's
+foreach obstruction [concat $keepouts $clock_tracks] {
+  odb::dbObstruction_destroy $obstruction
 }
 set clock_changed {}
 dict for {name held} $clock_wires {
