@@ -25,7 +25,7 @@ MEASURE_REVB_BENCH ?= build/measure/bench/Vpower_trace
 
 # The checks that run; the bank's utilization is judged at placement, which
 # the ECO does not repeat
-MEASURE_REVB_CHECKS ?= measure-skew-llc_bank measure-skew-llc_slice measure-clock-transition \
+MEASURE_REVB_CHECKS ?= measure-clock-routes measure-skew-llc_bank measure-skew-llc_slice measure-clock-transition \
   measure-slvt-llc_bank measure-slvt-llc_slice measure-hold-buffers-llc_bank measure-hold-buffers-llc_slice \
   measure-idle-power flat-timing scan-sim-llc_bank scan-sim-llc_slice reset-sim-llc_bank reset-sim-llc_slice
 
@@ -39,6 +39,17 @@ measure_revb_make = $(MAKE) --no-print-directory MEASURE_DIR=$(MEASURE_REVB_DIR)
   MEASURE_TRACE_DIR=$(MEASURE_REVB_TRACE_DIR) MEASURE_BENCH=$(MEASURE_REVB_BENCH) \
   MEASURE_HOLD_UNCERTAINTY_PS=$(MEASURE_REVB_HOLD_UNCERTAINTY_PS) SIM_DIR=$(MEASURE_REVB_DIR)/scan \
   SIM_BANK_NETLIST=$(MEASURE_REVB_BANK).v SIM_SLICE_NETLIST=$(MEASURE_REVB_SLICE).v
+
+# Revision B keeps Revision A's clock network, wires included: every clock
+# net of each level's Revision B DEF against Revision A's
+.PHONY: measure-clock-routes
+measure-clock-routes:
+	@test -n "$(MEASURE_BANK_BASE)" -a -n "$(MEASURE_SLICE_BASE)" || \
+	  { echo "measure-clock-routes: the Revision A layouts are needed"; exit 1; }
+	@mkdir -p $(MEASURE_DIR)
+	python3 scripts/revb/clock_routes.py --report $(MEASURE_DIR)/clock_routes.rpt \
+	  --level llc_bank=$(MEASURE_BANK_BASE).def,$(MEASURE_BANK).def \
+	  --level llc_slice=$(MEASURE_SLICE_BASE).def,$(MEASURE_SLICE).def
 
 # Each check runs, and the target fails after all have run if one failed
 .PHONY: signoff-own-revb
