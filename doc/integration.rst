@@ -277,13 +277,13 @@ Figures
 
 The figures are those of the layouts that make built at commit b31c4fe
 (Revision A's slice with 14-bit occupancy counters and its reset bound per
-side; the bank as in release 1.0) and at commit 9ac6420 (Revision B of both
-levels from the repair scripts of that commit). Sign-off runs are named by level and number as in the run records,
+side; the bank as in release 1.0) and at commit 160dc04 (Revision B of both
+levels, with Revision A's clock wires). Sign-off runs are named by level and number as in the run records,
 and the other checks by their make target, run on that build folder. The
 SRAM views are typical only, so each slack and power figure that involves an
 SRAM is an estimate. Both levels of Revision A are signed off (bank run 9,
-slice run 9), and so is Revision B's bank (its run 5). Revision B's slice is
-not: its whole run 9 passes every check but electrical, which reads four
+slice run 9), and so is Revision B's bank (its run 6). Revision B's slice is
+not: its whole run 10 passes every check but electrical, which reads five
 data pins over 90 ps at SS, the worst 103.2 ps.
 
 .. list-table:: Timing, IR and power by level and revision
@@ -297,52 +297,52 @@ data pins over 90 ps at SS, the worst 103.2 ps.
    * - Setup slack, worst of func and shift at SS, TT and FF
      - +61.6 ps (bank run 9)
      - +28.7 ps (slice run 9), flat +21.7 ps (``make flat-timing``)
-     - +61.6 ps (bank Revision B run 5)
-     - +30.0 ps (slice Revision B run 9), flat +29.5 ps
+     - +61.4 ps (bank Revision B run 6)
+     - +32.4 ps (slice Revision B run 10), flat +32.1 ps
        (``make signoff-own-revb``)
    * - Hold slack, worst of func and shift at SS, TT and FF
      - +9.3 ps (bank run 9)
      - +6.5 ps at FF, +14.3 ps at SS (slice run 9), flat +6.6 ps at FF, +12.7 ps at SS
        (``make flat-timing``)
-     - +4.3 ps with 10 ps of uncertainty (bank Revision B run 5)
-     - +3.2 ps at FF and +8.9 ps at SS with 10 ps of uncertainty (slice
-       Revision B run 9), flat +6.9 ps at SS and +4.4 ps at FF (``make
+     - +4.2 ps with 10 ps of uncertainty (bank Revision B run 6)
+     - +3.4 ps at FF and +9.1 ps at SS with 10 ps of uncertainty (slice
+       Revision B run 10), flat +7.2 ps at SS and +4.2 ps at FF (``make
        signoff-own-revb``)
    * - Core clock skew at SS and FF
      - 48.5 ps and 35.8 ps (``make measure-skew-llc_bank``)
      - Top alone 57.1 ps and 35.2 ps, flat 68.5 ps and 53.5 ps (``make
        measure-skew-llc_slice``)
-     - 48.4 ps and 35.8 ps (``make signoff-own-revb``)
-     - Top alone 57.2 ps and 35.3 ps, flat 68.5 ps and 53.5 ps (same run)
+     - 48.5 ps and 35.8 ps (``make signoff-own-revb``)
+     - Top alone 58.9 ps and 36.5 ps, flat 68.7 ps and 53.6 ps (same run)
    * - Worst data transition at SS
      - 106.2 ps against 120 ps (bank run 9)
      - 107.9 ps against 120 ps at ``rebuffer1984/A`` (slice run 9)
-     - 80.9 ps against 90 ps (bank Revision B run 5)
-     - 4 pins over the 90 ps limit, the worst 103.2 ps at ``rebuffer53738/A``
-       (slice Revision B run 9)
+     - 80.9 ps against 90 ps (bank Revision B run 6)
+     - 5 pins over the 90 ps limit, the worst 103.2 ps at ``rebuffer53738/A``
+       (slice Revision B run 10)
    * - Worst clock network transition at SS
      - 68.2 ps at the input of an SRAM feed buffer (``make
        measure-clock-transition``)
      - Flat, the same pin in a bank (same run)
      - 68.2 ps at the same pin (``make signoff-own-revb``)
-     - Flat, 73.7 ps against 70 ps at a top clock buffer, one pin over (same run)
+     - Flat, 69.4 ps against 70 ps at a top clock buffer (same run)
    * - Static IR drop
      - 0.85% on VDD (bank run 9)
      - 1.01% on VDD, 1.02% on VSS (slice run 9)
-     - 0.85% on VDD (bank Revision B run 5)
-     - 1.01% on VDD, 1.02% on VSS (slice Revision B run 9)
+     - 0.85% on VDD (bank Revision B run 6)
+     - 1.01% on VDD, 1.02% on VSS (slice Revision B run 10)
    * - Power at full load at SS, SRAMs included
      - 100.39 mW (bank run 9)
      - 827.7 mW with the banks (slice run 9)
-     - 100.39 mW (bank Revision B run 5)
-     - 827.9 mW with the banks (slice Revision B run 9)
+     - 100.39 mW (bank Revision B run 6)
+     - 827.9 mW with the banks (slice Revision B run 10)
    * - Idle standard-cell power over full load at SS
      - 0.519 mW of leakage, 0.58 points of the slice figure (``make
        measure-idle-power``)
      - 11.70%, 10.444 mW against 89.295 mW, the top 6.288 mW and 7.04
        points (same run)
      - counted in the slice figure
-     - 11.86%, 10.616 mW against 89.519 mW (``make signoff-own-revb``)
+     - 11.86%, 10.618 mW against 89.539 mW (``make signoff-own-revb``)
 
 Hand-off views
 --------------

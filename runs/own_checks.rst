@@ -452,3 +452,53 @@ repair's nets (204.9 um in Revision A, 205.2 um after) and carries 31.8 fF
 of wire capacitance, against 31.1 fF in the repair of commit b31c4fe. The
 repair holds the clock network against resizing, not its wires. The pin
 stands as an own row in ``signoff/pending``.
+
+Revision B of commit 160dc04
+----------------------------
+
+The Revision B repair now holds the clock network's wires and keeps the
+free tracks beside them (``revb.rst``, section Clock wires held), and make
+built both levels' Revision B again at commit 160dc04. ``make
+signoff-own-revb`` (with its new first check, ``measure-clock-routes``),
+``make eco-count`` and ``make equiv-revb-LEVEL`` then ran one after another
+beside the bank's Revision B sign-off run 6, in 14 minutes. Revision A did
+not change, so its column above stands. The lines are in
+``own_checks_160dc04.txt``.
+
+.. list-table:: Own checks of Revision B, layouts of commit 160dc04
+   :header-rows: 1
+
+   * - Check
+     - Revision B
+   * - Clock routes against Revision A's, bank and slice
+     - equal: 0 of 3,051 and 0 of 2,500 clock nets differ (9 of the
+       slice's differed on the layouts of commit 9ac6420)
+   * - Skew at SS and FF, bank
+     - 48.5 and 35.8 ps
+   * - Skew at SS and FF, top alone and flat
+     - 58.9 and 36.5 ps; 68.7 and 53.6 ps
+   * - Clock network transition, worst at SS (70 ps)
+     - bank 68.2 ps at ``clkbuf_sram_feed_2/A``; flat slice 69.4 ps at
+       ``clkbuf_leaf_3__027377_/A``, 0 of 145,756 pins over
+   * - SLVT share, bank and slice (28%)
+     - 8.14% and 9.14%
+   * - Hold buffers over cell area, bank and slice (10%)
+     - 5.80% and 6.30%
+   * - Idle standard-cell power over full load (15%)
+     - 11.86% (10.618 of 89.539 mW)
+   * - Flat setup and hold, func at SS and FF
+     - +32.1 ps; +7.2 ps at SS, +4.2 ps at FF (10 ps of uncertainty)
+   * - Scan shift and reset simulations of the routed netlists
+     - pass
+   * - Change count, added and moved (3%)
+     - bank 20 of 54,774 (0.04%); slice 175 of 114,721 (0.15%)
+   * - Equivalence with Revision A
+     - proved at both levels (exit 0, 3 and 4 s)
+
+Every check passes. The net ``clknet_0__027377_``, whose leaf buffer
+input missed at 73.7 ps on the layouts of commit 9ac6420, keeps Revision
+A's wire, and its coupling is 13.2 fF against 11.8 fF in Revision A. Its
+four leaf buffer inputs read 69.4, 68.5, 68.3 and 54.9 ps (66.2, 65.5, 66.2
+and 53.0 ps in Revision A); the worst, ``clkbuf_leaf_3__027377_/A``, is
+0.6 ps under the limit. The pending row of the clock transition is taken
+out.

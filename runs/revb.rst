@@ -7,8 +7,10 @@ a 90 ps data transition limit in place of 120 ps (``constraints/revb.sdc``,
 read after each level's own constraints). The repair (``eco/LEVEL.tcl`` with
 ``eco/revb.tcl``) times the Revision A database on its own extraction, holds
 the clock network from each clock port down to the registers, SRAMs and
-banks, and then resizes and buffers for slew, setup and hold. Only new,
-resized and moved cells are legalized, and only their nets are routed again.
+banks, its wires included, and then resizes and buffers for slew, setup and
+hold. Only new, resized and moved cells are legalized, and only their nets
+are taken up and routed again; the routers may move other signal wires to
+make way, never a clock wire (section Clock wires held).
 ``make final-revb-LEVEL`` builds a level from Revision A's results, and the
 slice's repair times its banks by the Revision B bank's views.
 
@@ -549,3 +551,152 @@ arrival of its branch.
 No instance was removed. ``make equiv-revb-llc_bank`` and ``make
 equiv-revb-llc_slice`` proved each Revision B netlist equal to its Revision
 A netlist (exit 0, 2 and 4 s).
+
+Clock wires held
+----------------
+
+Revision B freezes Revision A's clock tree, and the repair held its cells
+against resizing, but not its wires. On the layouts of commit 9ac6420, 9 of
+the slice's 2,500 clock nets had routes that differ from Revision A's
+(``scripts/revb/clock_routes.py``, DEF against DEF; the bank's 3,051 were
+equal). ``clknet_0__027377_`` was one: its leaf buffer's input read 73.7 ps
+against the 70 ps clock limit in the project's clock transition check. Two
+mechanisms moved them: the global router reroutes the nets around its
+overflow (GRT-0752; DRT-9862 then told of 100 nets whose wires it had
+taken up in part in the slice's repair), and the
+detailed router moves sound wires to make way for new ones.
+
+Probes ran from the slice's Revision A database outside the build, each
+timed by the flow's report on the flow's extraction at SS:
+
+* With every held clock net's wire marked FIXED while the repair routes
+  (banks of commit 9ac6420), both routers left 2,499 of them as they were. The one left, the net
+  above, kept a short on M6 with ``u_bank2``: the bank's Revision B
+  abstract held a new M6 wire in its edge band, 10.3 to 24.1 um along its
+  bottom edge, right under the slice's clock wire. It was the bank's
+  ``rst_n``, which the bank's repair had routed again there. The first
+  marker pass then took the clock wire up.
+* ``global_route -end_incremental -allow_congestion`` changed nothing: the
+  global router still rerouted 100 nets around its overflow.
+
+The repair of commit 198d63e holds the wires (``eco/revb.tcl``): every held
+clock net's wire is FIXED while the repair routes, no step takes a clock
+net's wire up, each net gets its wire type back before the database is
+written, and the repair stops if a clock net's wire data then differs from
+Revision A's. The bank's repair keeps out of the slice's Revision A clock
+wires over its eight instances: ``eco/clock_keepouts.tcl`` writes them in
+the bank's coordinates (152 shapes on M2 to M6; shapes on the bank's own
+pins left out), and the repair makes them routing obstructions while it
+routes. Built, both levels kept every clock wire, but the slice's pin read
+70.25 ps with its wire unchanged: the net's coupling had grown from 11.8 to
+13.8 fF. The clock nets carry a rule of twice the spacing, which the router
+keeps around a clock wire that it routes but not around a FIXED one
+(DRT-9933 counted 425 to 430 places in these probes), so the repair's nets, and nets that the router moved
+to make way for them, took the tracks next to clock wires (``net18269``
+1.2 fF, ``net17596`` 0.8 fF, ``net91285`` 0.5 fF).
+
+Ways to keep those tracks free were probed, each from the same start, with
+the banks of commit 198d63e:
+
+.. list-table:: Probes against the coupling of held clock wires (slice, flow's extraction, SS)
+   :header-rows: 1
+
+   * - Probe
+     - Pins over the limits
+     - Hold, setup
+     - Reading
+   * - Clock wires held alone (commit 198d63e, built)
+     - 7: ``clkbuf_leaf_2__027377_/A`` 70.25 ps; 6 data pins, worst 103.2 ps
+     - +3.45 ps, +22.86 ps
+     - The coupling of the paragraph above
+   * - The repair's nets routed first and giving way last
+       (``detailed_route -first_nets``)
+     - 7: three clock pins, worst 79.3 ps; 4 data pins
+     - +5.20 ps, +32.94 ps
+     - The repair's nets shun their neighbours, and the nets that give
+       way land beside the clock wires
+   * - The repair's 237 nets without a rule given twice the spacing
+     - 11: three clock pins, worst 79.3 ps; 8 data pins, worst 110.0 ps
+     - +3.01 ps, +33.64 ps
+     - They kept away (13 left beside clock wires, against 63), but nets
+       that the router moved took the tracks (``net18360`` 3.2 fF)
+   * - Every other signal wire FIXED as well
+     - none: the route stopped
+     - n/a
+     - Ten new buffers' pins had no access (DRT-0073)
+   * - The nets newly beside clock wires routed again with twice the
+       spacing, twice
+     - not extracted
+     - n/a
+     - 169 such nets after the first route, 396 after the second: the
+       nets that make way for them land beside clock wires in turn
+   * - The free track on each side of every clock wire under the global
+       routes of the repair's nets blocked, in pieces of a micron, where
+       no other shape lies within spacing
+     - 17: clock pins up to 80.0 ps
+     - +2.14 ps, +20.14 ps
+     - 1,309 markers stood between the blockages and the FIXED clock
+       wires (end-of-line and corner spacing), and each marker pass took
+       up the 21,680 nets of the cells under them
+   * - As the last, with the markers between a blockage and held clock
+       wires alone left where they are (they go with the blockage)
+     - 4 data pins, worst 103.2 ps; no clock pin
+     - +3.96 ps, +22.79 ps
+     - ``clknet_0__027377_`` at 12.6 fF of coupling; route markers 0
+
+The last is the repair of commit 160dc04, at both levels. The bank's and
+the slice's repairs were built again (``make final-revb-llc_slice``, 5 min
+39 s for both, with the bank's views); the slice's log::
+
+  blocks routed against their Revision B abstract: 8
+  revb: revision_a     slew  653  capacitance   0  hold     1.57 ps  setup    22.11 ps
+  clock network held: 2500 nets, 2498 cells
+  clock nets whose wires are held: 2500
+  drivers over the limit swapped to SLVT in place: 822, held by the layout: 0
+  keep-outs of the parent's clock wires: 0
+  buffers upsized on pins over the limit: 108
+  revb: hold           slew    4  capacitance   0  hold     5.08 ps  setup    20.76 ps
+  cells new or resized: 345, nets unrouted: 355
+  tracks beside clock wires blocked: 11290 pieces, 1064 left open beside other shapes
+  route markers left: 0, and 1320 between blockages and held clock wires alone
+  held nets routed over a fifth longer: 0
+  clock nets whose wires differ from Revision A: 0
+  cells added 144, resized 897, moved 31
+
+and the flow's report on its extraction::
+
+  slew violations 5, capacitance violations 0, worst hold 3.96 ps, worst setup 23.11 ps
+  rebuffer53738/A                        90.00  103.22  -13.22 (VIOLATED)
+  rebuffer29962/A                        90.00   95.92   -5.92 (VIOLATED)
+  rebuffer40073/A                        90.00   95.52   -5.52 (VIOLATED)
+  rebuffer53363/A                        90.00   93.11   -3.11 (VIOLATED)
+  rebuffer30263/A                        90.00   90.48   -0.48 (VIOLATED)
+
+The bank's log: 3,051 clock nets held, 152 keep-outs, 222 pieces blocked
+(16 left open), route markers 0 (55 between blockages and held clock wires
+alone), clock nets that differ 0, 20 cells added, 52 resized, none moved.
+Its ``rst_n`` now runs clear of the slice's clock wire. In the built slice,
+``clknet_0__027377_`` carries 13.2 fF of coupling (11.8 fF in Revision A),
+and the project's clock transition check reads its leaf buffers' inputs at
+69.4 ps at most (``own_checks.rst``, section Revision B of commit 160dc04).
+
+Four of the five data pins are the crossings of the pending list. The
+fifth, ``rebuffer40073/A``, is the far end of ``net40069``, 61 um along the
+spine at y = 264 to 266 um from a ``BUFx2`` SLVT driver (Revision A's route
+read 89.3 ps in the repair's timing, over its 81 ps target, so the driver
+took SLVT in place); the router moved it from M2 to M4 and M6 beside new
+neighbours (coupling 5.3 to 10.8 fF) while it routed the repair's nets.
+In all, 982 of the slice's nets differ from Revision A in the DEF (355 taken
+up by the repair, the rest moved by the routers or with a changed
+connection) and 166 of the bank's.
+
+Why the clock transition cannot move again with the next repair: no clock
+wire can change, since the repair keeps them FIXED and stops if one
+differs, and the project's clock routes check compares every clock net of
+both levels with Revision A's. What can still change is the coupling from
+their neighbours: the tracks beside the clock wires are blocked only under
+the global routes of the nets that the repair takes up, and not where a
+piece was left open beside another shape (1,064 on the slice), so a net
+that the router moves elsewhere may still come beside a clock wire. The
+project's clock transition check reads that, and it passes on these
+layouts.

@@ -437,6 +437,50 @@ tracks. Area is the standard-cell area without taps and fill.
      - 0 (deck and routing check)
      - not read
      - 16,840.7
+   * - ``llc_slice`` Revision B
+     - Routed repair with the clock wires held (FIXED), flow's extraction:
+       6 data pins over 90 ps and one clock pin at 70.25 ps at SS
+     - 198d63e
+     - +22.9
+     - 0
+     - +3.45 (10 ps uncertainty)
+     - not read
+     - 0 markers
+     - not read
+     - not read
+   * - ``llc_slice`` Revision B
+     - Routed repair with the clock wires held and the free tracks beside
+       them blocked, flow's extraction: 5 data pins over 90 ps at SS, no
+       clock pin over 70 ps
+     - 160dc04
+     - +23.1
+     - 0
+     - +3.96 (10 ps uncertainty)
+     - not read
+     - 0 markers
+     - not read
+     - not read
+   * - ``llc_bank`` Revision B
+     - Whole sign-off (run 6), ``SIGNOFF PASS``
+     - 160dc04
+     - +61.4
+     - 0
+     - +4.2 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck)
+     - 54,773
+     - 7,323.0
+   * - ``llc_slice`` Revision B
+     - Whole sign-off (run 10), ``SIGNOFF OPEN``: 5 slew pins open at SS,
+       the worst 103.2 ps
+     - 160dc04
+     - +32.4
+     - 0
+     - +3.4 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck and routing check)
+     - not read
+     - 16,840.7
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted

@@ -804,3 +804,90 @@ check holding every figure within 2% of ``signoff.csv``
 
 The slice's release bars were not run on these layouts; with the slew rows
 open its Revision B release run must fail.
+
+Revision B with the clock wires held
+------------------------------------
+
+The Revision B repair now holds the clock network's wires and keeps the
+free tracks beside them (``revb.rst``, section Clock wires held), and make
+built both levels' Revision B again at commit 160dc04. The bank's layout
+changed (its ``rst_n`` keeps out of the slice's clock wires), so both
+levels ran again, one at a time, with 11 threads and ``--record``. A whole
+run of the bank on the layout of commit 198d63e was stopped after 10
+minutes, while the deck ran, when the repair was to change again; it wrote
+no report.
+
+.. list-table:: Runs on the Revision B layouts of commit 160dc04
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Setup
+     - Hold
+     - Time
+   * - Bank Revision B run 6
+     - ``SIGNOFF PASS``, 29 passed, frozen among them
+     - +61.4 ps
+     - +4.2 ps at FF (10 ps uncertainty)
+     - 20 min
+   * - Slice Revision B run 10
+     - ``SIGNOFF OPEN``, 29 passed, electrical open on 5 pins at SS, 2 at TT,
+       2 at FF, the worst 103.2 ps
+     - +32.4 ps (func, SS)
+     - +3.4 ps at FF, +9.1 ps at SS (10 ps uncertainty)
+     - 1 h 59 min
+
+Bank run 6 (``signoff_llc_bank_revb_run6.txt``) wrote its figures to
+``signoff.csv``: setup 61.4 ps (61.6 in run 5), hold 4.2 ps (4.3), cell
+area 7,323.0 um2, power 100.39 mW; its worst data transition is 80.9 ps at
+``rebuffer22084/A`` and its IR drop 0.85% on VDD. Slice run 10
+(``signoff_llc_slice_revb_run10.txt``) passed the design-rule deck
+with no marker, LVS, the routing check, the frozen table (clock tree
+among them), IR drop (1.01% on VDD, 1.02% on VSS) and power (827.9 mW at
+full load), and wrote its figures to ``signoff.csv`` in place of run 9's
+(1,126 nets routed again, against Revision A, by its count). Its one open
+check is electrical, on the five pins of the pending list:
+
+.. list-table:: Data pins over 90 ps, slice Revision B run 10
+   :header-rows: 1
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+   * - ``rebuffer53738/A``
+     - 103.2 ps
+     - 100.1 ps
+     - 99.2 ps
+   * - ``rebuffer29962/A``
+     - 95.9 ps
+     - 92.4 ps
+     - 90.9 ps
+   * - ``rebuffer40073/A``
+     - 95.4 ps
+     - under 90 ps
+     - under 90 ps
+   * - ``rebuffer53363/A``
+     - 93.1 ps
+     - under 90 ps
+     - under 90 ps
+   * - ``rebuffer30263/A``
+     - 90.4 ps
+     - under 90 ps
+     - under 90 ps
+
+The flow's extraction had read the same five pins at SS to 0.1 ps. Against
+run 9, ``rebuffer53363/A`` and ``rebuffer30263/A`` fell under 90 ps at TT
+and FF, ``rebuffer40073/A`` is new, and setup gained 2.4 ps while hold at
+FF gained 0.2 ps::
+
+  OPEN  electrical   7 of 13 items passed, 685 s
+          fail slew/func/SS: 5 pins over; worst rebuffer53738/A 0.1032 ns (at most 0.09), rebuffer29962/A 0.0959 ns (at most 0.09)
+  PASS  slack        36 of 36 items passed, 702 s
+  PASS  lvs          7 of 7 items passed, 1664 s
+  PASS  drc          3 of 3 items passed, 6341 s
+  SIGNOFF OPEN llc_slice-revb (not signed off): 29 passed; open: electrical; not applicable: antenna, rebuilt, faults, record
+
+After these runs the keys of all four configurations are current
+(``scripts/signoff_current.py check``), so ``make signoff`` runs none of
+them again until an input changes.
