@@ -481,6 +481,17 @@ tracks. Area is the standard-cell area without taps and fill.
      - 0 (deck and routing check)
      - not read
      - 16,840.7
+   * - ``llc_bank`` Revision B
+     - Release bars, ``make release``: whole run with ``--release``,
+       ``SIGNOFF PASS``
+     - 160dc04
+     - +61.4
+     - 0
+     - +4.2 (FF, 10 ps uncertainty)
+     - not run
+     - 0 (deck)
+     - 54,773
+     - 7,323.0
 
 Synthesis counts are before scan and repair. Slack on routed rows is the
 sign-off command's, over both modes and SS, TT and FF, with extracted

@@ -891,3 +891,15 @@ FF gained 0.2 ps::
 After these runs the keys of all four configurations are current
 (``scripts/signoff_current.py check``), so ``make signoff`` runs none of
 them again until an input changes.
+
+The bank's Revision B release key went stale with its new layout, so its
+release bars ran again (``make release signoff_configs=llc_bank_revb``, 11
+threads, 17 minutes) and ended ``SIGNOFF PASS`` with 30 checks, the record
+check holding every figure within 2% of ``signoff.csv``
+(``release_llc_bank_revb_160dc04.txt``)::
+
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS llc_bank-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The slice's release bars were not run on these layouts; with the slew row
+open its Revision B release run must fail.
