@@ -562,8 +562,8 @@ the slice's 2,500 clock nets had routes that differ from Revision A's
 equal). ``clknet_0__027377_`` was one: its leaf buffer's input read 73.7 ps
 against the 70 ps clock limit in the project's clock transition check. Two
 mechanisms moved them: the global router reroutes the nets around its
-overflow (GRT-0752; DRT-9862 then told of 100 nets whose wires it had
-taken up in part in the slice's repair), and the
+overflow (the detailed router then told of 100 nets whose wires the
+global router had taken up in part in the slice's repair), and the
 detailed router moves sound wires to make way for new ones.
 
 Probes ran from the slice's Revision A database outside the build, each
@@ -591,7 +591,7 @@ routes. Built, both levels kept every clock wire, but the slice's pin read
 70.25 ps with its wire unchanged: the net's coupling had grown from 11.8 to
 13.8 fF. The clock nets carry a rule of twice the spacing, which the router
 keeps around a clock wire that it routes but not around a FIXED one
-(DRT-9933 counted 425 to 430 places in these probes), so the repair's nets, and nets that the router moved
+(the router's warning counted 425 to 430 such places in these probes), so the repair's nets, and nets that the router moved
 to make way for them, took the tracks next to clock wires (``net18269``
 1.2 fF, ``net17596`` 0.8 fF, ``net91285`` 0.5 fF).
 
@@ -623,7 +623,7 @@ the banks of commit 198d63e:
    * - Every other signal wire FIXED as well
      - none: the route stopped
      - n/a
-     - Ten new buffers' pins had no access (DRT-0073)
+     - Ten new buffers' pins had no access, and the router stopped
    * - The nets newly beside clock wires routed again with twice the
        spacing, twice
      - not extracted
