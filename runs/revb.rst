@@ -570,8 +570,8 @@ Probes ran from the slice's Revision A database outside the build, each
 timed by the flow's report on the flow's extraction at SS:
 
 * With every held clock net's wire marked FIXED while the repair routes
-  (banks of commit 9ac6420), both routers left 2,499 of them as they were. The one left, the net
-  above, kept a short on M6 with ``u_bank2``: the bank's Revision B
+  (banks of commit 9ac6420), both routers left 2,499 of them as they were.
+  The one left, the net above, kept a short on M6 with ``u_bank2``: the bank's Revision B
   abstract held a new M6 wire in its edge band, 10.3 to 24.1 um along its
   bottom edge, right under the slice's clock wire. It was the bank's
   ``rst_n``, which the bank's repair had routed again there. The first
@@ -590,10 +590,11 @@ pins left out), and the repair makes them routing obstructions while it
 routes. Built, both levels kept every clock wire, but the slice's pin read
 70.25 ps with its wire unchanged: the net's coupling had grown from 11.8 to
 13.8 fF. The clock nets carry a rule of twice the spacing, which the router
-keeps around a clock wire that it routes but not around a FIXED one
-(the router's warning counted 425 to 430 such places in these probes), so the repair's nets, and nets that the router moved
-to make way for them, took the tracks next to clock wires (``net18269``
-1.2 fF, ``net17596`` 0.8 fF, ``net91285`` 0.5 fF).
+keeps around a clock wire that it routes but not around a FIXED one (the
+router's warning counted 425 to 430 such places in these probes), so the
+repair's nets, and nets that the router moved to make way for them, took
+the tracks next to clock wires (``net18269`` 1.2 fF, ``net17596`` 0.8 fF,
+``net91285`` 0.5 fF).
 
 Ways to keep those tracks free were probed, each from the same start, with
 the banks of commit 198d63e:
@@ -613,8 +614,8 @@ the banks of commit 198d63e:
        (``detailed_route -first_nets``)
      - 7: three clock pins, worst 79.3 ps; 4 data pins
      - +5.20 ps, +32.94 ps
-     - The repair's nets shun their neighbours, and the nets that give
-       way land beside the clock wires
+     - Setup gained, but the clock net's coupling grew to 19.2 fF
+       (``net16520`` alone 4.0 fF)
    * - The repair's 237 nets without a rule given twice the spacing
      - 11: three clock pins, worst 79.3 ps; 8 data pins, worst 110.0 ps
      - +3.01 ps, +33.64 ps
@@ -646,7 +647,7 @@ the banks of commit 198d63e:
 
 The last is the repair of commit 160dc04, at both levels. The bank's and
 the slice's repairs were built again (``make final-revb-llc_slice``, 5 min
-39 s for both, with the bank's views); the slice's log::
+39 s for both, with the bank's views); lines of the slice's log::
 
   blocks routed against their Revision B abstract: 8
   revb: revision_a     slew  653  capacitance   0  hold     1.57 ps  setup    22.11 ps
